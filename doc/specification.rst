@@ -1,0 +1,725 @@
+lulua-scan specification
+========================
+
+lulua-scan stitches the scan chains of a placed ASAP7 block, reorders them once
+the clock tree is built, inserts lockup latches where a chain crosses a clock
+domain or edge, and closes shift-mode hold after routing with the fewest cells.
+It is a Python package with one command, ``lulua-scan``. Every design query and
+every edit goes through OpenROAD sessions driven by Tcl scripts that ship with
+the package. Decisions are made in Python on plain data read out of the
+design, so that the algorithms are unit-tested without OpenROAD.
+
+The tool knows no test block by name. Everything that differs between blocks
+is in the block configuration file.
+
+Stages
+------
+
+The tool runs at three points of the flow. Each stage reads the current
+database, the Verilog netlist written from it, the block configuration, the
+Liberty files of every corner and, from ``cts`` on, the functional and shift
+SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Runs
+     - Changes
+     - Timing used
+   * - ``place``
+     - after global placement, at the point where the stock flow stitches
+     - assigns every scan element to a chain, orders each chain, inserts
+       lockup latches and synchronizer entry buffers, connects the scan-in
+       and scan-out ports and every SI pin
+     - none (distance only)
+   * - ``cts``
+     - after the clock tree is built, before the stock post-tree repair
+     - reorders inside each clock group against shift-mode clock arrival,
+       re-creates latches whose source changed, inserts hold cells on links
+       whose predicted deficit exceeds the estimation error
+     - shift mode at the fast and slow corners, estimated parasitics
+   * - ``route``
+     - after detailed routing
+     - inserts hold cells on the scan links still failing, one ECO route,
+       re-extraction and re-timing
+     - shift and functional modes at the fast and slow corners, extracted
+
+The stock repair after the tree runs after ``cts``, so that its buffers are
+sized for the final order.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Inputs
+     - Writes
+   * - ``lulua-scan place``
+     - ``--config``, ``--db``, optional ``--netlist``, optional
+       ``--scandef`` (an earlier order to keep), ``--out``
+     - the stage outputs
+   * - ``lulua-scan cts``
+     - ``--config``, ``--db``, ``--scandef`` (from ``place``), ``--out``
+     - the stage outputs
+   * - ``lulua-scan route``
+     - ``--config``, ``--db``, ``--scandef`` (from ``cts``), ``--out``
+     - the stage outputs
+   * - ``lulua-scan check``
+     - ``--config``, ``--netlist``, ``--scandef``, optional ``--json``
+     - a pass line or one line per fault, exit 0 or 1
+   * - ``lulua-scan check --structure``
+     - ``--config``, ``--netlist``, ``--base`` (the route stage's input
+       netlist, or the place stage's input for a flow without ``route``),
+       optional ``--json``
+     - a pass line or one line per fault, exit 0 or 1
+   * - ``lulua-scan measure``
+     - ``--config``, ``--db``, optional ``--scandef``, ``--json``
+     - chain lengths, latches, added area, scan-connection wirelength
+   * - ``lulua-scan shiftsim``
+     - ``--config``, ``--netlist``, ``--scandef``, ``--out``, optional
+       ``--seed``
+     - a generated testbench, its simulation log, a pass line or the first
+       mismatches, exit 0 or 1
+
+A stage may take ``--facts FILE`` in place of ``--db``. It then reads the
+design facts from that file, replays nothing and writes no ``result.odb`` or
+``result.v``. The unit tests use this form, without OpenROAD.
+
+``--netlist`` of a stage is optional because the stage writes the netlist
+from the database itself. When it is given, it must hold the same instances,
+masters and connections as the database, or the stage stops.
+
+Exit codes: 0 for success or a passing check, 1 for a failing check, 2 for
+bad or unsupported input. Every path on the command line and in the
+configuration is relative to the current folder. ``$FLOW_HOME`` and other
+environment variables are expanded.
+
+Stage outputs
+-------------
+
+A stage writes into its own folder, which it creates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``design.json``
+     - the design facts read out of the input database (see Design facts)
+   * - ``scan.def``
+     - SCANDEF of every chain in stitched order
+   * - ``changes.tcl``
+     - the change list
+   * - ``result.odb``, ``result.v``
+     - the database and netlist made by replaying ``changes.tcl`` on the
+       input database in a fresh OpenROAD session
+   * - ``report.txt``, ``report.json``
+     - chains, latches, links and their state, cells left out and the run
+       time (see Report)
+
+The input database is never written. A stage that finds bad or unsupported
+input prints exactly one line to standard error and exits with code 2::
+
+    lulua-scan: error: <object>: <rule that it breaks>
+
+It then writes no ``result.odb`` and no ``result.v``. The other files may
+exist, partly written, and must not be used.
+
+The following are bad input, each with its own message:
+
+- a Liberty file of a configured corner that is missing or cannot be read
+- a scan port named in the configuration that is missing from the database
+- a sequential instance with no scan form that the configuration does not
+  exclude
+- a scan element whose clock pin cannot be traced to a clock root
+- a SCANDEF whose elements are not scan elements of the netlist, or whose
+  chains do not start and stop on the configured ports
+- a change that breaks a dont-touch rule
+- a netlist given by ``--netlist`` that does not match the database
+
+Design facts
+------------
+
+A Tcl script run in OpenROAD reads the database and writes ``design.json``,
+with every distance in microns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``top``
+     - block name
+   * - ``dbu_per_micron``
+     - database units per micron
+   * - ``die``, ``core``
+     - ``[x0, y0, x1, y1]``
+   * - ``site``
+     - ``{"width": w, "height": h}`` of the core rows
+   * - ``ports``
+     - list of ``{"name", "direction", "net", "location"}``; location is the
+       centre of the first pin shape, or null when the port is not placed
+   * - ``instances``
+     - list of ``{"name", "master", "location", "size", "orient", "status",
+       "dont_touch", "macro", "pins"}``; location is the lower-left corner,
+       size is ``[width, height]``, status is the placement status, macro is
+       true for a block master, pins maps each signal pin to its net name or
+       null
+   * - ``nets``
+     - list of ``{"name", "type", "dont_touch"}`` for signal and clock nets
+   * - ``blockages``
+     - ``[x0, y0, x1, y1]`` of every macro with its halo
+
+Power and ground pins are left out. Names are the database's, with
+hierarchy separators and bus brackets as stored. The same graph can be built
+from a Verilog netlist, without locations, for ``check`` and ``shiftsim``.
+
+Block configuration
+-------------------
+
+The block configuration is a TOML file. An unknown key is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Type
+     - Meaning
+   * - ``design.top``
+     - string
+     - top module name
+   * - ``design.scan_in``
+     - list of strings
+     - scan-in ports, one chain each, in chain order
+   * - ``design.scan_out``
+     - list of strings
+     - scan-out ports, as many as scan-in ports
+   * - ``design.scan_enable``
+     - string
+     - scan-enable port
+   * - ``design.test_mode``
+     - string
+     - test-mode port, held at 1 in shift
+   * - ``design.scan_clock``
+     - string
+     - scan clock port
+   * - ``liberty.<corner>``
+     - list of strings
+     - Liberty files of one corner (glob patterns allowed). The corners named
+       ``slow`` and ``fast`` are required; others are optional.
+   * - ``sdc.functional``, ``sdc.shift``
+     - string
+     - SDC of each mode, needed from ``cts`` on
+   * - ``rules.dont_touch``
+     - list of strings
+     - instance patterns held dont-touch, besides those flagged in the
+       database
+   * - ``rules.synchronizer``
+     - list of strings
+     - instance patterns of synchronizer stages
+   * - ``[[rules.exclude]]``
+     - ``pattern``, ``reason``
+     - sequential instances left out of every chain, with the reason printed
+       in the report
+   * - ``cells.lockup_high``, ``cells.lockup_low``
+     - string
+     - latch masters transparent while their clock pin is high, or low
+   * - ``cells.entry_buffer``
+     - string
+     - buffer master put before each synchronizer's entry SI pin
+   * - ``cells.hold``
+     - list of strings
+     - hold-cell candidates (delay cells and small buffers in every flavor)
+   * - ``cells.prefix``
+     - string
+     - reserved prefix of every instance and net that the tool adds
+       (default ``lulua_``)
+   * - ``cells.flavor``
+     - table of string to string
+     - Vt flavor by master-name suffix, for example ``{ "_R" = "RVT",
+       "_L" = "LVT", "_SL" = "SLVT" }``
+   * - ``place.detour_weight``
+     - float
+     - weight of the macro detour term (default 1.0)
+   * - ``place.neighbours``
+     - integer
+     - candidate-list size of the local search (default 10)
+   * - ``place.seed``
+     - integer
+     - seed of every random choice (default 1)
+   * - ``margins.shift_hold_uncertainty_ps``
+     - float
+     - hold uncertainty of the scan clock in the shift SDC (at most 10)
+   * - ``margins.hold_target_ps``
+     - float
+     - hold slack that a scan link must reach at ``route``
+   * - ``margins.setup_margin_ps``
+     - float
+     - slow-corner setup slack that a hold cell must leave on the link and on
+       every other load of the driving net
+   * - ``margins.estimation_error_ps``
+     - float
+     - hold estimation error before routing; ``cts`` fixes only links whose
+       predicted deficit is larger
+   * - ``margins.added_area_fraction``
+     - float
+     - cap on the added cell area, as a fraction of the input's
+       standard-cell area (default 0.02)
+
+Scan elements
+-------------
+
+A scan element is an instance whose master has a Liberty ``ff`` group with a
+scan form. The scan pins are derived from the ``next_state`` function, never
+from names:
+
+- The scan-enable pin is the input ``s`` for which ``next_state`` equals
+  ``s ? a : b`` for two other inputs ``a`` and ``b``, checked over the whole
+  truth table.
+- The scan-in pin is ``a``, the input selected when ``s`` is 1. The data pin
+  is ``b``.
+- The scan output is the first output pin whose function is the state
+  variable (polarity 0) or its complement (polarity 1), for example ``QN``
+  with function ``IQN``.
+- The clock pin and edge come from ``clocked_on``: ``CLK`` is rising,
+  ``!CLK`` is falling.
+
+A ``test_cell`` group, where present, is only a cross-check: a
+disagreement is bad input. On this kit ``SDFH`` is a rising-edge and
+``SDFL`` a falling-edge element, both with polarity 1.
+
+A sequential instance with no scan form, such as a plain flop or a flop
+with an asynchronous reset, is bad input unless ``rules.exclude`` covers it.
+Excluded instances are listed in the report with their reason. Latches,
+clock gates and macros are not scan elements and are not listed.
+
+Clock groups
+------------
+
+The clock pin of each element is traced back, net by net, through
+buffers, inverters and integrated clock gates (Liberty
+``clock_gating_integrated_cell``, traced through their clock pin), counting
+every inversion. The first other driver is the clock root: a clock mux, or
+a port. A clock mux is a root whose fan-in reaches the scan clock port
+through buffers and inverters only. A root that is neither a mux nor the
+scan clock port is bad input, because the element would not shift.
+
+A clock group is one root and one effective edge. The effective edge is the
+element's own edge, inverted once for every inverter between the root and
+its clock pin, so that an SDFH behind a clock inverter is a falling-edge
+element. A group is named after the functional clock port that reaches the
+root's other data input, followed by ``_rise`` or ``_fall`` (for example
+``clk_eg_fall``). The leaf polarity of a net is the number of inversions
+between the root and that net, modulo 2.
+
+Dont-touch rules
+----------------
+
+An instance is dont-touch when the database flags it or a pattern in
+``rules.dont_touch`` matches it. Every change list is checked against these
+rules before it is replayed, in Python and again by the replay script, so
+that a violation stops the stage before anything is written:
+
+- No dont-touch instance is removed, resized, swapped or moved.
+- No pin of a dont-touch instance is connected or disconnected, with one
+  exception: at ``place``, the unconnected SI pin of a dont-touch element is
+  connected once, because that connection is the stitching itself. The
+  replay clears the database flag for that one connection and sets it again
+  at once.
+- From ``cts`` on, no pin of a dont-touch instance is touched at all.
+
+Synchronizers
+-------------
+
+Instances matched by ``rules.synchronizer`` that form a chain (each stage's
+output drives the next stage's data pin) make one fixed segment, in that
+order. A segment is entered at the first stage's SI pin and left from the
+last stage's scan output. The links inside it are fixed, get no hold cell
+and are never reordered. No chain starts or ends inside a segment.
+
+At ``place`` a buffer of master ``cells.entry_buffer`` is put beside the
+first stage, driving its SI pin. From then on, reordering and hold cells
+change only that buffer's input net, so the dont-touch stage is never
+touched again, and the entry link can still be repaired after the clock
+tree. The buffer counts as a scan load and as added area.
+
+Place stage
+-----------
+
+1. Read the design facts and Liberty. Find every scan element, its group,
+   its segment and its dont-touch state.
+2. Order the groups: falling-edge groups first, then rising-edge groups,
+   each class by group name. No chain then goes from a rising-edge element
+   to a falling-edge one.
+3. Cut the group sequence into as many chains as there are scan-in ports,
+   each holding ``floor(T/N)`` or ``ceil(T/N)`` bits, where ``T`` is the
+   number of scan elements and ``N`` the number of chains. A segment is
+   never cut. A chain that spans several groups holds one sub-path for each,
+   joined by a lockup latch.
+4. Within a group shared by several chains, split its elements among them by
+   recursive bisection along the longer side of their bounding box, with
+   the exact counts that the cut gives each chain, so that every chain takes
+   a compact region.
+5. Match chains to scan port pairs by a minimum-cost assignment, the cost
+   being the distance from the scan-in port to the chain's first region plus
+   the distance from its last region to the scan-out port.
+6. Order each sub-path on its own as an open path between its ends. A
+   chain's first end is its scan-in port and its last end its scan-out
+   port. Between two sub-paths, the junction is the closest pair of
+   elements of the two regions, and the latch is placed beside the source
+   element of that pair. Ordering starts from a nearest-neighbour path and
+   improves it with 2-opt and or-opt moves on candidate lists of the
+   ``place.neighbours`` nearest elements. No move crosses a sub-path
+   boundary. A segment moves as one unit and keeps its direction.
+7. Write the change list: the latches, the entry buffers, every SI
+   connection, the scan-in and scan-out connections and SE connections that
+   are missing.
+
+The link cost is the Manhattan distance from the source's output pin to the
+sink's input pin, plus a detour term. When both L-shaped routes between
+the two pins cross a macro blockage, the shorter way around that blockage is
+added, multiplied by ``place.detour_weight``.
+
+A scan-out port that the input database drives from a tie cell is moved
+onto the chain's last output net, and the tie cell is removed when it drives
+nothing else. An SE pin that is not connected is connected to the scan-enable
+port. An SE pin connected to any other net is bad input.
+
+Lockup latches
+--------------
+
+A lockup latch sits between two sub-paths. Its data input is the source
+element's scan output, its output drives the sink's SI pin (or the entry
+buffer), and its clock pin is on the source element's leaf clock net. It is
+placed beside the source. Its type follows the phase in which it must be
+transparent, measured at the clock mux output, and is then corrected for the
+leaf polarity of the net it is wired to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source edge
+     - Sink edge
+     - Transparent while the mux output is
+     - Master on a direct leaf net
+     - Master on an inverted leaf net
+   * - rising
+     - rising (other tree)
+     - low
+     - ``lockup_low``
+     - ``lockup_high``
+   * - falling
+     - falling (other tree)
+     - high
+     - ``lockup_high``
+     - ``lockup_low``
+   * - falling
+     - rising
+     - low
+     - ``lockup_low``
+     - ``lockup_high``
+   * - rising
+     - falling
+     - not made, because the group order avoids it
+     -
+     -
+
+A latch counts as 0 bits. Which pin of a latch master is transparent on a
+high or low clock is read from its Liberty ``latch`` group (``enable`` of
+``CLK`` or ``!CLK``).
+
+Change list
+-----------
+
+``changes.tcl`` is a plain Tcl script for OpenROAD, replayed on the stage's
+input database. It uses only odb commands and, from ``cts`` on,
+``detailed_placement`` with every unchanged cell locked. Its lines are of
+these kinds, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Meaning
+   * - add instance
+     - master, name (with the reserved prefix), location in database units,
+       orientation, placement status ``PLACED``
+   * - add net
+     - name (with the reserved prefix)
+   * - disconnect
+     - instance pin, or a port
+   * - connect
+     - instance pin or port to a net
+   * - remove instance
+     - a tie cell left with no load, or a cell the tool added earlier
+   * - swap master
+     - instance and new master (``route`` only)
+
+Every line names its objects by their full names, so the script replays on
+any copy of the input. Each instance and net that the tool adds carries the
+reserved prefix. Replaying ``changes.tcl`` in a fresh OpenROAD session on the
+input gives the same ``result.v`` as the stage wrote.
+
+SCANDEF
+-------
+
+``scan.def`` follows the SCANDEF syntax of DEF 5.8. Each chain of the block
+is written as consecutive SCANDEF chains, split at every lockup latch and at
+both ends of every fixed segment:
+
+- A piece is named ``<chain>_<index>``. The chain name is ``chain<i>``, with
+  ``i`` the position of its scan-in port in ``design.scan_in``, and the index
+  counts pieces from 0 at the scan-in port.
+- Each piece holds one clock group, given by ``+ PARTITION <group>``.
+- The first piece starts at ``+ START PIN <scan-in port>`` and the last stops
+  at ``+ STOP PIN <scan-out port>``. A piece that ends at a latch stops at
+  the latch's data pin, and the next starts at its output pin. A piece that
+  ends at a segment stops at the entry buffer's input pin, and the next
+  starts at that buffer's output pin.
+- Free elements are listed under ``+ FLOATING`` and segment stages under
+  ``+ ORDERED``, in stitched order, each as ``<instance> ( IN <si> ) ( OUT
+  <output> )``.
+
+A later stage reads the SCANDEF of the one before it. It may reorder
+FLOATING elements within their piece and move them between pieces of the
+same partition when both chain lengths are kept. It never changes an ORDERED
+list.
+
+Report
+------
+
+``report.json`` has these keys, and ``report.txt`` gives the same facts as
+text:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``stage``, ``top``, ``runtime_s``
+     - the stage, the block and the wall time of the stage
+   * - ``inputs``
+     - each input file with its SHA-256
+   * - ``chains``
+     - per chain: name, scan-in, scan-out, bits, groups in order, latches,
+       estimated or routed scan wirelength
+   * - ``balance``
+     - mean length, shortest, longest, largest deviation from the mean in
+       bits and in percent
+   * - ``latches``
+     - per latch: name, master, source, sink, leaf net, its polarity, the
+       phase in which it is transparent
+   * - ``links``
+     - per link: chain, source pin, sink pin, cells on it, length, slacks by
+       mode and corner where timed, state (``ok``, ``fixed``, ``failing``)
+       and, for a failing link, its reason
+   * - ``excluded``
+     - every sequential instance left out of the chains, with its reason
+   * - ``changes``
+     - counts of each change kind, and the added cell area in square microns
+
+Every link that a stage leaves failing has one of these reasons: ``no
+candidate meets the margins``, ``sink is dont-touch``, ``no legal site within
+reach``, ``added-area cap reached``, ``functional regression removed``.
+
+Checks
+------
+
+``check`` traces every chain in the netlist from its scan-in port. From each
+net it follows every path through buffers, inverters and delay cells,
+counting inversions, until it reaches a scan sink: an SI pin of a scan
+element, the data pin of a latch, or a scan-out port. Exactly one scan sink
+must be reachable from each scan output. The trace then continues from the
+element's scan output, or from the latch's output. The check fails when:
+
+- the traced order of elements differs from the SCANDEF's, or a chain has
+  more or fewer bits than the SCANDEF says
+- an element's scan pins or output differ from those the SCANDEF lists
+- a chain changes clock group without a lockup latch, or has a latch where
+  the group does not change
+- a latch is not transparent in the phase that the lockup table gives for
+  its source and sink, after the leaf polarity of its clock net
+- a chain ends anywhere but its scan-out port, forks, or loops
+
+``check --structure`` judges the cells that the tool added:
+
+- Every instance with the reserved prefix takes its data input only from a
+  scan output, a scan-in port or another such instance, and drives only SI
+  pins, latch data pins, scan-out ports or other such instances. A latch's
+  clock pin is on a clock net.
+- Every net of the base netlist reaches the same loads in the checked
+  netlist, except that an SI pin or an entry buffer's input may sit behind a
+  string of prefixed cells that starts on the same net.
+- No instance of the base netlist is missing. Filler, tap and other
+  instances with no signal pin are left out of the comparison.
+
+``measure`` gives chain lengths and balance, the latches at every group
+change, the added cell area (the area of every prefixed instance), and the
+scan-connection wirelength.
+
+Scan-connection wirelength is the routed length that serves only scan
+loads. A scan load is an SI pin, a latch data pin, a scan-out port, or the
+input of a buffer, inverter, delay cell or latch whose own loads are all scan
+loads, found transitively. Each routed net is read as a tree of wire
+segments from its driver. A segment counts when every pin below it is a scan
+load. A net that feeds functional logic therefore counts only its scan
+branches, from their branch point. The same command measures the baseline
+and the tool's result. A net that has loads but no routed wire is an error,
+not a zero.
+
+``shiftsim`` writes a testbench from the SCANDEF and the netlist, and
+simulates the netlist with the platform's cell models and the SRAM model.
+With ``test_mode`` and ``scan_enable`` at 1 it loads a random pattern into
+every chain, checks the scan output of every element by instance name with
+its polarity, then unloads every chain and checks the stream. A bit is
+checked only after enough clocks that it cannot be left from before the load.
+
+Margins and sizes
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - scan elements of the packet buffer
+     - about 7,000
+     - flops at about 15% of 45,000 cells
+   * - chain length
+     - about 875 bits
+     - 7,000 elements over 8 chains
+   * - balance bar
+     - 2% of the mean, 17 bits
+     - the place stage cuts to within one bit, and later stages keep the
+       lengths
+   * - lockup latches
+     - about 4
+     - one at each group change in a sequence of 5 groups over 8 chains
+   * - shift hold uncertainty
+     - 10 ps
+     - A rising SDFH link with no skew has 19 ps (SLVT) to 31 ps (RVT) of
+       hold margin at the fast corner. Launch and capture use the same edge
+       of one tester clock, so edge jitter cancels. 10 ps leaves 9 ps on the
+       fastest link, so that most links inside one tree close without a cell
+   * - estimation error before routing
+     - 8 ps
+     - the difference between estimated and extracted hold slack on short
+       links; ``cts`` fixes only links predicted below minus this figure
+   * - hold target at ``route``
+     - 5 ps
+     - An ECO route moved slack by up to 7 ps on nets that it rerouted.
+       Hold cells are inserted on the SI side, so only the link's own last
+       branch is rerouted, and the target covers that shift
+   * - setup margin
+     - 5% of the period
+     - a hold cell must leave the slow-corner shift setup of its link and the
+       functional setup of the driving net's other loads above this
+   * - added area cap
+     - 2% of the standard-cell area, about 110 um2
+     - about 1,000 HB4xp67 cells (0.102 um2 each), so at most about 1,000
+       links may reach ``route``
+   * - run time
+     - ``place`` 3, ``cts`` 5, ``route`` 20 minutes
+     - one ECO detailed route at this size takes about 15 minutes
+
+CTS stage
+---------
+
+Clock arrival of every element at the fast and slow corners is read in
+shift mode, with the scan clock through every clock mux. A stage fails when
+its shift session leaves any SI pin, latch data pin or scan-out port
+unclocked, because such an endpoint would never be fixed and never be
+listed. Each sub-path is reordered by 2-opt, or-opt and swaps between
+sub-paths of the same group that keep both chain lengths, under a cost that
+adds to the wire term a penalty for each link whose sink is clocked later
+than its source by more than the source's clock-to-output delay less the
+hold margin. Latches stay where the sequence puts them and are re-created on
+the right leaf net where their source changed. Links whose predicted hold
+deficit is larger than the estimation error get their hold cells here, so
+that the stock router routes them. New and moved cells are legalized with
+every other cell locked.
+
+Route stage
+-----------
+
+1. Extract parasitics and time four mode and corner pairs in parallel
+   sessions: shift fast (hold), shift slow (setup), functional slow (setup)
+   and functional fast (hold).
+2. For each scan link whose hold slack is below the target, choose the
+   fewest cells from ``cells.hold`` whose fast-corner delay covers the
+   deficit. The link must keep its slow-corner shift setup margin, and the
+   driving net's other loads must keep their functional slow-corner setup
+   margin and fast-corner hold slack, both with the SI pin's load replaced by
+   the cell's. Ties go to the smaller area.
+3. Insert the cells on the SI side only, at the nearest legal sites away
+   from nets whose functional slack is within the margin.
+4. ECO route: incremental global route, the wires of the touched nets and of
+   the nets whose pins sit beside new cells destroyed, detailed route, fill.
+5. Re-extract and re-time. Each functional endpoint is compared with the
+   no-edit rerun, and the cells behind any endpoint that got worse are
+   removed and their links reported. A second round runs only for leftovers
+   and is reported as over the time budget.
+
+Judging the bars
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bar
+     - Judge
+   * - shift hold zero at the fast corner on scan paths, bar a listed few
+     - signoff timing in shift mode after extraction, 5% derate, endpoints at
+       SI pins, latch data pins and scan outputs
+   * - a lockup latch at every domain or edge change, every length within 2%
+       of the mean
+     - ``check`` and ``measure`` on the final netlist
+   * - scan-connection wirelength at least 10% below the baseline's
+     - ``measure`` on both final databases
+   * - functional setup and hold, DRC and overflow no worse than a rerun
+       with no edits
+     - signoff in fresh processes, against the empty-change ECO steps run on
+       the baseline's routed database; the same steps on the tool's own
+       routed database isolate the effect of ``route``
+   * - added cell area at most 2% of the baseline's standard-cell area
+     - the prefixed cells of all three change lists
+   * - functional logic equal to the baseline's with ``scan_en`` and
+       ``test_mode`` at 0
+     - signoff's equiv
+   * - added cells only on scan paths
+     - ``check --structure``
+   * - every chain shifts end to end in the SCANDEF's order
+     - ``shiftsim`` on the final netlist
+
+Netlist drop
+------------
+
+On a netlist drop, ``place`` takes the earlier SCANDEF and keeps its order
+wherever it still holds. Elements are matched by instance name first. The
+earlier netlist may also be given, and the elements left over are then
+matched by their connections to already matched elements, ports and macros;
+an ambiguous match is treated as a new element. Links whose two ends are
+matched and that stay within one group are kept as ORDERED pieces, and the
+rest is ordered as usual. This matching by connection is not built yet.
+
+Changes from the plan
+---------------------
+
+The following differ from the architecture as first planned:
+
+- A tool-owned entry buffer is put before every synchronizer's first stage
+  at ``place``. The plan froze the entry link from ``cts`` on, so a link
+  into a dont-touch stage that the clock tree skewed could never be
+  repaired, although one delay cell would repair it.
+- Functional timing, DRC and overflow are judged against the empty-change
+  ECO steps run on the baseline's routed database. A rerun on the tool's
+  own database already holds the edits of ``place`` and ``cts`` and would
+  hide their cost. The rerun on the tool's database is kept to isolate the
+  route stage.
+- The place stage may connect the unconnected SI pin of a dont-touch
+  element, since that connection is the stitching and no stage can stitch
+  the element otherwise.
