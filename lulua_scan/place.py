@@ -1,0 +1,1376 @@
+import math
+import random
+import re
+import time
+from collections import deque
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from . import changes as change_model
+from . import report as report_writer
+from . import scandef as scandef_model
+from .config import load as load_config
+from .errors import InputError
+from .liberty import default_cache_dir, expand_patterns, Library
+from .netlist import PORT, from_design_json
+from .scan import find_scan_design
+
+EPSILON = 1e-9
+
+
+# geometry
+
+class Geometry:
+    """Link cost: Manhattan distance plus the weighted detour around a macro
+    blockage that both L-shaped routes cross."""
+
+    def __init__(self, blockages, weight):
+        self.blockages = [tuple(box) for box in blockages]
+        self.weight = weight
+
+    def distance(self, first, second):
+        if first is None or second is None:
+            return 0.0
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    def detour(self, first, second):
+        if first is None or second is None:
+            return 0.0
+        total = 0.0
+        px, py = first
+        qx, qy = second
+        low_x, high_x = min(px, qx), max(px, qx)
+        low_y, high_y = min(py, qy), max(py, qy)
+        for x0, y0, x1, y1 in self.blockages:
+            if high_x <= x0 or low_x >= x1 or high_y <= y0 or low_y >= y1:
+                continue
+            horizontal_first = (_crosses_horizontal(py, px, qx, x0, y0, x1, y1)
+                                or _crosses_vertical(qx, py, qy, x0, y0, x1, y1))
+            if not horizontal_first:
+                continue
+            vertical_first = (_crosses_vertical(px, py, qy, x0, y0, x1, y1)
+                              or _crosses_horizontal(qy, px, qx, x0, y0, x1, y1))
+            if not vertical_first:
+                continue
+            options = []
+            if low_y <= y0 and high_y >= y1:
+                options.append(2 * max(0.0, low_x - x0))
+                options.append(2 * max(0.0, x1 - high_x))
+            if low_x <= x0 and high_x >= x1:
+                options.append(2 * max(0.0, low_y - y0))
+                options.append(2 * max(0.0, y1 - high_y))
+            if options:
+                total += min(options)
+        return total
+
+    def cost(self, first, second):
+        value = self.distance(first, second)
+        if self.weight and self.blockages:
+            value += self.weight * self.detour(first, second)
+        return value
+
+
+def _crosses_horizontal(y, xa, xb, x0, y0, x1, y1):
+    return y0 < y < y1 and min(xa, xb) < x1 and max(xa, xb) > x0
+
+
+def _crosses_vertical(x, ya, yb, x0, y0, x1, y1):
+    return x0 < x < x1 and min(ya, yb) < y1 and max(ya, yb) > y0
+
+
+class Grid:
+
+    def __init__(self, points, ids=None):
+        ids = list(range(len(points))) if ids is None else list(ids)
+        self.points = {}
+        xs = [points[index][0] for index in range(len(points))]
+        ys = [points[index][1] for index in range(len(points))]
+        width = (max(xs) - min(xs)) if xs else 1.0
+        height = (max(ys) - min(ys)) if ys else 1.0
+        count = max(1, len(points))
+        # at most about 64 buckets a side, also for points on one line
+        self.size = max(math.sqrt(width * height / count) * 2.0, max(width, height) / 64.0, 1e-3)
+        self.origin = (min(xs) if xs else 0.0, min(ys) if ys else 0.0)
+        self.buckets = {}
+        for index, point in zip(ids, points):
+            self.add(index, point)
+        keys = list(self.buckets) or [(0, 0)]
+        self.extent = (min(key[0] for key in keys), min(key[1] for key in keys),
+                       max(key[0] for key in keys), max(key[1] for key in keys))
+
+    def key(self, point):
+        return (int((point[0] - self.origin[0]) // self.size), int((point[1] - self.origin[1]) // self.size))
+
+    def add(self, index, point):
+        self.points[index] = point
+        self.buckets.setdefault(self.key(point), []).append(index)
+
+    def remove(self, index):
+        point = self.points.pop(index)
+        bucket = self.buckets[self.key(point)]
+        bucket.remove(index)
+        if not bucket:
+            del self.buckets[self.key(point)]
+
+    def __len__(self):
+        return len(self.points)
+
+    def nearest(self, point, count=1, exclude=()):
+        if not self.points:
+            return []
+        cx, cy = self.key(point)
+        x0, y0, x1, y1 = self.extent
+        radius = max(0, x0 - cx, cx - x1, y0 - cy, cy - y1)
+        last = max(abs(cx - x0), abs(x1 - cx), abs(cy - y0), abs(y1 - cy))
+        found = []
+        buckets = self.buckets
+        while radius <= last:
+            for key in _ring(cx, cy, radius, self.extent):
+                bucket = buckets.get(key)
+                if not bucket:
+                    continue
+                for index in bucket:
+                    if index in exclude:
+                        continue
+                    other = self.points[index]
+                    found.append((abs(other[0] - point[0]) + abs(other[1] - point[1]), index))
+            if len(found) >= count:
+                found.sort()
+                # every point outside the searched square is at least this far
+                if found[count - 1][0] <= radius * self.size:
+                    return [index for _, index in found[:count]]
+            radius += 1
+        found.sort()
+        return [index for _, index in found[:count]]
+
+
+def _ring(cx, cy, radius, extent):
+    x0, y0, x1, y1 = extent
+    if radius == 0:
+        yield (cx, cy)
+        return
+    low_x, high_x = max(cx - radius, x0), min(cx + radius, x1)
+    for y in (cy - radius, cy + radius):
+        if y0 <= y <= y1:
+            for x in range(low_x, high_x + 1):
+                yield (x, y)
+    low_y, high_y = max(cy - radius + 1, y0), min(cy + radius - 1, y1)
+    for x in (cx - radius, cx + radius):
+        if x0 <= x <= x1:
+            for y in range(low_y, high_y + 1):
+                yield (x, y)
+
+
+# units, sub-paths and chains
+
+@dataclass
+class Part:
+    members: list
+    segment: int | None = None
+    kept: bool = False
+
+
+@dataclass
+class Unit:
+    """A free element, a synchronizer segment, or a stretch kept from an
+    earlier order, which moves as one and keeps its direction."""
+
+    parts: list
+    group: str
+    points: dict
+
+    @property
+    def members(self):
+        return [name for part in self.parts for name in part.members]
+
+    @property
+    def bits(self):
+        return sum(len(part.members) for part in self.parts)
+
+    @property
+    def fixed(self):
+        return len(self.parts) > 1 or self.parts[0].segment is not None or self.parts[0].kept
+
+    @property
+    def first(self):
+        return self.points[self.parts[0].members[0]]
+
+    @property
+    def last(self):
+        return self.points[self.parts[-1].members[-1]]
+
+    @property
+    def center(self):
+        points = [self.points[name] for name in self.members if self.points[name] is not None]
+        if not points:
+            return (0.0, 0.0)
+        return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+    def split(self, count):
+        """Head and tail of a kept stretch, the head as close to count bits as
+        a cut outside every segment allows; None when no cut fits."""
+        best = 0
+        position = 0
+        for index, part in enumerate(self.parts):
+            if part.segment is None:
+                for offset in range(1, len(part.members)):
+                    if position + offset <= count:
+                        best = max(best, position + offset)
+            position += len(part.members)
+            if 0 < position <= count and index + 1 < len(self.parts):
+                best = max(best, position)
+        if best == 0:
+            return None
+        head, tail = [], []
+        position = 0
+        for part in self.parts:
+            size = len(part.members)
+            if position + size <= best:
+                head.append(part)
+            elif position >= best:
+                tail.append(part)
+            else:
+                cut = best - position
+                head.append(Part(part.members[:cut], None, True))
+                tail.append(Part(part.members[cut:], None, True))
+            position += size
+        return _unit(head, self.group, self.points), _unit(tail, self.group, self.points)
+
+
+def _unit(parts, group, points):
+    if len(parts) == 1 and parts[0].segment is None and len(parts[0].members) == 1:
+        parts = [Part(parts[0].members, None, False)]
+    return Unit(parts, group, points)
+
+
+@dataclass
+class SubPath:
+    group: str
+    units: list
+
+
+@dataclass
+class Latch:
+    name: str
+    master: str
+    source: str
+    sink: str
+    leaf_net: str
+    leaf_polarity: int
+    phase: str
+    transparent: str
+    location: tuple
+    output_net: str
+
+
+@dataclass
+class EntryBuffer:
+    name: str
+    master: str
+    stage: str
+    segment: int
+    location: tuple
+    output_net: str
+
+
+@dataclass
+class Link:
+    chain: str
+    source: str
+    sink: str
+    cells: list
+    length: float
+
+
+@dataclass
+class Chain:
+    index: int
+    name: str
+    scan_in: str
+    scan_out: str
+    subpaths: list
+    elements: list = field(default_factory=list)
+    latches: list = field(default_factory=list)
+    wirelength: float = 0.0
+
+    @property
+    def bits(self):
+        return len(self.elements)
+
+    @property
+    def groups(self):
+        return [subpath.group for subpath in self.subpaths]
+
+
+@dataclass
+class PlaceResult:
+    design: object
+    chains: list
+    latches: list
+    entry_buffers: list
+    links: list
+    changes: object
+    scandef: object
+    timings: dict
+
+
+# ordering
+
+class _PathOrder:
+    """An open path over nodes whose first and last are fixed, improved by
+    2-opt and or-opt moves on candidate lists. A node with distinct entry and
+    exit points (a segment) keeps its direction."""
+
+    def __init__(self, entries, exits, directional, geometry, neighbours, rng):
+        self.entries = entries
+        self.exits = exits
+        self.directional = directional
+        self.geometry = geometry
+        self.neighbours = neighbours
+        self.rng = rng
+        self.count = len(entries)
+        self.cache = {}
+
+    def cost(self, first, second):
+        key = first * self.count + second
+        value = self.cache.get(key)
+        if value is None:
+            value = self.geometry.cost(self.exits[first], self.entries[second])
+            self.cache[key] = value
+        return value
+
+    def initial(self):
+        movable = list(range(1, self.count - 1))
+        if not movable:
+            return list(range(self.count))
+        points = [self.entries[index] or (0.0, 0.0) for index in movable]
+        grid = Grid(points, movable)
+        tour = [0]
+        current = self.exits[0]
+        while len(grid):
+            if current is None:
+                current = grid.points[min(grid.points)]
+            nearest = grid.nearest(current, 1)[0]
+            grid.remove(nearest)
+            tour.append(nearest)
+            current = self.exits[nearest]
+        tour.append(self.count - 1)
+        return tour
+
+    def candidates(self):
+        movable = list(range(1, self.count - 1))
+        result = {}
+        if not movable:
+            return result
+        centers = []
+        for index in movable:
+            entry = self.entries[index] or (0.0, 0.0)
+            exit_ = self.exits[index] or entry
+            centers.append(((entry[0] + exit_[0]) / 2, (entry[1] + exit_[1]) / 2))
+        grid = Grid(centers, movable)
+        size = min(self.neighbours, len(movable) - 1)
+        for index, center in zip(movable, centers):
+            result[index] = grid.nearest(center, size, exclude={index}) if size > 0 else []
+        # the fixed ends take part as anchors of moves
+        for end in (0, self.count - 1):
+            point = self.exits[end] if end == 0 else self.entries[end]
+            result[end] = grid.nearest(point, min(self.neighbours, len(movable))) if point is not None else []
+        return result
+
+    def improve(self, tour):
+        count = len(tour)
+        if count <= 3:
+            return tour
+        neighbours = self.candidates()
+        position = [0] * self.count
+        for index, node in enumerate(tour):
+            position[node] = index
+        directional = [node for node in range(self.count) if self.directional[node]]
+        order = list(range(self.count))
+        self.rng.shuffle(order)
+        queue = deque(order)
+        queued = [True] * self.count
+
+        def push(*nodes):
+            for node in nodes:
+                if not queued[node]:
+                    queued[node] = True
+                    queue.append(node)
+
+        def reversible(low, high):
+            return not any(low <= position[node] <= high for node in directional)
+
+        def reverse(low, high):
+            tour[low:high + 1] = tour[low:high + 1][::-1]
+            for index in range(low, high + 1):
+                position[tour[index]] = index
+
+        cost = self.cost
+        while queue:
+            node = queue.popleft()
+            queued[node] = False
+            moved = self._two_opt(node, tour, position, neighbours, cost, reversible, reverse, push)
+            if not moved:
+                moved = self._or_opt(node, tour, position, neighbours, cost, push)
+            if moved:
+                push(node)
+        return tour
+
+    def _two_opt(self, node, tour, position, neighbours, cost, reversible, reverse, push):
+        last = len(tour) - 1
+        i = position[node]
+        for other in neighbours.get(node, ()):
+            j = position[other]
+
+            # new links node-other and their successors
+            low, high = min(i, j), max(i, j)
+            if high - low > 1 and high < last:
+                first, second = tour[low], tour[high]
+                successor, after = tour[low + 1], tour[high + 1]
+                delta = cost(first, second) + cost(successor, after) - cost(first, successor) - cost(second, after)
+                if delta < -EPSILON and reversible(low + 1, high):
+                    reverse(low + 1, high)
+                    push(other, successor, after)
+                    return True
+
+            # new links node-other and their predecessors
+            if high - low > 1 and low >= 1:
+                first, second = tour[low], tour[high]
+                before, previous = tour[low - 1], tour[high - 1]
+                delta = cost(before, previous) + cost(first, second) - cost(before, first) - cost(previous, second)
+                if delta < -EPSILON and reversible(low, high - 1):
+                    reverse(low, high - 1)
+                    push(other, before, previous)
+                    return True
+        return False
+
+    def _or_opt(self, node, tour, position, neighbours, cost, push):
+        last = len(tour) - 1
+        start = position[node]
+        if start < 1 or start > last - 1:
+            return False
+        for length in (1, 2, 3):
+            end = start + length - 1
+            if end > last - 1:
+                break
+            segment = tour[start:end + 1]
+            head, tail = segment[0], segment[-1]
+            before, after = tour[start - 1], tour[end + 1]
+            gain = cost(before, head) + cost(tail, after) - cost(before, after)
+            if gain <= EPSILON:
+                continue
+            flip = not any(self.directional[item] for item in segment)
+            targets = set(neighbours.get(head, ())) | set(neighbours.get(tail, ()))
+            best = None
+            for target in sorted(targets):
+                k = position[target]
+                for left in (k - 1, k):
+                    if left < 0 or left + 1 > last:
+                        continue
+                    if start - 1 <= left <= end:
+                        continue
+                    x, y = tour[left], tour[left + 1]
+                    base = cost(x, y)
+                    forward = cost(x, head) + cost(tail, y) - base
+                    if forward - gain < -EPSILON and (best is None or forward - gain < best[0]):
+                        best = (forward - gain, left, False)
+                    if flip and length > 1:
+                        backward = cost(x, tail) + cost(head, y) - base
+                        if backward - gain < -EPSILON and (best is None or backward - gain < best[0]):
+                            best = (backward - gain, left, True)
+            if best is not None:
+                _, left, flipped = best
+                x, y = tour[left], tour[left + 1]
+                moved = segment[::-1] if flipped else segment
+                remaining = tour[:start] + tour[end + 1:]
+                insert_at = remaining.index(x) + 1
+                tour[:] = remaining[:insert_at] + moved + remaining[insert_at:]
+                for index, item in enumerate(tour):
+                    position[item] = index
+                push(before, after, x, y, head, tail)
+                return True
+        return False
+
+
+def order_path(start, end, units, geometry, neighbours, rng):
+    """Order units as an open path from start to end. start and end are a
+    fixed Unit, a point, or None for a free end."""
+    entries, exits, directional = [], [], []
+
+    def add(item):
+        if isinstance(item, Unit):
+            entries.append(item.first)
+            exits.append(item.last)
+            directional.append(item.fixed and item.bits > 1)
+        else:
+            entries.append(item)
+            exits.append(item)
+            directional.append(False)
+
+    add(start)
+    for unit in units:
+        add(unit)
+    add(end)
+    order = _PathOrder(entries, exits, directional, geometry, neighbours, rng)
+    tour = order.improve(order.initial())
+    return [units[index - 1] for index in tour[1:-1]]
+
+
+# partition
+
+def chain_sizes(group_sizes, chains):
+    """Bits of each chain, each floor(T/N) or ceil(T/N). The chains that take
+    the extra bit are chosen so that as many cuts as possible fall on group
+    boundaries, because each such cut saves a lockup latch."""
+    total = sum(group_sizes)
+    base, extra = divmod(total, chains)
+    boundaries = set()
+    position = 0
+    for size in group_sizes[:-1]:
+        position += size
+        boundaries.add(position)
+    # most cuts on boundaries, by cut and extra bits used
+    best = [[-1] * (extra + 1) for _ in range(chains + 1)]
+    choice = [[None] * (extra + 1) for _ in range(chains + 1)]
+    best[0][0] = 0
+    for v in range(chains):
+        for used in range(extra + 1):
+            if best[v][used] < 0:
+                continue
+            for take in (1, 0):
+                after = used + take
+                if after > extra:
+                    continue
+                cut = (v + 1) * base + after
+                score = best[v][used] + (1 if v + 1 < chains and cut in boundaries else 0)
+                if score > best[v + 1][after]:
+                    best[v + 1][after] = score
+                    choice[v + 1][after] = take
+    sizes = []
+    used = extra
+    for v in range(chains, 0, -1):
+        take = choice[v][used]
+        sizes.append(base + take)
+        used -= take
+    return sizes[::-1]
+
+
+def group_shares(group_order, group_sizes, sizes):
+    shares = [[] for _ in sizes]
+    chain = 0
+    left = sizes[0]
+    for group, size in zip(group_order, group_sizes):
+        remaining = size
+        while remaining > 0:
+            while left == 0:
+                chain += 1
+                left = sizes[chain]
+            take = min(left, remaining)
+            shares[chain].append((group, take))
+            left -= take
+            remaining -= take
+    return shares
+
+
+def _centroid(units):
+    if not units:
+        return None
+    x = sum(unit.center[0] * unit.bits for unit in units)
+    y = sum(unit.center[1] * unit.bits for unit in units)
+    bits = sum(unit.bits for unit in units)
+    return (x / bits, y / bits)
+
+
+def bisect(units, demands, anchors):
+    """Split units among chains by recursive bisection along the longer side
+    of their bounding box. demands lists (chain, bits) in sequence order;
+    anchors maps a chain to the centroid of its previous region, used to turn
+    each split towards it."""
+    if len(demands) == 1:
+        return {demands[0][0]: list(units)}
+    half = len(demands) // 2
+    low_demands, high_demands = demands[:half], demands[half:]
+    xs = [unit.center[0] for unit in units]
+    ys = [unit.center[1] for unit in units]
+    axis = 0 if (max(xs) - min(xs)) >= (max(ys) - min(ys)) else 1
+    ordered = sorted(units, key=lambda unit: (unit.center[axis], unit.center[1 - axis], unit.members[0]))
+
+    def split(first_bits):
+        first, second = [], []
+        left = first_bits
+        for unit in ordered:
+            if unit.bits <= left:
+                first.append(unit)
+                left -= unit.bits
+            else:
+                second.append(unit)
+        # a kept stretch is cut when whole units cannot make the count
+        while left > 0:
+            candidates = [unit for unit in second if unit.bits > left and unit.split(left)]
+            if not candidates:
+                break
+            unit = candidates[0]
+            head, tail = unit.split(left)
+            second[second.index(unit)] = tail
+            first.append(head)
+            left -= head.bits
+        return first, second
+
+    def pull(side_demands, side_units):
+        center = _centroid(side_units)
+        total = 0.0
+        for chain, _ in side_demands:
+            anchor = anchors.get(chain)
+            if anchor is not None and center is not None:
+                total += abs(anchor[0] - center[0]) + abs(anchor[1] - center[1])
+        return total
+
+    low_bits = sum(bits for _, bits in low_demands)
+    high_bits = sum(bits for _, bits in high_demands)
+    low_first, low_second = split(low_bits)
+    high_first, high_second = split(high_bits)
+    # turned round when that brings chains nearer their previous regions
+    straight = pull(low_demands, low_first) + pull(high_demands, low_second)
+    turned = pull(high_demands, high_first) + pull(low_demands, high_second)
+    if turned < straight - EPSILON:
+        parts = (high_first, high_demands), (high_second, low_demands)
+    else:
+        parts = (low_first, low_demands), (low_second, high_demands)
+    result = {}
+    for part_units, part_demands in parts:
+        if part_units:
+            result.update(bisect(part_units, part_demands, anchors))
+        else:
+            result.update({chain: [] for chain, _ in part_demands})
+    return result
+
+
+def assign(costs):
+    """Minimum-cost perfect assignment of rows to columns (Hungarian method).
+    Returns the column of each row."""
+    size = len(costs)
+    infinity = float("inf")
+    u = [0.0] * (size + 1)
+    v = [0.0] * (size + 1)
+    match = [0] * (size + 1)
+    way = [0] * (size + 1)
+    for row in range(1, size + 1):
+        match[0] = row
+        column = 0
+        minimum = [infinity] * (size + 1)
+        used = [False] * (size + 1)
+        while True:
+            used[column] = True
+            current = match[column]
+            delta = infinity
+            next_column = 0
+            for candidate in range(1, size + 1):
+                if used[candidate]:
+                    continue
+                value = costs[current - 1][candidate - 1] - u[current] - v[candidate]
+                if value < minimum[candidate] - EPSILON:
+                    minimum[candidate] = value
+                    way[candidate] = column
+                if minimum[candidate] < delta - EPSILON:
+                    delta = minimum[candidate]
+                    next_column = candidate
+            for candidate in range(size + 1):
+                if used[candidate]:
+                    u[match[candidate]] += delta
+                    v[candidate] -= delta
+                else:
+                    minimum[candidate] -= delta
+            column = next_column
+            if match[column] == 0:
+                break
+        while True:
+            previous = way[column]
+            match[column] = match[previous]
+            column = previous
+            if column == 0:
+                break
+    result = [0] * size
+    for column in range(1, size + 1):
+        result[match[column] - 1] = column - 1
+    return result
+
+
+def _nearest_distance(point, units, geometry, use_entry):
+    if point is None or not units:
+        return 0.0
+    return min(geometry.distance(point, unit.first if use_entry else unit.last) for unit in units)
+
+
+def _closest_pair(sources, sinks, avoid_source):
+    """(source unit, sink unit) at the least Manhattan distance from a
+    source's exit to a sink's entry."""
+    candidates = [unit for unit in sources if unit is not avoid_source] or list(sources)
+    grid = Grid([unit.first or (0.0, 0.0) for unit in sinks])
+    best = None
+    for unit in candidates:
+        point = unit.last or (0.0, 0.0)
+        index = grid.nearest(point, 1)[0]
+        other = sinks[index].first or (0.0, 0.0)
+        distance = abs(point[0] - other[0]) + abs(point[1] - other[1])
+        key = (distance, unit.members[0], sinks[index].members[0])
+        if best is None or key < best[0]:
+            best = (key, unit, sinks[index])
+    return best[1], best[2]
+
+
+# earlier order
+
+def earlier_chains(scandef, design, netlist, config):
+    """The chains of an earlier SCANDEF, checked against the configured ports
+    and the scan elements. Instances that no longer exist are left to the
+    caller, because a netlist drop renames some of them."""
+    chains = {}
+    seen = set()
+    for name, pieces in scandef.chains().items():
+        match = re.fullmatch(r"chain(\d+)", name)
+        if not match or int(match.group(1)) >= len(config.scan_in):
+            raise InputError(name, "SCANDEF chain name matches no scan-in port of the configuration")
+        index = int(match.group(1))
+        if pieces[0].start != (scandef_model.PIN, config.scan_in[index]):
+            raise InputError(pieces[0].name, f"SCANDEF chain does not start at scan-in port {config.scan_in[index]}")
+        if pieces[-1].stop != (scandef_model.PIN, config.scan_out[index]):
+            raise InputError(pieces[-1].name, f"SCANDEF chain does not stop at scan-out port {config.scan_out[index]}")
+        for piece in pieces:
+            for entry in piece.entries:
+                if entry.instance in seen:
+                    raise InputError(entry.instance, "SCANDEF lists the element twice")
+                seen.add(entry.instance)
+                if entry.instance in netlist.instances and entry.instance not in design.elements:
+                    raise InputError(entry.instance, "SCANDEF element is not a scan element of the netlist")
+        chains[index] = pieces
+    return chains
+
+
+def build_units(design, points, earlier_pieces, earlier_chain):
+    """Units of every group. With an earlier order, each stretch of it whose
+    links join matched elements of one group becomes one kept unit."""
+    elements = design.elements
+    atoms = {}
+    atom_parts = {}
+    for segment in design.segments:
+        key = ("segment", segment.index)
+        atom_parts[key] = Part(list(segment.stages), segment.index, False)
+        for stage in segment.stages:
+            atoms[stage] = key
+    for name in sorted(elements):
+        if name not in atoms:
+            atoms[name] = ("element", name)
+            atom_parts[atoms[name]] = Part([name])
+
+    composites = []
+    used = set()
+
+    def close(current):
+        if len(current) > 1:
+            composites.append(list(current))
+        current.clear()
+
+    for index in sorted(earlier_pieces or {}):
+        current = []
+        previous = None
+        for piece in earlier_pieces[index]:
+            for entry in piece.entries:
+                instance = entry.instance
+                if instance not in elements:
+                    close(current)
+                    previous = None
+                    continue
+                earlier_chain[instance] = index
+                key = atoms[instance]
+                if previous is not None and atoms[previous[0]] == key:
+                    previous = (instance, piece.partition)
+                    continue
+                part = atom_parts[key]
+                linked = (
+                    previous is not None and current
+                    and previous[1] == piece.partition
+                    and elements[previous[0]].group == elements[instance].group
+                    and atom_parts[atoms[previous[0]]].members[-1] == previous[0]
+                    and part.members[0] == instance
+                    and key not in used
+                )
+                if not linked:
+                    close(current)
+                if key in used or part.members[0] != instance:
+                    previous = None
+                    continue
+                current.append(key)
+                used.add(key)
+                previous = (instance, piece.partition)
+        close(current)
+
+    units_by_group = {name: [] for name in design.groups}
+    for keys in composites:
+        parts = []
+        for key in keys:
+            part = atom_parts[key]
+            if part.segment is None and parts and parts[-1].segment is None:
+                parts[-1].members.extend(part.members)
+            elif part.segment is None:
+                parts.append(Part(list(part.members), None, True))
+            else:
+                parts.append(part)
+        group = elements[parts[0].members[0]].group
+        units_by_group[group].append(Unit(parts, group, points))
+    in_composite = {key for keys in composites for key in keys}
+    for key in sorted(atom_parts, key=lambda item: atom_parts[item].members[0]):
+        if key in in_composite:
+            continue
+        part = atom_parts[key]
+        group = elements[part.members[0]].group
+        units_by_group[group].append(Unit([part], group, points))
+    return units_by_group
+
+
+# the stage
+
+def _pin_point(netlist, name):
+    instance = netlist.instances[name]
+    return instance.center()
+
+
+def _port_point(netlist, name):
+    port = netlist.ports[name]
+    return tuple(port.location) if port.location is not None else None
+
+
+def _check_inputs(netlist, library, config):
+    for name in [config.scan_enable, config.test_mode, config.scan_clock] + config.scan_in + config.scan_out:
+        if name not in netlist.ports:
+            raise InputError(name, "scan port named in the configuration is missing from the database")
+    for name in config.scan_in:
+        if netlist.ports[name].direction != "input":
+            raise InputError(name, "scan-in port is not an input")
+    for name in config.scan_out:
+        if netlist.ports[name].direction != "output":
+            raise InputError(name, "scan-out port is not an output")
+    for key, master, phase in (("cells.lockup_high", config.lockup_high, "high"),
+                               ("cells.lockup_low", config.lockup_low, "low")):
+        cell = library.cell(master)
+        if cell is None or cell.kind != "latch" or cell.latch.data_pin is None or cell.latch.output_pin is None:
+            raise InputError(master, f"{key} is not a latch in the Liberty files")
+        if cell.latch.transparent != phase:
+            raise InputError(master, f"{key} is transparent while its clock is {cell.latch.transparent}, not {phase}")
+        if cell.latch.polarity != 0:
+            raise InputError(master, f"{key} inverts its data")
+    cell = library.cell(config.entry_buffer)
+    if cell is None or cell.kind != "buffer":
+        raise InputError(config.entry_buffer, "cells.entry_buffer is not a buffer in the Liberty files")
+    for name in netlist.instances:
+        if name.startswith(config.prefix):
+            raise InputError(name, "input already holds an instance with the reserved prefix")
+    for name in netlist.nets:
+        if name.startswith(config.prefix):
+            raise InputError(name, "input already holds a net with the reserved prefix")
+
+
+def _width(library, master, netlist):
+    cell = library.cell(master)
+    height = (netlist.site or {}).get("height") or 0.27
+    return cell.area / height if cell and height else 0.0
+
+
+def _clamp(netlist, x, y, width, height):
+    if netlist.core:
+        x0, y0, x1, y1 = netlist.core
+        x = min(max(x, x0), max(x0, x1 - width))
+        y = min(max(y, y0), max(y0, y1 - height))
+    return x, y
+
+
+def _beside(netlist, library, reference, master, after):
+    instance = netlist.instances[reference]
+    width = _width(library, master, netlist)
+    height = (netlist.site or {}).get("height") or 0.27
+    if instance.location is None:
+        return (0.0, 0.0)
+    x, y = instance.location
+    if after:
+        x += (instance.size or (0.0, 0.0))[0]
+    else:
+        x -= width
+    return _clamp(netlist, x, y, width, height)
+
+
+def _to_dbu(netlist, point):
+    return (round(point[0] * netlist.dbu_per_micron), round(point[1] * netlist.dbu_per_micron))
+
+
+def _traces_to_port(netlist, library, net_name, port):
+    for _ in range(64):
+        net = netlist.nets.get(net_name)
+        if net is None or len(net.drivers) != 1:
+            return False
+        driver = net.drivers[0]
+        if driver[0] == PORT:
+            return driver[1] == port
+        cell = library.cell(netlist.instances[driver[0]].master)
+        if cell is None or cell.kind != "buffer":
+            return False
+        net_name = netlist.instances[driver[0]].pins.get(cell.input_pin)
+        if net_name is None:
+            return False
+    return False
+
+
+def place(netlist, library, config, earlier=None, clock=time.perf_counter):
+    timings = {}
+    started = clock()
+    netlist.connect_terminals(library)
+    _check_inputs(netlist, library, config)
+    design = find_scan_design(netlist, library, config)
+    elements = design.elements
+    if not elements:
+        raise InputError(config.top, "design has no scan elements")
+    timings["scan_elements_s"] = clock() - started
+
+    geometry = Geometry(netlist.blockages, config.detour_weight)
+    rng = random.Random(config.seed)
+
+    points = {name: _pin_point(netlist, name) for name in elements}
+    earlier_chain = {}
+    earlier_pieces = earlier_chains(earlier, design, netlist, config) if earlier is not None else None
+    units_by_group = build_units(design, points, earlier_pieces, earlier_chain)
+
+    # group order and cut
+    group_order = design.group_order()
+    group_sizes = [sum(unit.bits for unit in units_by_group[name]) for name in group_order]
+    chain_count = len(config.scan_in)
+    total = sum(group_sizes)
+    if total < chain_count:
+        raise InputError(config.top, f"{total} scan elements cannot fill {chain_count} chains")
+    sizes = chain_sizes(group_sizes, chain_count)
+    shares = group_shares(group_order, group_sizes, sizes)
+
+    # split each group among its chains
+    regions = [dict() for _ in range(chain_count)]
+    previous_centroid = {}
+    for group in group_order:
+        demands = [(chain, bits) for chain in range(chain_count) for name, bits in shares[chain] if name == group]
+        anchors = {chain: previous_centroid[chain] for chain, _ in demands if chain in previous_centroid}
+        split = bisect(units_by_group[group], demands, anchors)
+        for chain, units in split.items():
+            regions[chain][group] = units
+            if units:
+                previous_centroid[chain] = _centroid(units)
+    timings["partition_s"] = clock() - started
+
+    # chains to port pairs
+    # a chain that holds most of an earlier chain's elements keeps its ports
+    keep_weight = 0.0
+    if earlier_chain and netlist.die:
+        keep_weight = 10.0 * (abs(netlist.die[2] - netlist.die[0]) + abs(netlist.die[3] - netlist.die[1]))
+    costs = []
+    for chain in range(chain_count):
+        first_group = shares[chain][0][0]
+        last_group = shares[chain][-1][0]
+        held = {}
+        for units in regions[chain].values():
+            for unit in units:
+                for name in unit.members:
+                    if name in earlier_chain:
+                        held[earlier_chain[name]] = held.get(earlier_chain[name], 0) + 1
+        row = []
+        for port in range(chain_count):
+            row.append(
+                _nearest_distance(_port_point(netlist, config.scan_in[port]), regions[chain][first_group], geometry, True)
+                + _nearest_distance(_port_point(netlist, config.scan_out[port]), regions[chain][last_group], geometry, False)
+                - keep_weight * held.get(port, 0)
+            )
+        costs.append(row)
+    ports = assign(costs)
+
+    chains = []
+    for chain in range(chain_count):
+        port = ports[chain]
+        subpaths = [SubPath(group, regions[chain][group]) for group, _ in shares[chain] if regions[chain][group]]
+        chains.append(Chain(port, f"chain{port}", config.scan_in[port], config.scan_out[port], subpaths))
+    chains.sort(key=lambda item: item.index)
+
+    # order every sub-path between its ends
+    for chain in chains:
+        start = _port_point(netlist, chain.scan_in)
+        ends = []
+        entry_unit = None
+        for position, subpath in enumerate(chain.subpaths):
+            if position + 1 < len(chain.subpaths):
+                source, sink = _closest_pair(subpath.units, chain.subpaths[position + 1].units, entry_unit)
+                ends.append((entry_unit, source))
+                entry_unit = sink
+            else:
+                ends.append((entry_unit, None))
+        for position, subpath in enumerate(chain.subpaths):
+            first_unit, last_unit = ends[position]
+            first = first_unit if first_unit is not None else start
+            last = last_unit if last_unit is not None else _port_point(netlist, chain.scan_out)
+            middle = [unit for unit in subpath.units if unit is not first_unit and unit is not last_unit]
+            ordered = order_path(first, last, middle, geometry, config.neighbours, rng)
+            if first_unit is not None:
+                ordered.insert(0, first_unit)
+            if last_unit is not None and last_unit is not first_unit:
+                ordered.append(last_unit)
+            subpath.units = ordered
+        for subpath in chain.subpaths:
+            for unit in subpath.units:
+                chain.elements.extend(unit.members)
+    timings["ordering_s"] = clock() - started
+
+    result = _stitch(netlist, library, config, design, chains, geometry)
+    result.timings = timings
+    return result
+
+
+def _stitch(netlist, library, config, design, chains, geometry):
+    elements = design.elements
+    prefix = config.prefix
+    changes = change_model.ChangeList("place")
+    latches = []
+    entry_buffers = []
+    links = []
+    pieces = []
+    segment_units = {}
+    for segment in design.segments:
+        segment_units[segment.stages[0]] = segment
+
+    def net_of(instance, pin):
+        return netlist.instances[instance].pins.get(pin)
+
+    # scan enable
+    enable_net = netlist.ports[config.scan_enable].net
+    if enable_net is None:
+        enable_net = f"{prefix}{config.scan_enable}"
+        changes.add_net(enable_net)
+        changes.connect(PORT, config.scan_enable, enable_net)
+    for name in sorted(elements):
+        element = elements[name]
+        current = net_of(name, element.enable_pin)
+        if current is None:
+            changes.connect(name, element.enable_pin, enable_net)
+        elif current != enable_net and not _traces_to_port(netlist, library, current, config.scan_enable):
+            raise InputError(f"{name}/{element.enable_pin}", "scan-enable pin is connected to a net other than the scan-enable port")
+
+    def connect_input(instance, pin, net):
+        current = net_of(instance, pin)
+        if current == net:
+            return
+        if current is not None:
+            changes.disconnect(instance, pin)
+        changes.connect(instance, pin, net)
+
+    scan_in_pins = set()
+    for chain in chains:
+        port_net = netlist.ports[chain.scan_in].net
+        if port_net is None:
+            port_net = f"{prefix}{chain.name}_in"
+            changes.add_net(port_net)
+            changes.connect(PORT, chain.scan_in, port_net)
+        driver_net = port_net
+        source_label = chain.scan_in
+        source_point = _port_point(netlist, chain.scan_in)
+        link_cells = []
+        link_length = 0.0
+        previous_element = None
+        runs = []
+        latch_count = 0
+
+        for position, subpath in enumerate(chain.subpaths):
+            if position > 0:
+                source = elements[previous_element]
+                sink = elements[subpath.units[0].members[0]]
+                latch = _make_latch(netlist, library, config, chain, latch_count, source, sink)
+                latch_count += 1
+                latches.append(latch)
+                chain.latches.append(latch.name)
+                x, y = _to_dbu(netlist, latch.location)
+                changes.add_instance(latch.name, latch.master, x, y)
+                changes.add_net(latch.output_net)
+                cell = library.cell(latch.master)
+                changes.connect(latch.name, cell.latch.data_pin, driver_net)
+                changes.connect(latch.name, cell.latch.enable_pin, latch.leaf_net)
+                changes.connect(latch.name, cell.latch.output_pin, latch.output_net)
+                point = _center_at(netlist, library, latch.master, latch.location)
+                link_length += geometry.cost(source_point, point)
+                source_point = point
+                link_cells.append(latch.name)
+                driver_net = latch.output_net
+                runs.append(("latch", latch.name, cell.latch.data_pin, cell.latch.output_pin))
+
+            current_run = None
+            for unit in subpath.units:
+                for part in unit.parts:
+                    if part.segment is not None:
+                        segment = segment_units[part.members[0]]
+                        buffer = _make_entry_buffer(netlist, library, config, segment)
+                        entry_buffers.append(buffer)
+                        x, y = _to_dbu(netlist, buffer.location)
+                        changes.add_instance(buffer.name, buffer.master, x, y)
+                        changes.add_net(buffer.output_net)
+                        cell = library.cell(buffer.master)
+                        changes.connect(buffer.name, cell.input_pin, driver_net)
+                        changes.connect(buffer.name, cell.output_pin, buffer.output_net)
+                        point = _center_at(netlist, library, buffer.master, buffer.location)
+                        link_length += geometry.cost(source_point, point)
+                        source_point = point
+                        link_cells.append(buffer.name)
+                        driver_net = buffer.output_net
+                        runs.append(("buffer", buffer.name, cell.input_pin, cell.output_pin))
+                    if part.segment is not None or part.kept:
+                        current_run = ["ordered", subpath.group, []]
+                        runs.append(current_run)
+                    elif current_run is None or current_run[0] != "floating":
+                        current_run = ["floating", subpath.group, []]
+                        runs.append(current_run)
+                    for name in part.members:
+                        element = elements[name]
+                        point = _pin_point(netlist, name)
+                        link_length += geometry.cost(source_point, point)
+                        links.append(Link(chain.name, source_label, f"{name}/{element.scan_in_pin}", list(link_cells), link_length))
+                        scan_in_pins.add((name, element.scan_in_pin))
+                        connect_input(name, element.scan_in_pin, driver_net)
+                        output_net = net_of(name, element.output_pin)
+                        if output_net is None:
+                            output_net = f"{prefix}{chain.name}_{len(links)}_so"
+                            changes.add_net(output_net)
+                            changes.connect(name, element.output_pin, output_net)
+                        driver_net = output_net
+                        source_label = f"{name}/{element.output_pin}"
+                        source_point = point
+                        link_cells = []
+                        link_length = 0.0
+                        previous_element = name
+                        current_run[2].append(name)
+                    if part.segment is not None or part.kept:
+                        current_run = None
+
+        link_length += geometry.cost(source_point, _port_point(netlist, chain.scan_out))
+        links.append(Link(chain.name, source_label, chain.scan_out, list(link_cells), link_length))
+        _connect_scan_out(netlist, library, changes, chain.scan_out, driver_net)
+        pieces.extend(_pieces(chain, runs, elements))
+        chain.wirelength = sum(link.length for link in links if link.chain == chain.name)
+
+    change_model.check_dont_touch(changes, netlist, design.dont_touch, scan_in_pins)
+    scandef = scandef_model.ScanDef(config.top, pieces)
+    return PlaceResult(design, chains, latches, entry_buffers, links, changes, scandef, {})
+
+
+def _center_at(netlist, library, master, location):
+    width = _width(library, master, netlist)
+    height = (netlist.site or {}).get("height") or 0.27
+    return (location[0] + width / 2, location[1] + height / 2)
+
+
+LOCKUP_PHASE = {
+    ("rise", "rise"): "low",
+    ("fall", "fall"): "high",
+    ("fall", "rise"): "low",
+}
+
+
+def lockup_master(config, source_edge, sink_edge, leaf_polarity):
+    """The latch master and the phase of the clock mux output in which it is
+    transparent."""
+    phase = LOCKUP_PHASE.get((source_edge, sink_edge))
+    if phase is None:
+        raise InputError(f"{source_edge} to {sink_edge}", "no lockup latch is made for a rising to falling change")
+    transparent_on_pin = phase if leaf_polarity == 0 else ("high" if phase == "low" else "low")
+    master = config.lockup_high if transparent_on_pin == "high" else config.lockup_low
+    return master, phase, transparent_on_pin
+
+
+def _make_latch(netlist, library, config, chain, index, source, sink):
+    master, phase, transparent = lockup_master(config, source.effective_edge, sink.effective_edge, source.leaf_polarity)
+    name = f"{config.prefix}{chain.name}_lockup{index}"
+    location = _beside(netlist, library, source.name, master, after=True)
+    return Latch(name, master, source.name, sink.name, source.leaf_net, source.leaf_polarity,
+                 phase, transparent, location, f"{name}_q")
+
+
+def _make_entry_buffer(netlist, library, config, segment):
+    name = f"{config.prefix}sync{segment.index}_entry"
+    location = _beside(netlist, library, segment.stages[0], config.entry_buffer, after=False)
+    return EntryBuffer(name, config.entry_buffer, segment.stages[0], segment.index, location, f"{name}_y")
+
+
+def _tie_source(netlist, library, net_name):
+    """The tie cell that drives a net, directly or through buffers, with the
+    buffers from the net back to the tie, or None."""
+    buffers = []
+    for _ in range(64):
+        net = netlist.nets.get(net_name)
+        if net is None or len(net.drivers) != 1 or net.drivers[0][0] == PORT:
+            return None
+        instance = netlist.instances[net.drivers[0][0]]
+        cell = library.cell(instance.master)
+        if cell is None:
+            return None
+        if cell.kind == "tie":
+            return instance.name, buffers
+        if cell.kind != "buffer":
+            return None
+        buffers.append(instance.name)
+        net_name = instance.pins.get(cell.input_pin)
+        if net_name is None:
+            return None
+    return None
+
+
+def _connect_scan_out(netlist, library, changes, port_name, net):
+    port = netlist.ports[port_name]
+    if port.net == net:
+        return
+    if port.net is None:
+        changes.connect(PORT, port_name, net)
+        return
+    if not netlist.nets[port.net].drivers:
+        changes.disconnect(PORT, port_name)
+        changes.connect(PORT, port_name, net)
+        return
+    source = _tie_source(netlist, library, port.net)
+    if source is None:
+        raise InputError(port_name, "scan-out port is driven by logic other than a tie cell")
+    tie, buffers = source
+
+    # the port buffer stays, and the input of the one nearest the tie moves
+    if buffers:
+        nearest = netlist.instances[buffers[-1]]
+        pin = library.cell(nearest.master).input_pin
+        tie_net = nearest.pins[pin]
+        changes.disconnect(nearest.name, pin)
+        changes.connect(nearest.name, pin, net)
+        moved = (nearest.name, pin)
+    else:
+        tie_net = port.net
+        changes.disconnect(PORT, port_name)
+        changes.connect(PORT, port_name, net)
+        moved = (PORT, port_name)
+    if all(load == moved for load in netlist.nets[tie_net].loads):
+        changes.remove_instance(tie)
+
+
+def _pieces(chain, runs, elements):
+    pieces = []
+    between = []
+    previous = None
+    for run in runs:
+        if run[0] in ("latch", "buffer"):
+            between.append(run)
+            continue
+        kind, group, names = run
+        entries = [scandef_model.Entry(name, elements[name].scan_in_pin, elements[name].output_pin) for name in names]
+        if previous is None:
+            start = (scandef_model.PIN, chain.scan_in)
+        else:
+            last = previous.floating[-1] if previous.floating else previous.ordered[-1]
+            # a latch followed by an entry buffer joins at the latch, and the
+            # buffer is then an ordinary buffer on the link
+            if between:
+                previous.stop = (between[0][1], between[0][2])
+                start = (between[0][1], between[0][3])
+            else:
+                previous.stop = (last.instance, last.output)
+                start = (last.instance, last.output)
+        piece = scandef_model.Piece(
+            scandef_model.piece_name(chain.name, len(pieces)), group, start, None,
+            entries if kind == "floating" else [], entries if kind == "ordered" else [],
+        )
+        pieces.append(piece)
+        previous = piece
+        between = []
+    if previous is not None:
+        previous.stop = (scandef_model.PIN, chain.scan_out)
+    return pieces
+
+
+# command
+
+def _load_libraries(config):
+    cache = default_cache_dir()
+    libraries = {}
+    for corner, patterns in config.liberty.items():
+        libraries[corner] = Library.load(expand_patterns(patterns), cache)
+    return libraries
+
+
+def _compare_netlist(netlist, path, library):
+    from .verilog import read_verilog
+    other = read_verilog([path], library, netlist.top)
+
+    # cells with no signal pin (taps, fillers) are not written to Verilog
+    def signal_instances(design):
+        return {name for name, instance in design.instances.items()
+                if any(net is not None for net in instance.pins.values())}
+
+    ours, theirs = signal_instances(netlist), signal_instances(other)
+    if ours != theirs:
+        different = sorted(ours ^ theirs)
+        raise InputError(path, f"netlist does not match the database (instance {different[0]})")
+    for name in sorted(ours):
+        if other.instances[name].master != netlist.instances[name].master:
+            raise InputError(path, f"netlist does not match the database (master of {name})")
+
+    def partition(design):
+        groups = {}
+        for name in sorted(ours):
+            instance = design.instances[name]
+            for pin, net in instance.pins.items():
+                if net is not None:
+                    groups.setdefault(net, set()).add((name, pin))
+        for name, port in design.ports.items():
+            if port.net is not None:
+                groups.setdefault(port.net, set()).add((PORT, name))
+        return {frozenset(members) for members in groups.values()}
+
+    if partition(netlist) != partition(other):
+        raise InputError(path, "netlist does not match the database (connections differ)")
+
+
+def run(args):
+    started = time.perf_counter()
+    config = load_config(args.config)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for name in ("result.odb", "result.v"):
+        if (out / name).exists():
+            (out / name).unlink()
+
+    libraries = _load_libraries(config)
+    library = libraries["slow"]
+
+    inputs = [args.config]
+    if args.facts:
+        facts = args.facts
+    else:
+        from . import openroad
+        if not Path(args.db).is_file():
+            raise InputError(args.db, "database is missing")
+        facts = str(out / "design.json")
+        openroad.dump_design(args.db, facts)
+        inputs.append(args.db)
+    inputs.append(facts)
+    netlist = from_design_json(facts)
+    if args.netlist:
+        _compare_netlist(netlist, args.netlist, library)
+        inputs.append(args.netlist)
+    for corner in sorted(libraries):
+        inputs.extend(libraries[corner].sources)
+
+    earlier = None
+    if args.scandef:
+        earlier = scandef_model.read(args.scandef)
+        inputs.append(args.scandef)
+    result = place(netlist, library, config, earlier)
+
+    changes_path = out / "changes.tcl"
+    change_model.write_tcl(result.changes, changes_path, netlist)
+    scandef_model.write(result.scandef, out / "scan.def")
+    if not args.facts:
+        openroad.replay(args.db, str(changes_path), str(out / "result.odb"), str(out / "result.v"))
+
+    report = report_writer.place_report(config, netlist, library, result, inputs, time.perf_counter() - started)
+    report_writer.write(report, out)
+    return 0
