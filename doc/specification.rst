@@ -383,9 +383,11 @@ sink's input pin, plus a detour term. When both L-shaped routes between
 the two pins cross a macro blockage, the shorter way around that blockage is
 added, multiplied by ``place.detour_weight``.
 
-A scan-out port that the input database drives from a tie cell is moved
-onto the chain's last output net, and the tie cell is removed when it drives
-nothing else. An SE pin that is not connected is connected to the scan-enable
+A scan-out port that the input database drives from a tie cell, directly
+or through buffers, is joined to the chain's last output net. The input of
+the buffer nearest the tie cell (or the port itself, where there is no
+buffer) is moved onto that net, and the tie cell is removed when it drives
+nothing else. A port buffer that the flow put there is kept. An SE pin that is not connected is connected to the scan-enable
 port. An SE pin connected to any other net is bad input.
 
 Lockup latches
@@ -723,3 +725,89 @@ The following differ from the architecture as first planned:
 - The place stage may connect the unconnected SI pin of a dont-touch
   element, since that connection is the stitching and no stage can stitch
   the element otherwise.
+
+Routed wire facts
+-----------------
+
+``measure`` reads the routed wire of each net from a JSON file written by a
+Python script run in OpenROAD (``openroad -python``). The script decodes the
+net's wire, exactly as stored in the database, into straight centre-line
+segments and vias, and finds where each pin meets that wire. Every
+coordinate and length is an integer in database units.
+
+The file holds ``top``, ``dbu_per_micron`` and ``nets``, a list with one
+record for every signal and clock net, or for the nets named by the caller:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``name``, ``type``
+     - net name as stored, and its signal type
+   * - ``routed``
+     - true when the net has at least one wire segment or via
+   * - ``length``
+     - sum of the segment lengths, or null when ``routed`` is false
+   * - ``segments``
+     - list of ``{"layer", "from", "to", "length"}``, each ``from`` and
+       ``to`` an ``[x, y]`` point
+   * - ``vias``
+     - list of ``{"name", "lower", "upper", "at"}``, with the two layers
+       that the via joins
+   * - ``links``
+     - list of ``{"kind", "from_layer", "from", "to_layer", "to"}`` for a
+       wire path that starts away from its junction point, of kind ``short``
+       or ``virtual``. A link has no length.
+   * - ``patches``
+     - list of ``{"layer", "at"}`` for the router's minimum-area patches,
+       with their anchor point only. A patch has no length.
+   * - ``terminals``
+     - pins that the wire itself names at a point (``instance`` and ``pin``,
+       or ``port``, with ``at``). The router writes none.
+   * - ``pins``
+     - one record for every instance pin and port on the net
+
+A pin record holds ``instance`` and ``pin``, or ``port`` for a block port,
+with these keys:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``direction``
+     - ``input``, ``output`` or ``inout`` as in LEF, or as declared for a port
+   * - ``drives``
+     - true for an output pin of an instance and for an input port
+   * - ``layers``, ``location``
+     - routing layers of the pin shapes, and the centre of their bounding box
+   * - ``attach``, ``attach_layer``
+     - the wire point nearest to the pin shapes and its layer
+   * - ``distance``
+     - Manhattan gap between that point and the nearest pin shape, 0 when
+       they touch
+   * - ``on_pin_layer``
+     - false when the wire reaches none of the pin's layers, so that the
+       attach point was taken on any layer
+   * - ``touches``
+     - list of ``{"layer", "at"}``, every wire point that lies on a pin
+       shape of the same layer
+
+A segment length is the centre-line length between two consecutive points of
+a wire path. Wire end extensions are not counted, so the net length equals
+the sum over its routing in DEF. The nearest point is searched only among
+segments and via landings on the layers of the pin's own shapes. Where the
+wire reaches none of them, every layer is searched. The router may reach one
+pin at several points and leave the pin metal to join the wire pieces, which
+is why every such point is listed. A net with pins and no wire has
+``routed`` false and null attach points. It is never given a zero length.
+
+``lulua_scan.openroad.wire_graph`` builds one net record into a graph. Its
+nodes are ``(layer, x, y)`` points. Every segment is split at each segment
+end, via landing, link end, attach point and touch point that lies on it. A
+via joins its two landings, a link its two ends and a pin its attach point to
+each of its touch points, all with length 0. Each pin maps to its attach
+point, or to none when the wire does not touch it (no wire, or a distance
+above 0). The routing tree of a net is the graph searched from the node of
+its driving pin.
