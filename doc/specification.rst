@@ -76,11 +76,12 @@ Commands
        optional ``--json``
      - a pass line or one line per fault, exit 0 or 1
    * - ``lulua-scan measure``
-     - ``--config``, ``--db``, optional ``--scandef``, ``--json``
+     - ``--config``, ``--db`` (or ``--facts`` with ``--routes``), optional
+       ``--scandef``, ``--json``
      - chain lengths, latches, added area, scan-connection wirelength
    * - ``lulua-scan shiftsim``
      - ``--config``, ``--netlist``, ``--scandef``, ``--out``, optional
-       ``--seed``
+       ``--seed``, ``--model`` (repeatable), ``--full``, ``--timeout``
      - a generated testbench, its simulation log, a pass line or the first
        mismatches, exit 0 or 1
 
@@ -268,6 +269,9 @@ The block configuration is a TOML file. An unknown key is an error.
      - float
      - cap on the added cell area, as a fraction of the input's
        standard-cell area (default 0.02)
+   * - ``shiftsim.models``
+     - list of strings
+     - simulation models of the macros, for ``shiftsim``
 
 Scan elements
 -------------
@@ -574,9 +578,16 @@ not a zero.
 
 ``shiftsim`` writes a testbench from the SCANDEF and the netlist, and
 simulates the netlist with the platform's cell models and the SRAM model.
+By default it simulates the part of the netlist that decides shifting: the
+scan elements, the lockup latches and the whole fan-in of their scan-in,
+scan-enable and clock pins, with every element's data pin driven to X, so
+that an element that does not see scan-enable at 1 fails. ``--full``
+simulates the whole netlist, which takes about an hour at full size.
 With ``test_mode`` and ``scan_enable`` at 1 it loads a random pattern into
 every chain, checks the scan output of every element by instance name with
-its polarity, then unloads every chain and checks the stream. A bit is
+its polarity, then unloads every chain and checks the stream. An all-zero
+load and one load for each bit of the element index follow, so that two
+swapped elements are always told apart. A bit is
 checked only after enough clocks that it cannot be left from before the load.
 
 Margins and sizes

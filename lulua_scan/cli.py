@@ -45,6 +45,7 @@ def build_parser():
     source = measure.add_mutually_exclusive_group(required=True)
     source.add_argument("--db")
     source.add_argument("--facts")
+    measure.add_argument("--routes")
     measure.add_argument("--scandef")
     measure.add_argument("--json", required=True)
 
@@ -54,6 +55,9 @@ def build_parser():
     shiftsim.add_argument("--scandef", required=True)
     shiftsim.add_argument("--out", required=True)
     shiftsim.add_argument("--seed", type=int, default=1)
+    shiftsim.add_argument("--model", action="append", default=[])
+    shiftsim.add_argument("--full", action="store_true")
+    shiftsim.add_argument("--timeout", type=float)
     return parser
 
 
@@ -61,7 +65,10 @@ def _dispatch(args):
     if args.command == "place":
         from . import place
         return place.run(args)
-    if args.command in ("cts", "route"):
+    if args.command == "cts":
+        from . import cts
+        return cts.run(args)
+    if args.command == "route":
         raise InputError(args.command, "not built yet")
     try:
         module = importlib.import_module(f"lulua_scan.{args.command}")

@@ -42,6 +42,7 @@ class Config:
     setup_margin_ps: float | None = None
     estimation_error_ps: float | None = None
     added_area_fraction: float = 0.02
+    shiftsim_models: list = field(default_factory=list)
 
     def require(self, attribute, key):
         value = getattr(self, attribute)
@@ -82,6 +83,7 @@ _KEYS = {
     "margins.setup_margin_ps": ("setup_margin_ps", float, False),
     "margins.estimation_error_ps": ("estimation_error_ps", float, False),
     "margins.added_area_fraction": ("added_area_fraction", float, False),
+    "shiftsim.models": ("shiftsim_models", [str], False),
 }
 
 _TYPE_NAMES = {str: "a string", float: "a number", int: "an integer"}

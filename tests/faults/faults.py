@@ -269,35 +269,57 @@ def make_copy(work):
     return work
 
 
+def attempt(command, copy, minutes):
+    """Exit code and the last lines of a catching check run in a copy.
+    Exit code 3 means that the check could not run."""
+    environment = dict(os.environ, LULUA_ROOT=str(ROOT), PYTHONPATH=str(copy))
+    try:
+        done = subprocess.run(command, shell=True, cwd=copy, env=environment,
+                              capture_output=True, text=True, timeout=minutes * 60)
+    except subprocess.TimeoutExpired:
+        return None, ["time-out"]
+    output = (done.stdout + done.stderr).strip()
+    (copy / "catch.log").write_text(output + "\n")
+    return done.returncode, output.splitlines()[-3:]
+
+
 def run(args):
     rows = [row for row in read_table() if row["state"] == "active"]
     if args.only:
         rows = [row for row in rows if row["id"] in args.only]
     if not rows:
         sys.exit("faults: no active row")
+
+    # each catching check must pass on a clean copy, or a catch means nothing
+    clean = {}
+    for row in rows:
+        command, minutes = catch_command(row)
+        if command is None or command in clean:
+            continue
+        copy = make_copy(Path(args.work) / f"clean{len(clean)}")
+        code, tail = attempt(command, copy, minutes)
+        clean[command] = code == 0
+        print(f"clean copy, {command}: {'passes' if code == 0 else 'FAILS'} ({' | '.join(tail)[:300]})")
+
     results = []
     for row in rows:
         command, minutes = catch_command(row)
         if command is None:
             results.append((row, "no catching check is named", False))
             continue
+        if not clean[command]:
+            results.append((row, "its check fails without the fault", False))
+            continue
         copy = make_copy(Path(args.work) / row["id"])
         where = plant(copy, row)
         if not where.startswith("planted"):
             results.append((row, where, False))
             continue
-        environment = dict(os.environ, LULUA_ROOT=str(ROOT), PYTHONPATH=str(copy))
         start = time.time()
-        try:
-            done = subprocess.run(command, shell=True, cwd=copy, env=environment,
-                                  capture_output=True, text=True, timeout=minutes * 60)
-            caught = done.returncode != 0
-            tail = (done.stdout + done.stderr).strip().splitlines()[-3:]
-        except subprocess.TimeoutExpired:
-            caught, tail = False, ["time-out"]
+        code, tail = attempt(command, copy, minutes)
         seconds = time.time() - start
-        (copy / "fault.log").write_text("\n".join(tail) + "\n")
-        verdict = "caught" if caught else "NOT CAUGHT"
+        caught = code not in (0, 3, None)
+        verdict = "caught" if caught else ("check could not run" if code in (3, None) else "NOT CAUGHT")
         results.append((row, f"{where}, {verdict} in {seconds:.0f} s: {' | '.join(tail)[:300]}", caught))
     for row, text, caught in results:
         print(f"{row['id']} {row['file']} {row['operator']}: {text}")

@@ -190,8 +190,8 @@ def test_missing_liberty_and_usage_errors(tmp_path, capsys):
     assert code == 2 and "Liberty file is missing" in err and err.count("\n") == 1
     assert cli.main(["place", "--config", str(config)]) == 2
     assert capsys.readouterr().err.count("\n") == 1
-    assert cli.main(["cts", "--config", "c", "--db", "d", "--scandef", "s", "--out", "o"]) == 2
-    assert capsys.readouterr().err == "lulua-scan: error: cts: not built yet\n"
+    assert cli.main(["route", "--config", "c", "--db", "d", "--scandef", "s", "--out", "o"]) == 2
+    assert capsys.readouterr().err == "lulua-scan: error: route: not built yet\n"
 
 
 @pytest.mark.parametrize("source, sink, polarity, master, phase", [

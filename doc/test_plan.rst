@@ -1,0 +1,87 @@
+Test plan
+=========
+
+The tool is tested at three levels. Unit tests run the algorithms and checks
+on small inputs written for them, mostly through the command line and the
+documented file formats. CI runs the tool end to end on the reduced packet
+buffer. Full-size runs, outside CI, judge the bars on the packet buffer.
+
+Unit tests
+----------
+
+``make test`` runs every test under ``tests/unit``. Their inputs are in
+``tests/cases`` and the kit's Liberty is read from ``$FLOW_HOME``. A test
+that needs OpenROAD or a simulator fails when the tool is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - What it covers
+   * - ``tests/unit/spec``
+     - The specification's promises, written from the specification alone:
+       the lockup table for every edge pair on direct and inverted leaf nets
+       (R1), interleaved groups in one region (R2), scan-connection
+       wirelength with hold cells and a mid-link buffer (R3), dont-touch
+       refusals before replay and synchronizer segments behind their entry
+       buffer (R5, R20), an element behind a clock gate and an untraceable
+       clock (R7), an asynchronous-reset flop with no scan form (R14), the
+       kit's scan cells without ``test_cell`` (R15), SCANDEF pieces and
+       round trip (R16), balance on an uneven case, every kind of bad input,
+       and each check failing on a bad input and passing on the good one
+   * - ``tests/unit/core``
+     - Liberty classification of the kit's cells, configuration validation,
+       SCANDEF, change lists and the place algorithm
+   * - ``tests/unit/openroad``
+     - The design-facts dump, the change-list replay and its dont-touch
+       bracket, and the routed-wire dump, on a small routed block built by
+       the test
+   * - ``tests/unit/checks``
+     - The Verilog reader, chain tracing, the structure check, wirelength
+       pruning and the shift simulation
+
+End to end in CI
+----------------
+
+``make ci`` runs the unit tests, then the reduced packet buffer (about 6,400
+cells, two SRAMs, all three clocks, both edges and scanned synchronizers):
+the stock flow to the stitching point, ``place``, the stock flow to the
+routed final database, and then ``check``, ``check --structure``,
+``measure`` and ``shiftsim`` on the result. The planted bugs of
+``tests/faults/table.csv`` run beside the flow on the same start database,
+each only as far as the check that must catch it.
+
+Full-size runs
+--------------
+
+The packet buffer's start and baseline, and the tool's flow from the same
+start, are made by ``make pktbuf-all``. Their figures are recorded in
+``runs/``.
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Test or run
+     - State
+   * - R19: the no-edit rerun already holds the tool's own edits
+     - The empty-change ECO steps on the baseline's routed database, with
+       functional timing, DRC and overflow of the final database compared
+       against it
+     - not built, because ``route`` is not built
+   * - R20: links into synchronizers frozen before the tree
+     - ``test_r5_synchronizer_segments`` checks the entry buffer in front of
+       every segment. Shift hold of the entry links is read from signoff on
+       the full-size tool run
+     - built
+   * - R21: a reset of one domain alone corrupts a Gray FIFO
+     - The packet buffer's bench runs each reset alone in mid-traffic, and
+       an access in the first cycle after each reset ends
+     - built, passes
+   * - R22: renamed flops lose their order
+     - A netlist drop of the packet buffer with about a tenth of its flops
+       renamed, through ``place`` with the earlier SCANDEF and netlist
+     - not built
