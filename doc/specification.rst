@@ -286,8 +286,9 @@ from names:
 - The scan-in pin is ``a``, the input selected when ``s`` is 1. The data pin
   is ``b``.
 - The scan output is the first output pin whose function is the state
-  variable (polarity 0) or its complement (polarity 1), for example ``QN``
-  with function ``IQN``.
+  variable or its complement. The element's polarity is 1 when the scan
+  output is the complement of the value taken from the scan-in pin (``QN``
+  with function ``IQN``), and 0 otherwise.
 - The clock pin and edge come from ``clocked_on``: ``CLK`` is rising,
   ``!CLK`` is falling.
 
@@ -339,8 +340,9 @@ Synchronizers
 -------------
 
 Instances matched by ``rules.synchronizer`` that form a chain (each stage's
-output drives the next stage's data pin) make one fixed segment, in that
-order. A segment is entered at the first stage's SI pin and left from the
+output drives the next stage's data pin, directly or through at most four
+buffers and inverters, as synthesis leaves it on this kit) make one fixed
+segment, in that order. A segment is entered at the first stage's SI pin and left from the
 last stage's scan output. The links inside it are fixed, get no hold cell
 and are never reordered. No chain starts or ends inside a segment.
 
@@ -483,8 +485,11 @@ both ends of every fixed segment:
 - The first piece starts at ``+ START PIN <scan-in port>`` and the last stops
   at ``+ STOP PIN <scan-out port>``. A piece that ends at a latch stops at
   the latch's data pin, and the next starts at its output pin. A piece that
-  ends at a segment stops at the entry buffer's input pin, and the next
-  starts at that buffer's output pin.
+  ends at a segment stops at the entry buffer's input pin, and the segment's
+  piece starts at that buffer's output pin. The piece after a segment starts
+  at the last stage's scan output, where the segment's piece stops. Where a
+  latch is followed at once by an entry buffer, the pieces join at the
+  latch, and the buffer is an ordinary cell on the link.
 - Free elements are listed under ``+ FLOATING`` and segment stages under
   ``+ ORDERED``, in stitched order, each as ``<instance> ( IN <si> ) ( OUT
   <output> )``.
@@ -554,13 +559,16 @@ element's scan output, or from the latch's output. The check fails when:
 
 - Every instance with the reserved prefix takes its data input only from a
   scan output, a scan-in port or another such instance, and drives only SI
-  pins, latch data pins, scan-out ports or other such instances. A latch's
-  clock pin is on a clock net.
+  pins, latch data pins, scan-out ports or other such instances. A scan-out
+  port reached through buffers that serve nothing else counts as a scan-out
+  port. A latch's clock pin is on a clock net.
 - Every net of the base netlist reaches the same loads in the checked
   netlist, except that an SI pin or an entry buffer's input may sit behind a
   string of prefixed cells that starts on the same net.
-- No instance of the base netlist is missing. Filler, tap and other
-  instances with no signal pin are left out of the comparison.
+- No instance of the base netlist is missing, except a tie cell that fed
+  only scan-out ports. No instance of the checked netlist is new unless it
+  has the prefix, and no base instance changed its master. Filler, tap and
+  other instances with no signal pin are left out of the comparison.
 
 ``measure`` gives chain lengths and balance, the latches at every group
 change, the added cell area (the area of every prefixed instance), and the

@@ -489,7 +489,7 @@ def _simulate(files, folder, timeout):
             raise RuntimeError(f"{tool} is not on PATH")
     image = folder / "shift.vvp"
     compile_log = folder / "compile.log"
-    command = ["iverilog", "-o", str(image), "-s", TESTBENCH] + [str(path) for path in files]
+    command = ["iverilog", "-g2012", "-o", str(image), "-s", TESTBENCH] + [str(path) for path in files]
     with open(compile_log, "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()

@@ -105,3 +105,14 @@ def test_patterns_take_brackets_literally():
     assert not config_model.matches("u_sync.q[12]", "u_sync.q1")
     assert config_model.matches(r"*u_sync*.stage\[?\]*", r"g\[0\].u_sync_read.stage\[2\]$_DFF_P_")
     assert not config_model.matches("sync_?", "sync_12")
+
+
+@pytest.mark.parametrize("weight", [0, 0.5, 1, 3.5])
+def test_detour_weight_range(tmp_path, weight):
+    config = config_model.load(write(tmp_path, BASE + f"\n[place]\ndetour_weight = {weight}\n"))
+    assert config.detour_weight == weight
+
+
+def test_negative_detour_weight(tmp_path):
+    with pytest.raises(InputError, match="detour_weight"):
+        config_model.load(write(tmp_path, BASE + "\n[place]\ndetour_weight = -0.5\n"))
