@@ -1,0 +1,179 @@
+LULUA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LULUA_FLOW := $(LULUA_ROOT)/flow
+PYTHON ?= python3
+STAGE = $(PYTHON) $(LULUA_FLOW)/stage.py
+
+# The platform assigns DONT_USE_CELLS outright, so the barred flops go on make's command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+STITCH_COMMAND ?=
+CTS_COMMAND ?=
+TOOL_INPUTS ?= $(shell find lulua_scan tests/cases/pktbuf/scan.toml -type f \( -name '*.py' -o -name '*.tcl' -o -name '*.toml' \) 2>/dev/null | sort)
+
+# ORFS settings of a variant, for the stage digests; $(1) block, $(2) variant
+define orfs_vars
+	$($(1)_ORFS) FLOW_VARIANT=$(2) vars >/dev/null
+endef
+
+define cts_stock
+	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-cts.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage cts \
+	  --input $($(1)_STAMPS)/$(2)-place.json --input $(LULUA_FLOW)/hooks/post_cts.tcl $(addprefix --input ,$($(1)_SDC)) \
+	  --output $($(1)_RESULTS)/$(2)/4_cts.odb \
+	  -- $($(1)_ORFS) FLOW_VARIANT=$(2) do-4_1_cts do-4_cts
+endef
+
+# the tool's cts stage runs between the tree and the stock repair
+define cts_tool
+	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-cts.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage cts \
+	  --input $($(1)_STAMPS)/$(2)-place.json --input $(LULUA_FLOW)/hooks/post_cts.tcl $(addprefix --input ,$($(1)_SDC)) \
+	  --input $(LULUA_FLOW)/cts_resume.tcl --value "$(3)" $(addprefix --input ,$(TOOL_INPUTS)) \
+	  --output $($(1)_RESULTS)/$(2)/4_cts.odb \
+	  -- sh -c '$($(1)_ORFS) FLOW_VARIANT=$(2) LULUA_CTS_STOP=1 do-4_1_cts && \
+	     rm -rf $($(1)_RESULTS)/$(2)/cts_stage && \
+	     $(3) --db $($(1)_RESULTS)/$(2)/4_1_cts_tree.odb --out $($(1)_RESULTS)/$(2)/cts_stage && \
+	     cp $($(1)_RESULTS)/$(2)/cts_stage/result.odb $($(1)_RESULTS)/$(2)/4_1_cts_tool.odb && \
+	     $($(1)_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(LULUA_FLOW)/cts_resume.tcl RUN_LOG_NAME_STEM=4_1_cts_resume && \
+	     $($(1)_ORFS) FLOW_VARIANT=$(2) do-4_cts'
+endef
+
+# stock steps after stitching; $(1) block, $(2) variant, $(3) cts command
+define finish_steps
+$(call orfs_vars,$(1),$(2))
+	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-place.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage place \
+	  --input $($(1)_STAMPS)/$(2)-stitch.json \
+	  --input $(LULUA_FLOW)/hooks/place.tcl --input $(LULUA_FLOW)/hooks/sync.tcl \
+	  --output $($(1)_RESULTS)/$(2)/3_place.odb \
+	  -- $($(1)_ORFS) FLOW_VARIANT=$(2) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	     do-3_5_place_dp do-3_place do-3_place.sdc
+$(if $(strip $(3)),$(call cts_tool,$(1),$(2),$(3)),$(call cts_stock,$(1),$(2)))
+	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-route.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage route \
+	  --input $($(1)_STAMPS)/$(2)-cts.json --input $(LULUA_FLOW)/hooks/global_route.tcl \
+	  --output $($(1)_RESULTS)/$(2)/5_route.odb \
+	  -- $($(1)_ORFS) FLOW_VARIANT=$(2) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-final.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage final \
+	  --input $($(1)_STAMPS)/$(2)-route.json \
+	  --output $($(1)_RESULTS)/$(2)/6_final.odb --output $($(1)_RESULTS)/$(2)/6_final.gds \
+	  -- $($(1)_ORFS) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@echo "$(1) $(2): $($(1)_RESULTS)/$(2)/6_final.odb"
+
+endef
+
+# $(1) block, $(2) ORFS config, $(3) build folder, $(4) cores, $(5) nickname,
+# $(6) RTL, $(7) SDC, $(8) floorplan data, $(9) freeze manifest (empty: not checked)
+define flow_block
+
+$(1)_BUILD := $(abspath $(3))
+$(1)_STAMPS := $$($(1)_BUILD)/stamps
+$(1)_VARS := $$($(1)_BUILD)/objects/asap7/$(strip $(5))
+$(1)_SDC := $(7)
+$(1)_RESULTS = $$($(1)_BUILD)/results/asap7/$(strip $(5))
+$(1)_START := $$($(1)_BUILD)/results/asap7/$(strip $(5))/start/3_1_place_gp_skip_io.odb
+$(1)_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(2)) WORK_HOME=$$($(1)_BUILD) NUM_CORES=$(strip $(4)) \
+  LULUA_FLOW_DIR=$$(LULUA_FLOW) DONT_USE_CELLS="$$(FLOW_DONT_USE)"
+
+.PHONY: $(1)-check-freeze
+$(1)-check-freeze:
+ifneq ($(9),)
+	$$(PYTHON) $$(LULUA_FLOW)/freeze.py check $(9)
+else
+	@true
+endif
+
+.PHONY: $(1)-lib
+$(1)-lib: $(1)-check-freeze
+	$$(STAGE) --stamp $$($(1)_STAMPS)/lib.json --input $$(LULUA_FLOW)/scan_liberty.py \
+	  -- $$(PYTHON) $$(LULUA_FLOW)/scan_liberty.py $$(FLOW_HOME)/platforms/asap7/lib/NLDM $$($(1)_BUILD)/lib
+
+# start: synthesis to global placement without IOs, the stitching point
+.PHONY: $(1)-start
+$(1)-start: $(1)-lib
+	$$(call orfs_vars,$(1),start)
+	$$(STAGE) --stamp $$($(1)_STAMPS)/start-synth.json --vars $$($(1)_VARS)/start/vars.sh --vars-stage synth \
+	  --input $$($(1)_STAMPS)/lib.json $$(addprefix --input ,$(6) $(7)) \
+	  --output $$($(1)_RESULTS)/start/1_synth.odb \
+	  -- $$($(1)_ORFS) FLOW_VARIANT=start do-yosys-canonicalize do-yosys do-1_synth
+	$$(STAGE) --stamp $$($(1)_STAMPS)/start-floorplan.json --vars $$($(1)_VARS)/start/vars.sh --vars-stage floorplan \
+	  --input $$($(1)_STAMPS)/start-synth.json --input $$(LULUA_FLOW)/hooks/floorplan.tcl $$(addprefix --input ,$(8)) \
+	  --output $$($(1)_RESULTS)/start/2_floorplan.odb \
+	  -- $$($(1)_ORFS) FLOW_VARIANT=start do-2_1_floorplan do-2_2_floorplan_macro \
+	     do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$$(STAGE) --stamp $$($(1)_STAMPS)/start-gp_skip_io.json --vars $$($(1)_VARS)/start/vars.sh --vars-stage place \
+	  --input $$($(1)_STAMPS)/start-floorplan.json \
+	  --output $$($(1)_START) \
+	  -- $$($(1)_ORFS) FLOW_VARIANT=start do-3_1_place_gp_skip_io
+	@echo "$(1) start: $$($(1)_START)"
+
+# baseline: the stock stitcher on the start, then every stock step
+.PHONY: $(1)-baseline
+$(1)-baseline: $(1)-start
+	$$(call orfs_vars,$(1),baseline)
+	$$(STAGE) --stamp $$($(1)_STAMPS)/baseline-stitch.json --vars $$($(1)_VARS)/baseline/vars.sh --vars-stage place \
+	  --input $$($(1)_STAMPS)/start-gp_skip_io.json --input $$(LULUA_FLOW)/stitch_baseline.tcl \
+	  --output $$($(1)_RESULTS)/baseline/3_1_place_gp_skip_io.odb \
+	  -- sh -c '$$(LULUA_FLOW)/seed_variant.sh $$($(1)_RESULTS) baseline && \
+	     $$($(1)_ORFS) FLOW_VARIANT=baseline run RUN_SCRIPT=$$(LULUA_FLOW)/stitch_baseline.tcl \
+	       RUN_LOG_NAME_STEM=3_1_stitch LULUA_START_ODB=$$($(1)_START)'
+	$$(call finish_steps,$(1),baseline,)
+
+# tool: the stitching command on the start, then the same stock steps
+.PHONY: $(1)-tool
+$(1)-tool: $(1)-start
+ifeq ($$(strip $$(STITCH_COMMAND)),)
+	$$(error $(1)-tool needs STITCH_COMMAND, for example STITCH_COMMAND="lulua-scan place --config tests/cases/pktbuf/scan.toml")
+endif
+	$$(call orfs_vars,$(1),tool)
+	$$(STAGE) --stamp $$($(1)_STAMPS)/tool-stitch.json --vars $$($(1)_VARS)/tool/vars.sh --vars-stage place \
+	  --input $$($(1)_STAMPS)/start-gp_skip_io.json --value "$$(STITCH_COMMAND)" \
+	  $$(addprefix --input ,$$(TOOL_INPUTS)) \
+	  --output $$($(1)_RESULTS)/tool/3_1_place_gp_skip_io.odb \
+	  -- sh -c '$$(LULUA_FLOW)/seed_variant.sh $$($(1)_RESULTS) tool && \
+	     rm -rf $$($(1)_RESULTS)/tool/place_stage && \
+	     $$(STITCH_COMMAND) --db $$($(1)_START) --out $$($(1)_RESULTS)/tool/place_stage && \
+	     cp $$($(1)_RESULTS)/tool/place_stage/result.odb $$($(1)_RESULTS)/tool/3_1_place_gp_skip_io.odb'
+	$$(call finish_steps,$(1),tool,$$(CTS_COMMAND))
+
+endef
+
+PKTBUF_DIR = tests/cases/pktbuf
+PKTBUF_RTL = $(shell cat $(PKTBUF_DIR)/rtl_files.txt 2>/dev/null)
+PKTBUF_SDC = $(addprefix $(PKTBUF_DIR)/sdc/pktbuf_,flow.sdc func.sdc)
+
+$(eval $(call flow_block,pktbuf,$(PKTBUF_DIR)/flow/config.mk,build/pktbuf,8,pktbuf,\
+  $(PKTBUF_RTL),$(PKTBUF_SDC),$(PKTBUF_DIR)/flow/pins.tcl $(PKTBUF_DIR)/flow/macros.tcl,runs/pktbuf-freeze.sha256))
+REDUCED_CORES ?= 4
+$(eval $(call flow_block,pktbuf_reduced,$(PKTBUF_DIR)/flow/config_reduced.mk,build/pktbuf_reduced,$(REDUCED_CORES),\
+  pktbuf_reduced,$(PKTBUF_RTL) $(PKTBUF_DIR)/params_reduced.txt,$(PKTBUF_SDC),$(PKTBUF_DIR)/flow/pins.tcl $(PKTBUF_DIR)/flow/macros.tcl,))
+
+# any other configuration, for trials
+ifdef TRIAL_CONFIG
+TRIAL_CORES ?= 4
+$(eval $(call flow_block,trial,$(TRIAL_CONFIG),$(TRIAL_BUILD),$(TRIAL_CORES),$(TRIAL_NICKNAME),$(TRIAL_RTL),$(TRIAL_SDC),$(TRIAL_FLOORPLAN),))
+endif
+
+# frozen sources and settings of the full-size block
+PKTBUF_FROZEN = $(PKTBUF_DIR)/rtl $(PKTBUF_DIR)/rtl_files.txt $(PKTBUF_DIR)/sdc $(PKTBUF_DIR)/flow flow
+
+.PHONY: pktbuf-freeze
+pktbuf-freeze:
+	$(PYTHON) $(LULUA_FLOW)/freeze.py write runs/pktbuf-freeze.sha256 $(PKTBUF_FROZEN)
+
+# figures of a finished variant: sign-off timing and routing, chains, scan hold, a placement picture
+define report_steps
+.PHONY: $(1)-report-$(2)
+$(1)-report-$(2):
+	rm -rf $(3)
+	signoff run signoff/pktbuf.toml -D variant=$(2) --only timing,routing --out $(3) | tee $(3).log
+	$$($(1)_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$$(LULUA_FLOW)/scan_report.tcl RUN_LOG_NAME_STEM=scan_report \
+	  SCAN_REPORT_ODB=$$($(1)_RESULTS)/$(2)/6_final.odb SCAN_REPORT_SDC=$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_shift.sdc) \
+	  SCAN_REPORT_SIGNOFF=$$(abspath $(3))
+	openroad -python -exit $$(LULUA_FLOW)/placement_png.py $$($(1)_RESULTS)/$(2)/6_final.odb $$($(1)_BUILD)/$(2).png 400
+endef
+
+$(eval $(call report_steps,pktbuf,baseline,build/signoff-base))
+$(eval $(call report_steps,pktbuf,tool,build/signoff-tool))
+
+# every full-size result from committed files
+.PHONY: pktbuf-all
+pktbuf-all: pktbuf-baseline
+	$(MAKE) --no-print-directory pktbuf-report-baseline

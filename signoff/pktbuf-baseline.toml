@@ -1,0 +1,4 @@
+[files]
+synth = "build/pktbuf/results/asap7/pktbuf/start/1_2_yosys.v"
+odb = "build/pktbuf/results/asap7/pktbuf/baseline/6_final.odb"
+gds = "build/pktbuf/results/asap7/pktbuf/baseline/6_final.gds"

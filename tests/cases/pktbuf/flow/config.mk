@@ -1,0 +1,34 @@
+PKTBUF_CASE := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LULUA_ROOT := $(abspath $(PKTBUF_CASE)/../../..)
+
+export DESIGN_NAME = pktbuf
+export DESIGN_NICKNAME ?= pktbuf
+
+# sources
+export VERILOG_FILES = $(addprefix $(LULUA_ROOT)/,$(shell cat $(PKTBUF_CASE)/rtl_files.txt))
+export SDC_FILE = $(PKTBUF_CASE)/sdc/pktbuf_flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_256x32.lib
+
+# floorplan
+export DIE_AREA ?= 0 0 144 144
+export CORE_AREA ?= 2.16 2.16 141.84 141.48
+export MACRO_PLACEMENT_TCL ?= $(PKTBUF_CASE)/flow/macros.tcl
+export SCAN_PINS_TCL = $(PKTBUF_CASE)/flow/pins.tcl
+export SRAM_PAIR_COLUMNS ?= 3
+export SRAM_PAIR_ROWS ?= 2
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# repair, the same in every variant
+export SETUP_SLACK_MARGIN = 85
+export HOLD_SLACK_MARGIN = 10
+
+# synchronizer stages
+export SYNC_INSTANCES = *u_sync*.stage* *u_sync*.q*
+
+include $(LULUA_ROOT)/flow/asap7.mk

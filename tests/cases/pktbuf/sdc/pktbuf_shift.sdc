@@ -1,0 +1,42 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name scan_clk -period 4000 [get_ports scan_clk]
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift mode: scan_clk passes all three clock muxes and every flop takes SI
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAMs have only a typical view; their setup and hold checks grow by the same 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
+
+# boundary
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# resets
+# each reset is asynchronous and enters a synchronizer; the bound is one
+# period of the shift clock
+set_max_delay -ignore_clock_latency 4000 -from [get_ports {rst_in_n rst_core_n rst_eg_n}]
+# asynchronous inputs have no hold relation
+set_false_path -hold -from [get_ports {rst_in_n rst_core_n rst_eg_n}]
+
+# scan ports, and the functional ports at the tester's shift timing
+set outside [at_mean_arrival scan_clk]
+set shift_inputs [get_ports {scan_in* in_valid* in_data* in_last* in_queue* out_ready*}]
+set_input_delay {*}$outside -max 1600 $shift_inputs
+set_input_delay {*}$outside -min 200 $shift_inputs
+set shift_outputs [get_ports {scan_out* in_ready* out_valid* out_data* out_last* out_error* out_queue*}]
+set_output_delay {*}$outside -max 1600 $shift_outputs
+set_output_delay {*}$outside -min 0 $shift_outputs
