@@ -10,9 +10,15 @@ REDUCED = build/pktbuf_reduced/results/asap7/pktbuf_reduced
 test:
 	$(PYTHON) -m pytest -q tests/unit
 
-# reduced packet buffer end to end, with the planted bugs beside the flow
+# reduced packet buffer end to end, with the planted bugs beside the flow.
+# The two run as shell jobs, not make jobs, because a -j given to make reaches
+# the flow's own make, whose do- targets must run in order.
 ci: test ci-start
-	$(MAKE) --no-print-directory -j2 ci-tool ci-faults
+	mkdir -p $(CI_BUILD)
+	$(PYTHON) tests/faults/faults.py run --work $(CI_BUILD)/faults > $(CI_BUILD)/faults.log 2>&1 & faults=$$!; \
+	$(MAKE) --no-print-directory ci-tool; tool=$$?; \
+	wait $$faults; planted=$$?; cat $(CI_BUILD)/faults.log; \
+	[ $$tool -eq 0 ] && [ $$planted -eq 0 ]
 	$(MAKE) --no-print-directory ci-checks
 
 ci-start:

@@ -42,6 +42,7 @@ $(call orfs_vars,$(1),$(2))
 	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-place.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage place \
 	  --input $($(1)_STAMPS)/$(2)-stitch.json \
 	  --input $(LULUA_FLOW)/hooks/place.tcl --input $(LULUA_FLOW)/hooks/sync.tcl \
+	  --input $(LULUA_FLOW)/hooks/protect.tcl --input $(LULUA_FLOW)/hooks/protect_off.tcl \
 	  --output $($(1)_RESULTS)/$(2)/3_place.odb \
 	  -- $($(1)_ORFS) FLOW_VARIANT=$(2) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	     do-3_5_place_dp do-3_place do-3_place.sdc
