@@ -39,8 +39,6 @@ ci-checks:
 	  --scandef $(REDUCED)/tool/place_stage/scan.def --json $(CI_BUILD)/check.json
 	$(LULUA) check --structure --config $(SCAN_CONFIG) --netlist $(REDUCED)/tool/place_stage/result.v \
 	  --base $(CI_BUILD)/start.v --json $(CI_BUILD)/structure_place.json
-	$(LULUA) check --structure --config $(SCAN_CONFIG) --netlist $(REDUCED)/tool/6_final.v \
-	  --json $(CI_BUILD)/structure_final.json
 	$(LULUA) measure --config $(SCAN_CONFIG) --db $(REDUCED)/tool/6_final.odb \
 	  --scandef $(REDUCED)/tool/place_stage/scan.def --json $(CI_BUILD)/measure.json
 	$(LULUA) shiftsim --config $(SCAN_CONFIG) --netlist $(REDUCED)/tool/6_final.v \

@@ -15,7 +15,13 @@ Not built yet
      - Reason
    * - ``route`` stage, with the no-edit rerun on the baseline's and on the
        tool's routed databases (R19)
-     - The place stage, the checks and the test block came first.
+     - The place and cts stages, the checks and the test block came first.
+   * - ``cts`` stage in the flow
+     - The stage is built and ran once on a copy of the full-size tree
+       database, but not yet through the flow's ``CTS_COMMAND`` hook or in
+       CI. Its scan-in SCANDEF had to be rejoined by hand at 90 points for
+       that run, because global placement had removed the place stage's
+       entry buffers (now held by the flow through that step).
    * - Matching renamed elements by their connections on a netlist drop
        (R22)
      - Needed for the second release. Elements are matched by name only,
@@ -103,6 +109,28 @@ Weaknesses
        only RTL simulator. The reduced configuration's bench runs only
        through a copy with the reduced sizes, because the bench may not
        override parameters.
+   * - Hold cells at ``cts`` cover the deficit exactly
+     - Their delays are read from Liberty at 20 ps of slew and twice the SI
+       load, so 23 of 82 repaired links timed slightly negative afterwards
+       (worst -8.5 ps) on the full-size trial. Setup margin is not checked
+       at this stage.
+   * - Links into dont-touch synchronizer stages at ``cts``
+     - On the full-size trial, 4 links into or between synchronizer stages
+       could not be repaired (worst -33.4 ps timed), because the entry
+       buffers were gone. The flow now keeps them, which has not yet been
+       seen at full size.
+   * - ``cts`` search and reading limits
+     - The reorder is a local search, so each late-clocked island of
+       registers still costs one failing link. A hold cell needed before a
+       bare scan-out port or a new latch is not placed. The clock latency
+       is read from OpenSTA's path text, and a change of that text makes
+       the stage fail.
+   * - Stock hold repair on scan links
+     - After the tree, the stock repair of the tool-stitched trial inserted
+       5,172 hold buffers, while the tool's own shift session saw only 527
+       failing scan endpoints on the same database. Where the difference
+       comes from (the flow SDC's functional clocks and hold margin against
+       the shift SDC) has not been traced.
    * - Specification gaps found by its tests
      - The values of the design-facts fields (direction, net type, status,
        orientation) and the key names inside ``measure``'s JSON are not

@@ -319,7 +319,10 @@ Settings shared by every block are in ``flow/asap7.mk``; the block's are in
        flop swap and scan ports by ``flow/hooks/floorplan.tcl``
    * - placement
      - ``PLACE_DENSITY`` = 0.62, timing- and routability-driven; the start
-       ends after global placement without IOs
+       ends after global placement without IOs. In the tool variant only, the
+       tool's prefixed cells are held dont-touch through global placement
+       (``flow/hooks/protect.tcl``), whose ``remove_buffers`` would take out
+       its synchronizer entry buffers; the baseline has no such cells
    * - stitching
      - baseline: ``flow/stitch_baseline.tcl``; tool: the stitching command
    * - clock tree

@@ -534,7 +534,8 @@ text:
 
 Every link that a stage leaves failing has one of these reasons: ``no
 candidate meets the margins``, ``sink is dont-touch``, ``no legal site within
-reach``, ``added-area cap reached``, ``functional regression removed``.
+reach``, ``added-area cap reached``, ``functional regression removed``,
+and at ``cts`` only ``within the estimation error, left to route``.
 
 Checks
 ------
@@ -654,15 +655,33 @@ Clock arrival of every element at the fast and slow corners is read in
 shift mode, with the scan clock through every clock mux. A stage fails when
 its shift session leaves any SI pin, latch data pin or scan-out port
 unclocked, because such an endpoint would never be fixed and never be
-listed. Each sub-path is reordered by 2-opt, or-opt and swaps between
-sub-paths of the same group that keep both chain lengths, under a cost that
-adds to the wire term a penalty for each link whose sink is clocked later
-than its source by more than the source's clock-to-output delay less the
-hold margin. Latches stay where the sequence puts them and are re-created on
-the right leaf net where their source changed. Links whose predicted hold
-deficit is larger than the estimation error get their hold cells here, so
-that the stock router routes them. New and moved cells are legalized with
-every other cell locked.
+listed. Each session reads one corner, because a session with several
+corners mixes their clock latencies, and the two run in parallel.
+
+The predicted hold slack of a link is the source's clock arrival plus its
+clock-to-output delay at the fast corner, plus the wire delay of the link,
+less the sink's clock arrival, its hold time and the shift hold
+uncertainty. The common part of the two clock paths is taken from the tree,
+so that its pessimism is removed. The wire delay per micron and the extra
+delay per micron of load on the source are fitted, at every run, to the
+slacks that the session reports for the links as they stand.
+
+Each FLOATING piece is reordered by 2-opt and or-opt, and elements are
+swapped between pieces of the same partition where both chain lengths are
+kept. The cost is the wire length plus 25 um for each hold cell that a link
+would need, a figure chosen from a sweep of 0 to 100 um on the packet buffer
+that gave the fewest failing links for the least wire. Latches stay between
+the same pieces and are re-created on the right leaf net where their source
+changed. Links whose predicted hold deficit is larger than the estimation
+error get their hold cells here, so that the stock router routes them, and
+links within the estimation error are left to ``route`` with the reason
+``within the estimation error, left to route``. New and moved cells are
+legalized with every other cell locked. The report adds a ``hold`` section
+with the fitted figures and the count of links below zero before and after
+the reorder and after the hold cells.
+
+With ``--facts``, the stage also needs the two sessions' results, under the
+key ``timing`` of the facts file.
 
 Route stage
 -----------

@@ -27,8 +27,6 @@ export SCAN_CHAINS = 8
 
 # placement; the nets between synchronizer stages become dont-touch
 export PRE_IO_PLACEMENT_TCL = $(LULUA_FLOW_DIR)/hooks/place.tcl
-export PRE_GLOBAL_PLACE_TCL = $(LULUA_FLOW_DIR)/hooks/protect.tcl
-export POST_GLOBAL_PLACE_TCL = $(LULUA_FLOW_DIR)/hooks/protect_off.tcl
 
 # clock tree; the post-tree repair runs in the hook, after the tool's cts stage
 export SKIP_CTS_REPAIR_TIMING = 1

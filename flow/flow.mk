@@ -10,16 +10,25 @@ STITCH_COMMAND ?=
 CTS_COMMAND ?=
 TOOL_INPUTS ?= $(shell find lulua_scan tests/cases/pktbuf/scan.toml -type f \( -name '*.py' -o -name '*.tcl' -o -name '*.toml' \) 2>/dev/null | sort)
 
-# ORFS settings of a variant, for the stage digests; $(1) block, $(2) variant
+# The tool's own cells are held dont-touch through global placement, whose
+# remove_buffers would take out its synchronizer entry buffers. The baseline
+# has no such cells, so it runs without the hooks and keeps its settings.
+TOOL_ORFS_SETTINGS = PRE_GLOBAL_PLACE_TCL=$(LULUA_FLOW)/hooks/protect.tcl \
+  POST_GLOBAL_PLACE_TCL=$(LULUA_FLOW)/hooks/protect_off.tcl
+
+# ORFS for one variant; $(1) block, $(2) variant
+variant_orfs = $($(1)_ORFS) FLOW_VARIANT=$(2) $(if $(filter tool,$(2)),$(TOOL_ORFS_SETTINGS))
+
+# ORFS settings of a variant, for the stage digests
 define orfs_vars
-	$($(1)_ORFS) FLOW_VARIANT=$(2) vars >/dev/null
+	$(call variant_orfs,$(1),$(2)) vars >/dev/null
 endef
 
 define cts_stock
 	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-cts.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage cts \
 	  --input $($(1)_STAMPS)/$(2)-place.json --input $(LULUA_FLOW)/hooks/post_cts.tcl $(addprefix --input ,$($(1)_SDC)) \
 	  --output $($(1)_RESULTS)/$(2)/4_cts.odb \
-	  -- $($(1)_ORFS) FLOW_VARIANT=$(2) do-4_1_cts do-4_cts
+	  -- $(call variant_orfs,$(1),$(2)) do-4_1_cts do-4_cts
 endef
 
 # the tool's cts stage runs between the tree and the stock repair
@@ -28,12 +37,12 @@ define cts_tool
 	  --input $($(1)_STAMPS)/$(2)-place.json --input $(LULUA_FLOW)/hooks/post_cts.tcl $(addprefix --input ,$($(1)_SDC)) \
 	  --input $(LULUA_FLOW)/cts_resume.tcl --value "$(3)" $(addprefix --input ,$(TOOL_INPUTS)) \
 	  --output $($(1)_RESULTS)/$(2)/4_cts.odb \
-	  -- sh -c '$($(1)_ORFS) FLOW_VARIANT=$(2) LULUA_CTS_STOP=1 do-4_1_cts && \
+	  -- sh -c '$(call variant_orfs,$(1),$(2)) LULUA_CTS_STOP=1 do-4_1_cts && \
 	     rm -rf $($(1)_RESULTS)/$(2)/cts_stage && \
 	     $(3) --db $($(1)_RESULTS)/$(2)/4_1_cts_tree.odb --out $($(1)_RESULTS)/$(2)/cts_stage && \
 	     cp $($(1)_RESULTS)/$(2)/cts_stage/result.odb $($(1)_RESULTS)/$(2)/4_1_cts_tool.odb && \
-	     $($(1)_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(LULUA_FLOW)/cts_resume.tcl RUN_LOG_NAME_STEM=4_1_cts_resume && \
-	     $($(1)_ORFS) FLOW_VARIANT=$(2) do-4_cts'
+	     $(call variant_orfs,$(1),$(2)) run RUN_SCRIPT=$(LULUA_FLOW)/cts_resume.tcl RUN_LOG_NAME_STEM=4_1_cts_resume && \
+	     $(call variant_orfs,$(1),$(2)) do-4_cts'
 endef
 
 # stock steps after stitching; $(1) block, $(2) variant, $(3) cts command
@@ -42,19 +51,19 @@ $(call orfs_vars,$(1),$(2))
 	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-place.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage place \
 	  --input $($(1)_STAMPS)/$(2)-stitch.json \
 	  --input $(LULUA_FLOW)/hooks/place.tcl --input $(LULUA_FLOW)/hooks/sync.tcl \
-	  --input $(LULUA_FLOW)/hooks/protect.tcl --input $(LULUA_FLOW)/hooks/protect_off.tcl \
+	  $(if $(filter tool,$(2)),--input $(LULUA_FLOW)/hooks/protect.tcl --input $(LULUA_FLOW)/hooks/protect_off.tcl) \
 	  --output $($(1)_RESULTS)/$(2)/3_place.odb \
-	  -- $($(1)_ORFS) FLOW_VARIANT=$(2) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  -- $(call variant_orfs,$(1),$(2)) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	     do-3_5_place_dp do-3_place do-3_place.sdc
 $(if $(strip $(3)),$(call cts_tool,$(1),$(2),$(3)),$(call cts_stock,$(1),$(2)))
 	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-route.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage route \
 	  --input $($(1)_STAMPS)/$(2)-cts.json --input $(LULUA_FLOW)/hooks/global_route.tcl \
 	  --output $($(1)_RESULTS)/$(2)/5_route.odb \
-	  -- $($(1)_ORFS) FLOW_VARIANT=$(2) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- $(call variant_orfs,$(1),$(2)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-final.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage final \
 	  --input $($(1)_STAMPS)/$(2)-route.json \
 	  --output $($(1)_RESULTS)/$(2)/6_final.odb --output $($(1)_RESULTS)/$(2)/6_final.gds \
-	  -- $($(1)_ORFS) FLOW_VARIANT=$(2) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  -- $(call variant_orfs,$(1),$(2)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@echo "$(1) $(2): $($(1)_RESULTS)/$(2)/6_final.odb"
 
 endef

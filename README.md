@@ -45,14 +45,15 @@ STITCH_COMMAND="lulua-scan place --config tests/cases/pktbuf/scan.toml"`.
 
 ## Status
 
-Figures are from commit cc02a9b unless a record in `runs/` says otherwise.
+Figures are from commit cc02a9b (place) and 8464748 (cts) unless a record in `runs/` says otherwise.
 
 | Part | State |
 |---|---|
 | specification and review table | written |
 | `place` stage | built; on the full-size start it runs in 28.9 s with chains of 902 or 903 bits and 3 lockup latches (`runs/pktbuf-place.md`) |
 | `check`, `check --structure`, `measure`, `shiftsim` | built, each seen to fail on a bad input |
-| `cts`, `route` stages | not built |
+| `cts` stage | built; on a copy of the full-size tree database it took 164 s and cut predicted failing scan links from 521 to 18 with 98 hold cells (7.55 um2); not yet run through the flow or in CI |
+| `route` stage | not built |
 | packet buffer RTL and bench | built; bench, coverage and design checks pass in signoff |
 | packet buffer flow, start and baseline | built; full-size start and baseline figures not recorded yet |
 | header parser, netlist drop | not built |

@@ -1,0 +1,62 @@
+# pktbuf start
+
+The frozen start of both flows is the stock flow up to the point where it
+would stitch: synthesis, floorplan and global placement without IOs.
+
+    make pktbuf-start
+    build/pktbuf/results/asap7/pktbuf/start/3_1_place_gp_skip_io.odb   (with 2_floorplan.sdc)
+
+The sources and settings it was built from are listed in
+`runs/pktbuf-freeze.sha256`, and every full-size target checks them first.
+
+## Figures
+
+| Figure | Value | Where read |
+|---|---|---|
+| cells after synthesis | 57,463, of which 12 SRAMs | `synth_stat.txt` |
+| cell area after synthesis | 10,797 um2 (SRAMs 4,128) | `synth_stat.txt` |
+| scan flops | 7,218: 7,074 SDFHx1_ASAP7_75t_L, 144 SDFLx1_ASAP7_75t_L | `2_1_floorplan.log` (FLW-0903), odb |
+| standard-cell area after the flop swap | 7,196 um2 | `2_2_floorplan_macro.log` |
+| utilization (cells, taps and SRAMs over the core) | 59% | `3_1_place_gp_skip_io.log` |
+| rows, taps, end caps | 1,548 rows (516 before cutting), 445 taps, 1,032 end caps | `2_3_floorplan_tapcell.log` |
+| run time | synthesis 317 s, floorplan 285 s, global placement without IOs 88 s | `build/pktbuf/stamps/start-*.json` |
+
+The run times are wall-clock times on 8 cores while other flows shared the
+machine.
+
+## Scan in the start database
+
+| Pin or port | Connection |
+|---|---|
+| SE of all 7,218 scan flops | port `scan_en`, unbuffered |
+| SI of every scan flop | unconnected |
+| `scan_in[0..7]` | no load |
+| `scan_out[i]` | a BUFx2 (`_106124_` to `_106131_`), each from its own TIELO (`_106124__1` to `_106131__8`) |
+| `scan_in`, `scan_out`, `scan_en`, `scan_clk`, `test_mode` | FIRM on the die edge, from `tests/cases/pktbuf/flow/pins.tcl` |
+| clock muxes | `u_clock_mux_in.u_mux`, `u_clock_mux_core.u_mux`, `u_clock_mux_eg.u_mux` (AO22x1_ASAP7_75t_R) |
+| synchronizers | 182 flops in 91 `sync2` instances (`*u_sync*.stage*`, `*u_sync*.q*`); not dont-touch in the start |
+
+## History
+
+The first start used clock periods of 1.0, 1.25 and 1.1 ns (core, ingress,
+egress). Its baseline missed clk_core by 166 ps after placement and the
+post-tree repair gained 52 ps in eight minutes, so it was stopped. A second
+start at 1.25, 1.125 and 1.125 ns was stopped after placement at -29 ps on
+clk_core. The periods were then set as `doc/pktbuf_physical.rst` derives.
+The scan ports were first drawn as 0.1 um squares, which the reduced block's
+detailed routing showed to break M5 spacing to the stock pin placer's
+neighbours (two markers it never cleared); they now have the stock shapes.
+Synthesis does not depend on the periods (ABC is given none), so the netlist
+of every start is the same.
+
+## Not checked
+
+Signoff's crossings check was run on this start's netlist and passes with
+the entries in `signoff/pktbuf.limits.toml`; `--early` passed sdc,
+constrained and exceptions on the previous start with the same constraints
+apart from the periods.
+
+The manifest was written again after the hooks that hold the tool's cells
+through global placement moved from `flow/asap7.mk` to the tool variant's
+command line in `flow/flow.mk`. They are passed for the tool variant only,
+so they are not part of the start's and the baseline's stage digests.
