@@ -38,10 +38,23 @@ Open targets
 
    * - Target
      - State
-   * - Full-size start and baseline recorded
-     - The packet buffer's start is built and the baseline was being routed
-       when this list was written. Its figures are not recorded yet, and
-       the start is not frozen.
+   * - Baseline slow-corner WNS between 5% and 10% of the period
+     - Missed on clk_core: +34.6 ps, 2.6% of 1.35 ns (``runs/pktbuf-baseline.md``).
+       Its worst path lost 45 ps between the global-route estimate and
+       routed timing. A period of 1.40 ns should give about 6% and needs a
+       full rerun of about 3.5 hours.
+   * - Baseline signoff (``--only timing,routing``)
+     - SIGNOFF FAIL: the scan ports have false paths in functional mode
+       instead of delays (constrained, exceptions), 58 to 67 pins exceed the
+       0.32 ns slew limit, and in shift mode 51 functional D pins fail hold
+       at the fast corner (worst -72.7 ps, 44 of them synchronizer first
+       stages fed from another tree, since the kit's SDFH keeps its hold
+       check on D with scan-enable at 1). The constraint fix needs a full
+       rerun.
+   * - Baseline's scan-connection wirelength
+     - Not measured yet with ``lulua-scan measure``.
+   * - Utilization of about 65%
+     - The baseline ends at 61.4%.
    * - Every bar at full size
      - Not judged yet. Only the place stage has run at full size
        (``runs/pktbuf-place.md``).

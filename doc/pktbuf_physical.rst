@@ -21,10 +21,10 @@ Floorplan
      - Reduced
    * - die
      - 144 x 144 um
-     - 60 x 60 um
+     - 72 x 72 um
    * - core
      - (2.16, 2.16) to (141.84, 141.48), 139.68 x 139.32 um
-     - (2.16, 2.16) to (57.84, 57.78), 55.68 x 55.62 um
+     - (2.16, 2.16) to (69.84, 69.66), 67.68 x 67.5 um
    * - SRAMs
      - 12, as 3 x 2 pairs
      - 2, as one pair
@@ -33,7 +33,7 @@ Floorplan
      - 2 um
    * - rows, after cutting
      - 1,548 (516 before)
-     - see the reduced run record
+     - 422 (250 before)
 
 An SRAM is 8.36 um wide and 42 um tall, and all its 74 signal pins are on
 the left edge on M4. Each pair stands back to back, the left SRAM in R0 and
@@ -63,8 +63,10 @@ platform's default halo of 10 um would need gaps of at least 34 um, which
 makes the core 186 um wide, and the block would then sit at about 40%
 utilization.
 
-The reduced block holds one pair in the middle of a 55.68 um core, which
-leaves gaps of 19.48 um and row segments of 15.48 um beside the pair.
+The reduced block holds one pair in the middle of a 67.68 um core, which
+leaves gaps of 25.48 um and row segments of 21.48 um beside the pair. Its
+core is sparser than the full block's (42% when routed), so that the block
+routes without tuning.
 
 Utilization
 -----------
@@ -92,10 +94,14 @@ and macros over the core area. The twelve SRAMs take 4,214 um2 of the
      - 7,299 um2
      - 59%
      - start, ``3_1_place_gp_skip_io``
+   * - routed, with 4,736 hold buffers
+     - 7,735 um2
+     - 61%
+     - baseline, ``6_report``
 
-The figures after placement, the tree and routing are in
-``runs/pktbuf-baseline.md``. The core was sized so that the usual growth of 8
-to 15% from the scan netlist to routing lands at about 65%.
+The core was sized for the usual growth of 8 to 15% from the scan netlist to
+routing. The baseline grew by 7.5% and ended at 61%, a little under the 65%
+aimed at.
 
 Scan at the start
 -----------------
@@ -239,6 +245,13 @@ the period. The paths were read after global placement with ideal clocks
      - a tester shift rate of 250 MHz; shift setup is never critical, and
        shift hold does not depend on the period
 
+The recorded baseline met the aim on ``clk_in`` (8.7%) and ``clk_eg``
+(7.6%) but not on ``clk_core``: its worst path, into
+``u_lists.queue_head``, lost 45 ps between the global-route estimate and
+the routed, extracted timing, and ends at +34.6 ps (2.6%). A ``clk_core``
+period of 1.40 ns would put it at about 6%; ``runs/pktbuf-baseline.md``
+has the figures.
+
 Port budgets
 ------------
 
@@ -344,7 +357,7 @@ Stitching in the baseline
 
 ``flow/stitch_baseline.tcl`` runs ``set_dft_config`` and ``execute_dft_plan``
 on the frozen start, as ``POST_GLOBAL_PLACE_SKIP_IO_TCL`` would, in its own
-session. The clock domains are kept apart (``-clock_mixing no_mix``). In that
+OpenROAD run. The clock domains are kept apart (``-clock_mixing no_mix``). In that
 mode ``-max_chains`` counts chains for each clock and edge, so the script
 instead picks the shortest ``-max_length`` that splits the four domains
 (``clk_core`` rising, ``clk_in`` rising, ``clk_eg`` rising and falling) into
@@ -429,17 +442,20 @@ kept the 15-core machine at a load of 13 to 16.
      - 1,197 s
      - 72 s
    * - global route with repair, detailed route, fill
-     - ROUTE_FULL
+     - 8,647 s
      - 2,239 s
    * - final report and GDS
-     - FINAL_FULL
+     - 756 s
      - 161 s
    * - total
-     - TOTAL_FULL
+     - 12,306 s (3 h 25 min)
      - 2,909 s (48 minutes)
 
 Detailed routing dominates. On the reduced block it took 95 CPU-minutes,
 most of them in the first two iterations; the whole reduced flow took 128
-CPU-minutes, so it needs about 25 minutes on 8 free cores, well over the
-10 minutes that CI allows it. On the full block the first iteration alone
-took 32 minutes on 8 cores and 17 GB.
+CPU-minutes. A repeat of the reduced start and baseline on 8 cores, with
+other jobs holding the load at about 6, took 30 minutes (start 200 s,
+stitching 26 s, placement 152 s, tree 69 s, routing 1,206 s of which
+detailed routing 15.5 minutes, finish 141 s). That is three times the 10
+minutes that CI allows the reduced flow. On the full block the first
+detailed-routing iteration alone took 32 minutes on 8 cores and 17 GB.

@@ -5,5 +5,5 @@ gds = "build/pktbuf/results/asap7/pktbuf/tool/6_final.gds"
 
 [[allow]]
 what = "latch"
-names = ["*DLLx*", "*DHLx*"]
-reason = "lockup latches join scan chains where they change clock or edge"
+names = ["lulua_*_lockup*"]
+reason = "lockup latches (DLLx1, DHLx1) that the scan tool adds where a chain changes clock or edge; the tool names them <prefix><chain>_lockup<n>"

@@ -55,7 +55,7 @@ Figures are from commit cc02a9b (place) and 8464748 (cts) unless a record in `ru
 | `cts` stage | built; on a copy of the full-size tree database it took 164 s and cut predicted failing scan links from 521 to 18 with 98 hold cells (7.55 um2); not yet run through the flow or in CI |
 | `route` stage | not built |
 | packet buffer RTL and bench | built; bench, coverage and design checks pass in signoff |
-| packet buffer flow, start and baseline | built; full-size start and baseline figures not recorded yet |
+| packet buffer flow, start and baseline | built; start frozen; baseline routed with 0 DRC and 0 overflow, but clk_core's slow-corner slack is 2.6% of its period, below the 5% floor, and its signoff fails (`runs/pktbuf-baseline.md`) |
 | header parser, netlist drop | not built |
 
 None of the requirements' bars has been judged at full size yet: shift hold,

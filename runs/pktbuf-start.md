@@ -46,8 +46,8 @@ clk_core. The periods were then set as `doc/pktbuf_physical.rst` derives.
 The scan ports were first drawn as 0.1 um squares, which the reduced block's
 detailed routing showed to break M5 spacing to the stock pin placer's
 neighbours (two markers it never cleared); they now have the stock shapes.
-Synthesis does not depend on the periods (ABC is given none), so the netlist
-of every start is the same.
+Synthesis does not depend on the periods (ABC is given none); the first
+start differs only because it was built from an earlier RTL (7,234 flops).
 
 ## Not checked
 

@@ -1,0 +1,98 @@
+# pktbuf baseline
+
+The baseline is the stock flow on the frozen start: `execute_dft_plan`
+with clock domains kept apart on the eight existing scan ports, then every
+stock step with its repairs at the slow and fast corners.
+
+    make pktbuf-baseline          # checks runs/pktbuf-freeze.sha256 first
+    build/pktbuf/results/asap7/pktbuf/baseline/6_final.odb
+    signoff run signoff/pktbuf.toml --only timing,routing --out build/signoff-base
+
+After the manifest was written, `make pktbuf-baseline` passed the freeze
+check and kept every stage (28 s), so the databases below are the ones that
+the frozen sources give.
+
+## Figures
+
+Timing is signoff's (extracted, 5% derate, 10% on the SRAMs) unless the
+row names another source. Clock periods: clk_core 1.35 ns, clk_in 1.125 ns,
+clk_eg 1.2 ns, scan_clk 4 ns.
+
+| Figure | Value | Source |
+|---|---|---|
+| standard cells | 63,708 (with taps), 12 SRAMs | `6_report.json` |
+| standard-cell area | 7,735 um2 (7,196 at the start) | `6_report.json` |
+| utilization, cells and SRAMs over the core | 61.4% | `6_report.json` |
+| hold buffers | 4,479 after the tree, 257 at global route | `4_1_cts.json`, `5_1_grt.json` |
+| functional setup, slow corner | WNS +34.6 ps (clk_core), TNS 0 | signoff func/SS |
+| functional setup by clock, slow corner | clk_core +34.6 ps (2.6%), clk_in +97.5 ps (8.7%), clk_eg +91.1 ps (7.6%), crossings +87.0 ps | OpenSTA on signoff's SS parasitics, `pktbuf_func.sdc` |
+| functional setup, fast corner | WNS +570.2 ps, TNS 0 | signoff func/FF |
+| functional hold, slow / fast corner | WNS +22.3 / +1.3 ps, TNS 0 / 0 | signoff func/SS, func/FF |
+| shift hold on scan paths, fast corner | 0 of 7,226 endpoints failing (SI pins and scan_out), worst +4.8 ps | `flow/scan_report.tcl` with signoff's FF parasitics |
+| shift hold on all endpoints, fast corner | 51 of 14,937 failing, worst -72.7 ps, all on D pins | signoff shift/FF |
+| chain lengths | 1,246 (clk_in), 246 (clk_eg rising), 1,117 x 4 and 1,114 (clk_core), 144 (clk_eg falling) | `flow/scan_report.tcl` |
+| routed wirelength | 390,183 um, 672,761 vias | `5_2_route.log`; signoff 3.9018e5 um |
+| DRC | 0 router markers; signoff routing passed 4 of 4 | `5_2_route.json`, signoff |
+| global-route overflow | 0 on every layer | `5_1_grt.log` |
+| run time | stitching 44 s, placement 972 s, tree and repair 1,197 s, routing 8,647 s, finish 756 s: 3 h 14 min after a 690 s start | `build/pktbuf/stamps` |
+
+Detailed routing took 1 h 49 min on 8 cores with a 22 GB peak. It went from
+22,506 markers after the first iteration to 0 after the seventh.
+
+## From signoff
+
+    FAIL  slack        33 of 36 items passed, 350 s
+            fail hold/shift/FF: -0.072661 ns (at least 0), g_egress[3].u_fifo.flush$_DFF_P_/QN to g_egress[3].u_fifo.u_sync_write.stage[4]$_DFF_P_/D; 51 of 14937 endpoints miss, by 2.733 ns in all
+    PASS  routing      4 of 4 items passed, 557 s
+    PASS  clocks       13 of 13 items passed, 986 s
+    FAIL  constrained  17 of 19 items passed, 986 s
+            fail input_delay/func: 8 inputs have no set_input_delay: scan_in[0], scan_in[1], scan_in[2], scan_in[3], scan_in[4] and 3 more
+            fail output_delay/func: 8 outputs have no set_output_delay: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+    FAIL  exceptions   2 of 3 items passed, 986 s
+            fail paths: 2 of 20 exceptions match no path in any mode: set_false_path at tests/cases/pktbuf/sdc/pktbuf_func.sdc:71, set_false_path at tests/cases/pktbuf/sdc/pktbuf_func.sdc:72
+    FAIL  electrical   7 of 13 items passed, 345 s
+            fail slew/func/SS: 58 pins over; worst _061766_/B 0.3344 ns (at most 0.32), _061767_/A2 0.3344 ns (at most 0.32)
+    PASS  sdc          24 of 24 items passed, 987 s
+    figures: wire_length_um=3.9018e+05 period_ns=1.35 setup_slack_ns=0.034593 hold_slack_ns=-0.10683 ...
+    SIGNOFF FAIL pktbuf-baseline (not signed off): 5 passed; failed: slack, electrical, constrained, exceptions
+
+## Runs that decided the periods
+
+| Run | clk_core / clk_in / clk_eg | Result | Action |
+|---|---|---|---|
+| 1 | 1.0 / 1.25 / 1.1 ns | -166 ps after placement; the post-tree repair went from -187 to -135 ps in 8 minutes on 3,605 endpoints | stopped |
+| 2 | 1.25 / 1.125 / 1.125 ns | -29 ps after placement on clk_core | stopped |
+| 3 | 1.35 / 1.125 / 1.2 ns, 85 ps repair margin | +50 ps after placement, +76.9 ps after the post-tree repair, +80.5 ps at global route, +34.6 ps after routing (signoff) | recorded |
+
+The flow's estimate at global route was 45 ps too hopeful for clk_core: the
+worst path after routing (into `u_lists.queue_head`) lost that much to
+detailed routing, so clk_core ends at 2.6% of its period, below the 5% the
+specification asks for. clk_in and clk_eg land at 8.7% and 7.6%. Another
+full run at a clk_core period of 1.40 ns would put the same path at about
+6%, but it takes about 3.5 hours and was not made.
+
+## Failed or not checked
+
+- clk_core slack is 2.6% of its period, under the 5% floor (above).
+- Shift-mode hold fails on 51 functional D pins at the fast corner (44 at
+  synchronizer first stages, from the other clock tree, and 7 more). With
+  `scan_en` held at 1 the flops take SI, but the kit's SDFH Liberty keeps an
+  unconditional hold check on D, and in shift mode all three trees carry
+  scan_clk, so the functional crossings become same-clock paths. The scan
+  paths themselves pass.
+- In functional mode the scan ports have false paths instead of delays.
+  Signoff wants delays, and with `scan_en` at 0 the false paths match no
+  path. Both fixes are in `pktbuf_func.sdc`, which the flow reads, so they
+  need a full rerun.
+- 58 to 67 pins exceed the 0.32 ns slew limit in every corner; they were
+  not traced.
+- Not run on this database: crossings, structure, equivalence, gate-level
+  simulation, placement, macros, grid, DRC and LVS decks, power. The
+  crossings check passed on the start's netlist with the listed entries.
+- The stock stitcher's chains are unbalanced (144 to 1,246 bits), as it
+  keeps the four clock domains apart and picks one length limit for all.
+  No chain ends on a synchronizer's first stage in this run.
+
+![placement of the baseline](pktbuf-baseline.png)
+
+Red: scan flops; green: hold buffers; blue: other cells; grey: SRAMs.
