@@ -28,6 +28,11 @@ export SCAN_CHAINS = 8
 # placement; the nets between synchronizer stages become dont-touch
 export PRE_IO_PLACEMENT_TCL = $(LULUA_FLOW_DIR)/hooks/place.tcl
 
+# repair_design fixes slew and capacitance 20% below the limits, since
+# routed wires load more than the placement estimate
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # clock tree; the post-tree repair runs in the hook, after the tool's cts stage
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LULUA_FLOW_DIR)/hooks/post_cts.tcl

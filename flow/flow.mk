@@ -178,12 +178,17 @@ $(1)-report-$(2):
 	  SCAN_REPORT_ODB=$$($(1)_RESULTS)/$(2)/6_final.odb SCAN_REPORT_SDC=$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_shift.sdc) \
 	  SCAN_REPORT_SIGNOFF=$$(abspath $(3))
 	openroad -python -exit $$(LULUA_FLOW)/placement_png.py $$($(1)_RESULTS)/$(2)/6_final.odb $$($(1)_BUILD)/$(2).png 400
+	lulua-scan measure --config $$(PKTBUF_DIR)/scan.toml --db $$($(1)_RESULTS)/$(2)/6_final.odb \
+	  $(4) --json $$($(1)_BUILD)/measure-$(2).json
 endef
 
-$(eval $(call report_steps,pktbuf,baseline,build/signoff-base))
-$(eval $(call report_steps,pktbuf,tool,build/signoff-tool))
+$(eval $(call report_steps,pktbuf,baseline,build/signoff-base,))
+$(eval $(call report_steps,pktbuf,tool,build/signoff-tool,--scandef $(pktbuf_RESULTS)/tool/place_stage/scan.def))
 
 # every full-size result from committed files
 .PHONY: pktbuf-all
+PKTBUF_STITCH ?= lulua-scan place --config $(PKTBUF_DIR)/scan.toml
 pktbuf-all: pktbuf-baseline
+	$(MAKE) --no-print-directory pktbuf-tool STITCH_COMMAND="$(PKTBUF_STITCH)"
 	$(MAKE) --no-print-directory pktbuf-report-baseline
+	$(MAKE) --no-print-directory pktbuf-report-tool

@@ -7,7 +7,7 @@ max_delay_ns = 4.0
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 1.35
+period_ns = 1.4
 uncertainty_ns = [0.01, 0.02]
 modes = ["func"]
 

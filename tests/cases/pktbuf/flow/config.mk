@@ -11,8 +11,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_256x32.lib
 
 # floorplan
-export DIE_AREA ?= 0 0 144 144
-export CORE_AREA ?= 2.16 2.16 141.84 141.48
+export DIE_AREA ?= 0 0 140 140
+export CORE_AREA ?= 2.16 2.16 137.84 137.43
 export MACRO_PLACEMENT_TCL ?= $(PKTBUF_CASE)/flow/macros.tcl
 export SCAN_PINS_TCL = $(PKTBUF_CASE)/flow/pins.tcl
 export SRAM_PAIR_COLUMNS ?= 3

@@ -2,3 +2,25 @@
 # its hold repair also times the shift paths inside each clock tree.
 source [file join $::env(LULUA_SDC_DIR) pktbuf_func.sdc]
 unset_case_analysis [get_ports scan_en]
+
+# clk_core's worst paths lose about 45 ps between the global-route estimate
+# and routed timing, so the flow repairs them against 50 ps more setup
+# uncertainty than sign-off uses. Sign-off reads pktbuf_func.sdc alone.
+set_clock_uncertainty -setup 70 [get_clocks clk_core]
+
+# Once the tree is built, test_mode is left free as well: scan_clk then
+# passes the three clock muxes beside the functional clocks, so that the
+# repair after the tree also sees the shift paths between the trees, among
+# them the D pins of synchronizer first stages. Before the tree each mux
+# passes one clock, which the tree builder needs.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  unset_case_analysis [get_ports test_mode]
+  # the shift clock as pktbuf_shift.sdc defines it
+  create_clock -name scan_clk -period 4000 [get_ports scan_clk]
+  set_clock_uncertainty -setup 20 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+  set_propagated_clock [get_clocks scan_clk]
+  # each mux passes either scan_clk or its functional clock, never both
+  set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+    -group [get_clocks {clk_core clk_in clk_eg}]
+}

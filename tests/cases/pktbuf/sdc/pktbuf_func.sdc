@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name clk_core -period 1350 [get_ports clk_core]
+create_clock -name clk_core -period 1400 [get_ports clk_core]
 create_clock -name clk_in -period 1125 [get_ports clk_in]
 create_clock -name clk_eg -period 1200 [get_ports clk_eg]
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -45,7 +45,7 @@ set_false_path -hold -from [get_clocks clk_eg] -to [get_clocks clk_core]
 # each reset is asynchronous to its clock and enters a synchronizer; the bound
 # is one period of that clock
 set_max_delay -ignore_clock_latency 1125 -from [get_ports rst_in_n]
-set_max_delay -ignore_clock_latency 1350 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency 1400 -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 1200 -from [get_ports rst_eg_n]
 # asynchronous inputs have no hold relation
 set_false_path -hold -from [get_ports {rst_in_n rst_core_n rst_eg_n}]
@@ -67,6 +67,12 @@ set_output_delay {*}$outside -max 360 $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
 
 # scan ports
-# they carry no functional data; the shift SDC times them against scan_clk
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# They carry no functional data, but a chain may start or end in any domain,
+# so they get clk_core's port budget (5% and 40% of its period in, 30% out);
+# a path into or out of another domain is then a crossing with its bound.
+# The shift SDC times them against scan_clk.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 560 [get_ports scan_in*]
+set_input_delay {*}$outside -min 70 [get_ports scan_in*]
+set_output_delay {*}$outside -max 420 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
