@@ -20,10 +20,10 @@ Floorplan
      - Full size
      - Reduced
    * - die
-     - 144 x 144 um
+     - 140 x 140 um
      - 72 x 72 um
    * - core
-     - (2.16, 2.16) to (141.84, 141.48), 139.68 x 139.32 um
+     - (2.16, 2.16) to (137.84, 137.43), 135.68 x 135.27 um
      - (2.16, 2.16) to (69.84, 69.66), 67.68 x 67.5 um
    * - SRAMs
      - 12, as 3 x 2 pairs
@@ -32,7 +32,7 @@ Floorplan
      - 2 um
      - 2 um
    * - rows, after cutting
-     - 1,548 (516 before)
+     - 1,503 (501 before)
      - 422 (250 before)
 
 An SRAM is 8.36 um wide and 42 um tall, and all its 74 signal pins are on
@@ -56,9 +56,9 @@ The halo is derived from three rules:
   the SRAM inputs need at the pin edge.
 
 With three pair columns the horizontal gap is
-(139.68 - 6 x 8.36) / 4 = 22.38 um, which leaves row segments of 18.38 um
+(135.68 - 6 x 8.36) / 4 = 21.38 um, which leaves row segments of 17.38 um
 between the halos. With two pair rows the vertical gap is
-(139.32 - 2 x 42) / 3 = 18.44 um, of uninterrupted full-width rows. The
+(135.27 - 2 x 42) / 3 = 17.09 um, of uninterrupted full-width rows. The
 platform's default halo of 10 um would need gaps of at least 34 um, which
 makes the core 186 um wide, and the block would then sit at about 40%
 utilization.
@@ -73,7 +73,9 @@ Utilization
 
 Utilization is given as OpenROAD and sign-off count it: standard cells, taps
 and macros over the core area. The twelve SRAMs take 4,214 um2 of the
-19,460 um2 core.
+18,354 um2 core. The table below is from the first baseline, on a 144 um
+die (19,460 um2 of core); ``runs/pktbuf-baseline.md`` has the figures of
+the current one.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +101,10 @@ and macros over the core area. The twelve SRAMs take 4,214 um2 of the
      - 61%
      - baseline, ``6_report``
 
-The core was sized for the usual growth of 8 to 15% from the scan netlist to
-routing. The baseline grew by 7.5% and ended at 61%, a little under the 65%
-aimed at.
+The core was first sized for the usual growth of 8 to 15% from the scan
+netlist to routing. That baseline grew by 7.5% and ended at 61%, under the
+65% aimed at, so the die was cut from 144 to 140 um, which takes the same
+cells to about 65%. The channels keep the tap rule above.
 
 Scan at the start
 -----------------
@@ -195,12 +198,26 @@ All three SDC files are in ps and fF.
        three clock muxes
      - sign-off mode ``shift``
    * - ``pktbuf_flow.sdc``
-     - the functional file with ``scan_en`` left free
+     - the functional file with ``scan_en`` left free, 50 ps more setup
+       uncertainty on ``clk_core``, and after the tree ``test_mode`` left
+       free with ``scan_clk`` beside the functional clocks
      - the flow, both variants
 
 With ``scan_en`` free, the flow times the shift paths (QN to SI) inside each
 clock tree at the functional clock, so that the stock hold repair covers
-them. Both variants use the same file and the same hold margin.
+them. Once the tree is built, the flow also leaves ``test_mode`` free and
+creates ``scan_clk`` as the shift file does, physically exclusive with the
+functional clocks behind the muxes. The repair after the tree and at global
+route then times the shift paths between the three trees as well, among
+them the D pins of the synchronizer first stages, which the kit's SDFH
+checks for hold whatever SE holds. Before the tree each mux passes one
+clock, as the tree builder needs. Both variants use the same file and the
+same hold margin.
+
+The extra setup uncertainty on ``clk_core`` is the flow's alone: its worst
+paths lost about 45 ps between the global-route estimate and routed timing
+in the first baseline, and the repair keeps its 85 ps margin against the
+flow's figures. Sign-off reads the functional file with 20 ps.
 
 Both sign-off modes use a 5% derate on cells and nets, early and late, and
 10% on the SRAMs, which have only a typical view. The hold uncertainty is
@@ -212,8 +229,8 @@ Clock periods
 
 Each period is the placed design's longest path at the slow corner plus the
 margin that the stock repair is asked to keep (``SETUP_SLACK_MARGIN`` of
-85 ps), so that the flow ends with a positive slow-corner WNS of 5 to 10% of
-the period. The paths were read after global placement with ideal clocks
+85 ps, with 50 ps more uncertainty on ``clk_core`` in the flow), so that the
+flow ends with a positive slow-corner WNS of 5 to 10% of the period. The paths were read after global placement with ideal clocks
 (the ``3_place`` database of each trial run, estimated parasitics, 5% derate).
 
 .. list-table::
@@ -223,13 +240,16 @@ the period. The paths were read after global placement with ideal clocks
      - Period
      - Derivation
    * - ``clk_core``
-     - 1.35 ns
+     - 1.40 ns
      - At 1.0 ns the placed design missed by 166 ps on a 25-level path into
        ``g_ingress[*].u_fifo.read_binary``, and the post-tree repair gained
        52 ps in 8 minutes on 3,605 failing endpoints. At 1.25 ns it still
        missed by 29 ps (into ``g_ingress[*].u_writer.op_first``), so the
-       path needs about 1.28 ns; 1.35 ns leaves 70 ps before repair and a
-       margin of 85 ps (6.3%) after it.
+       path needs about 1.28 ns. At 1.35 ns the repair reached +80 ps at
+       global route, and the routed result lost 45 ps of it (2.6%). At
+       1.40 ns with 50 ps more uncertainty in the flow, the repair works as
+       hard as it did at 1.35 ns, and the same loss leaves about 85 ps
+       (6%).
    * - ``clk_in``
      - 1.125 ns
      - 102 ps of slack at 1.125 ns after placement (9.1%), above the margin
@@ -245,12 +265,11 @@ the period. The paths were read after global placement with ideal clocks
      - a tester shift rate of 250 MHz; shift setup is never critical, and
        shift hold does not depend on the period
 
-The recorded baseline met the aim on ``clk_in`` (8.7%) and ``clk_eg``
-(7.6%) but not on ``clk_core``: its worst path, into
+The first baseline, at 1.35 ns, met the aim on ``clk_in`` (8.7%) and
+``clk_eg`` (7.6%) but not on ``clk_core``: its worst path, into
 ``u_lists.queue_head``, lost 45 ps between the global-route estimate and
-the routed, extracted timing, and ends at +34.6 ps (2.6%). A ``clk_core``
-period of 1.40 ns would put it at about 6%; ``runs/pktbuf-baseline.md``
-has the figures.
+the routed, extracted timing, and ended at +34.6 ps (2.6%).
+``runs/pktbuf-baseline.md`` has the figures of both baselines.
 
 Port budgets
 ------------
@@ -297,7 +316,11 @@ edge, so they must reach the port within half a period: with 30% of the
 period outside, the block keeps 20% (240 ps at 1.2 ns) for the flop's
 clock-to-output and the output buffer. The minimum input delays of 5% give
 the input hold checks a margin of one small buffer. In functional mode the
-scan ports carry no data and are false paths; the shift file times them.
+scan ports carry no data, but sign-off wants every port constrained, and a
+chain may start or end in any domain: they take ``clk_core``'s budget
+(40% / 5% in, 560 / 70 ps; 30% / 0 out, 420 / 0 ps), and a path from them
+into another domain is a crossing with its bound. The shift file times
+them against ``scan_clk``.
 
 Clock crossings are bounded by ``set_max_delay -ignore_clock_latency`` at
 the shorter period of the two clocks (1.125 ns between ``clk_in`` and

@@ -94,7 +94,11 @@ from the database itself. When it is given, it must hold the same instances,
 masters and connections as the database, or the stage stops.
 
 Exit codes: 0 for success or a passing check, 1 for a failing check, 2 for
-bad or unsupported input. Every path on the command line and in the
+bad or unsupported input, 3 when a tool that the command runs fails (an
+OpenROAD session that crashes, stops with an error or times out, a
+simulator that does not start). Code 3 prints one line to standard error,
+``lulua-scan: failed: <what failed>``, with the log's path where there is
+one, and a check that ends so has not passed. Every path on the command line and in the
 configuration is relative to the current folder. ``$FLOW_HOME`` and other
 environment variables are expanded.
 

@@ -87,6 +87,10 @@ def main(argv=None):
         message = " ".join(str(error).split("\n")[0].split())
         print(f"lulua-scan: error: {message}", file=sys.stderr)
         return 2
+    except RuntimeError as error:
+        message = " ".join(str(error).split("\n")[0].split())
+        print(f"lulua-scan: failed: {message}", file=sys.stderr)
+        return 3
     return 0 if code is None else code
 
 
