@@ -65,7 +65,8 @@ Commands
      - ``--config``, ``--db``, ``--scandef`` (from ``place``), ``--out``
      - the stage outputs
    * - ``lulua-scan route``
-     - ``--config``, ``--db``, ``--scandef`` (from ``cts``), ``--out``
+     - ``--config``, ``--db`` (routed), ``--scandef`` (from ``cts``),
+       ``--out``, optional ``--no-edit``
      - the stage outputs
    * - ``lulua-scan check``
      - ``--config``, ``--netlist``, ``--scandef``, optional ``--json``
@@ -276,6 +277,22 @@ The block configuration is a TOML file. An unknown key is an error.
    * - ``shiftsim.models``
      - list of strings
      - simulation models of the macros, for ``shiftsim``
+   * - ``route.rcx_rules``
+     - string
+     - OpenRCX rules file for extraction at ``route``
+   * - ``route.signal_layers``, ``route.clock_layers``
+     - string
+     - routing layer ranges for the ECO route, such as ``"M2-M7"``
+   * - ``route.layer_adjustment``
+     - float
+     - global-route capacity adjustment on every routing layer (default 0)
+   * - ``route.filler``
+     - list of strings
+     - filler-cell masters (glob patterns allowed), removed before the ECO
+       and placed again after it
+   * - ``route.threads``
+     - integer
+     - threads of the ECO detailed route (default 4)
 
 Scan elements
 -------------
@@ -707,6 +724,37 @@ Route stage
    no-edit rerun, and the cells behind any endpoint that got worse are
    removed and their links reported. A second round runs only for leftovers
    and is reported as over the time budget.
+
+The input is a routed database with its filler cells (``6_final.odb`` of
+the flow) and the SCANDEF of ``cts``, or of ``place`` in a flow without
+``cts``. The stage writes the stage outputs, with ``result.odb`` routed and
+filled. ``changes.tcl`` holds the cell changes only (add instance, connect,
+disconnect, remove instance, swap master); its replay reproduces
+``result.v``, and the wires come from the ECO route.
+
+Extraction uses OpenRCX with ``route.rcx_rules`` and writes
+``parasitics/<corner>.spef`` for the slow and fast corners. Each timing
+session loads one corner's Liberty, the mode's SDC with
+``::clock_tree_built`` set to 1 and that corner's SPEF, and writes the slack
+of every endpoint that it times: in shift mode every SI pin, latch data pin
+and scan-out port, in functional mode every endpoint. A link whose sink is
+unclocked in the shift session stops the stage, as at ``cts``.
+
+An endpoint "got worse" when its slack after the edits is below the no-edit
+rerun's by more than 1 ps and below the functional margin
+(``margins.setup_margin_ps`` for setup, 0 for hold). The no-edit rerun is
+the same steps with an empty change list, on a copy of the input, run in
+parallel with the edited one. ``route --no-edit`` runs only that, writes its
+result as the stage outputs with an empty ``changes.tcl``, and is the
+reference of the bars (see Judging the bars).
+
+The report adds a ``route`` section: the failing scan links and the worst
+shift hold slack at the fast corner before and after, the functional worst
+and total negative slack of both modes and corners before, after and in the
+no-edit rerun, the count of endpoints that got worse and the links whose
+cells were removed for them, the ECO route's wirelength, violation count
+and run time, and whether a second round ran. Each link in ``links``
+carries its slacks before and after.
 
 Judging the bars
 ----------------
