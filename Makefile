@@ -29,19 +29,20 @@ ci-start:
 
 ci-tool:
 	$(MAKE) --no-print-directory pktbuf_reduced-tool REDUCED_CORES=$(CI_CORES) \
-	  STITCH_COMMAND="$(LULUA) place --config $(SCAN_CONFIG)"
+	  STITCH_COMMAND="$(LULUA) place --config $(SCAN_CONFIG)" \
+	  CTS_COMMAND="$(LULUA) cts --config $(SCAN_CONFIG) --scandef $(REDUCED)/tool/place_stage/scan.def"
 
 ci-faults:
 	$(PYTHON) tests/faults/faults.py run --work $(CI_BUILD)/faults
 
 ci-checks:
 	$(LULUA) check --config $(SCAN_CONFIG) --netlist $(REDUCED)/tool/6_final.v \
-	  --scandef $(REDUCED)/tool/place_stage/scan.def --json $(CI_BUILD)/check.json
+	  --scandef $(REDUCED)/tool/cts_stage/scan.def --json $(CI_BUILD)/check.json
 	$(LULUA) check --structure --config $(SCAN_CONFIG) --netlist $(REDUCED)/tool/place_stage/result.v \
 	  --base $(CI_BUILD)/start.v --json $(CI_BUILD)/structure_place.json
 	$(LULUA) measure --config $(SCAN_CONFIG) --db $(REDUCED)/tool/6_final.odb \
-	  --scandef $(REDUCED)/tool/place_stage/scan.def --json $(CI_BUILD)/measure.json
+	  --scandef $(REDUCED)/tool/cts_stage/scan.def --json $(CI_BUILD)/measure.json
 	$(LULUA) shiftsim --config $(SCAN_CONFIG) --netlist $(REDUCED)/tool/6_final.v \
-	  --scandef $(REDUCED)/tool/place_stage/scan.def --out $(CI_BUILD)/shiftsim
+	  --scandef $(REDUCED)/tool/cts_stage/scan.def --out $(CI_BUILD)/shiftsim
 
 -include flow/flow.mk

@@ -100,9 +100,6 @@ Weaknesses
    * - Cell classification corner
      - Cells are classified from the slow corner's Liberty. The other
        corners are only checked to exist and to parse.
-   * - OpenROAD crash
-     - A crashed OpenROAD session gives a Python traceback and exit code 1,
-       not the one-line error form.
    * - Macro halos
      - The flow's macro placement stores no halo in the database, so the
        detour term sees bare macro boxes.

@@ -32,7 +32,7 @@ Floorplan
      - 2 um
      - 2 um
    * - rows, after cutting
-     - 1,503 (501 before)
+     - 1,533 (501 before)
      - 422 (250 before)
 
 An SRAM is 8.36 um wide and 42 um tall, and all its 74 signal pins are on

@@ -2,3 +2,11 @@
 synth = "build/pktbuf/results/asap7/pktbuf/start/1_2_yosys.v"
 odb = "build/pktbuf/results/asap7/pktbuf/baseline/6_final.odb"
 gds = "build/pktbuf/results/asap7/pktbuf/baseline/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["tests/cases/pktbuf/sdc/pktbuf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["tests/cases/pktbuf/sdc/pktbuf_shift.sdc"]

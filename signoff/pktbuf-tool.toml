@@ -7,3 +7,11 @@ gds = "build/pktbuf/results/asap7/pktbuf/tool/6_final.gds"
 what = "latch"
 names = ["lulua_*_lockup*"]
 reason = "lockup latches (DLLx1, DHLx1) that the scan tool adds where a chain changes clock or edge; the tool names them <prefix><chain>_lockup<n>"
+
+[[mode]]
+name = "func"
+sdc = ["tests/cases/pktbuf/sdc/pktbuf_func.sdc", "tests/cases/pktbuf/sdc/pktbuf_scan_crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["tests/cases/pktbuf/sdc/pktbuf_shift.sdc"]

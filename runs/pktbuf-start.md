@@ -17,9 +17,9 @@ The sources and settings it was built from are listed in
 | cell area after synthesis | 10,797 um2 (SRAMs 4,128) | `synth_stat.txt` |
 | scan flops | 7,218: 7,074 SDFHx1_ASAP7_75t_L, 144 SDFLx1_ASAP7_75t_L | `2_1_floorplan.log` (FLW-0903), odb |
 | standard-cell area after the flop swap | 7,196 um2 | `2_2_floorplan_macro.log` |
-| utilization (cells, taps and SRAMs over the core) | 59% | `3_1_place_gp_skip_io.log` |
-| rows, taps, end caps | 1,548 rows (516 before cutting), 445 taps, 1,032 end caps | `2_3_floorplan_tapcell.log` |
-| run time | synthesis 317 s, floorplan 285 s, global placement without IOs 88 s | `build/pktbuf/stamps/start-*.json` |
+| utilization (cells, taps and SRAMs over the core) | 63% | `3_1_place_gp_skip_io.log` |
+| rows, taps, end caps | 1,533 rows (501 before cutting), 407 taps, 1,002 end caps | `2_3_floorplan_tapcell.log` |
+| run time | synthesis 388 s, floorplan 261 s, global placement without IOs 84 s | `build/pktbuf/stamps/start-*.json` |
 
 The run times are wall-clock times on 8 cores while other flows shared the
 machine.
@@ -48,6 +48,14 @@ detailed routing showed to break M5 spacing to the stock pin placer's
 neighbours (two markers it never cleared); they now have the stock shapes.
 Synthesis does not depend on the periods (ABC is given none); the first
 start differs only because it was built from an earlier RTL (7,234 flops).
+
+The fourth start, recorded above, follows the first complete baseline
+(run 3 in `runs/pktbuf-baseline.md`): the die shrank from 144 to 140 um for
+utilization, clk_core went from 1.35 to 1.40 ns, the scan ports got
+functional port budgets, and the flow SDC and repair settings changed as
+`doc/pktbuf_physical.rst` describes. Synthesis gave the same 57,463 cells
+and 10,797 um2 as before. The third start's figures were 59% utilization
+and 1,548 rows with 445 taps and 1,032 end caps on the 144 um die.
 
 ## Not checked
 
