@@ -732,13 +732,36 @@ filled. ``changes.tcl`` holds the cell changes only (add instance, connect,
 disconnect, remove instance, swap master); its replay reproduces
 ``result.v``, and the wires come from the ECO route.
 
+An input database with a signal net of two or more pins and no wire is bad
+input (``database is not routed``).
+
 Extraction uses OpenRCX with ``route.rcx_rules`` and writes
-``parasitics/<corner>.spef`` for the slow and fast corners. Each timing
-session loads one corner's Liberty, the mode's SDC with
-``::clock_tree_built`` set to 1 and that corner's SPEF, and writes the slack
-of every endpoint that it times: in shift mode every SI pin, latch data pin
-and scan-out port, in functional mode every endpoint. A link whose sink is
-unclocked in the shift session stops the stage, as at ``cts``.
+``parasitics/<corner>.spef`` for the slow and fast corners. The platform's
+rules file holds one process corner, so both files come from one extraction
+of each database. Each timing session loads one corner's Liberty, the mode's
+SDC with ``::clock_tree_built`` set to 1 and that corner's SPEF, and writes
+the slack of every endpoint that it times: in shift mode every SI pin, latch
+data pin and scan-out port, in functional mode every endpoint. A link whose
+sink is unclocked in the shift session stops the stage, as at ``cts``.
+
+The fast-corner delay of a string of hold cells is read from Liberty at
+20 ps of input slew, each cell driving the next and the last driving twice
+the SI pin's capacitance, the smaller of rise and fall. A string's cells
+are put in the order that delays most. The slow-corner delay that the shift
+setup margin is checked with takes the larger of rise and fall.
+The driver's change in delay is its steepest load slope in Liberty times the
+difference between the first cell's input capacitance and the SI pin's.
+
+A string is placed in one free stretch of a row, on the site grid, as near
+to the sink as it fits within 10 um (Manhattan, centre to centre). Filler
+cells count as free. A stretch must keep 0.5 um from every cell on a
+functional path whose slow-corner setup slack is below
+``margins.setup_margin_ps``. The ECO route destroys the wires of the driving
+net, of the new nets, and of every net on a cell that lies in the same row
+within 0.5 um of a new cell. An ECO session whose detailed route stops
+on a pin without access point (DRT-1231) is run again from the input with
+the wires of the nets on that pin's instance destroyed as well, at most
+twice.
 
 An endpoint "got worse" when its slack after the edits is below the no-edit
 rerun's by more than 1 ps and below the functional margin
@@ -748,6 +771,22 @@ parallel with the edited one. ``route --no-edit`` runs only that, writes its
 result as the stage outputs with an empty ``changes.tcl``, and is the
 reference of the bars (see Judging the bars).
 
+The cells of a link are behind an endpoint that got worse when the driving
+net, a new net or a net rerouted beside one of its cells lies on that
+endpoint's worst path. An endpoint with no such link is listed as
+unexplained, and no cell is removed for it. The second round starts again
+from the input database with the whole change list: the cells behind a
+regression taken out, and a longer string for every link that the first
+round left below the target, including a link that the reroute alone made
+fail. Endpoints that got worse in the second round are reported and not
+acted on.
+
+The target decides which links get cells. After the ECO, a link is
+``failing`` when its fast-corner hold slack is below 0, and keeps the reason
+given when its cells were chosen, or ``no candidate meets the margins`` when
+its cells fell short. In a ``--no-edit`` run every link below the target is
+``failing`` with the reason ``no-edit rerun``.
+
 The report adds a ``route`` section: the failing scan links and the worst
 shift hold slack at the fast corner before and after, the functional worst
 and total negative slack of both modes and corners before, after and in the
@@ -755,6 +794,36 @@ no-edit rerun, the count of endpoints that got worse and the links whose
 cells were removed for them, the ECO route's wirelength, violation count
 and run time, and whether a second round ran. Each link in ``links``
 carries its slacks before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key of ``route``
+     - Content
+   * - ``links_before``, ``links_after``
+     - shift links, those below 0 and below the target, the worst and the
+       total negative fast-corner hold slack
+   * - ``timing``
+     - for ``before``, ``no_edit``, ``round1`` and ``round2`` where run, the
+       endpoint count, WNS, TNS and unconstrained endpoints of each session
+       (``shift_fast_hold``, ``shift_slow_setup``,
+       ``functional_slow_setup``, ``functional_fast_hold``)
+   * - ``endpoints_worse``, ``worse``, ``worse_unexplained``,
+       ``removed_links``
+     - the endpoints that got worse with their slacks and links, those with
+       no link, and the links whose cells were removed
+   * - ``eco``
+     - for each ECO run, ``wirelength_um``, ``violations``, ``runtime_s``,
+       the rerouted nets and the detailed-route attempts
+   * - ``rounds``, ``second_round``, ``over_budget``
+     - the rounds run, and whether the stage went over its time budget
+   * - ``hold_cells``, ``hold_cell_area_um2``, ``tool_area_um2``,
+       ``area_cap_um2``
+     - the cells added at ``route`` and the prefixed area against the cap
+
+The slacks of a link are ``shift_fast_hold_ps_before``,
+``shift_slow_setup_ps_before`` and the same keys ending in ``_after``, in
+picoseconds.
 
 Judging the bars
 ----------------

@@ -28,9 +28,12 @@ def build_parser():
     place = commands.add_parser("place", help="assign, order and stitch the scan chains")
     _stage_arguments(place, scandef_required=False)
 
-    for name in ("cts", "route"):
-        stage = commands.add_parser(name, help=f"the {name} stage")
-        _stage_arguments(stage, scandef_required=True)
+    cts = commands.add_parser("cts", help="reorder against clock arrival and relatch")
+    _stage_arguments(cts, scandef_required=True)
+
+    route = commands.add_parser("route", help="close shift hold after routing")
+    _stage_arguments(route, scandef_required=True)
+    route.add_argument("--no-edit", action="store_true")
 
     check = commands.add_parser("check", help="trace the chains of a netlist against a SCANDEF")
     check.add_argument("--config", required=True)
@@ -69,7 +72,8 @@ def _dispatch(args):
         from . import cts
         return cts.run(args)
     if args.command == "route":
-        raise InputError(args.command, "not built yet")
+        from . import route
+        return route.run(args)
     try:
         module = importlib.import_module(f"lulua_scan.{args.command}")
     except ModuleNotFoundError as error:

@@ -43,6 +43,12 @@ class Config:
     estimation_error_ps: float | None = None
     added_area_fraction: float = 0.02
     shiftsim_models: list = field(default_factory=list)
+    rcx_rules: str | None = None
+    signal_layers: str | None = None
+    clock_layers: str | None = None
+    layer_adjustment: float = 0.0
+    filler: list = field(default_factory=list)
+    route_threads: int = 4
 
     def require(self, attribute, key):
         value = getattr(self, attribute)
@@ -84,6 +90,12 @@ _KEYS = {
     "margins.estimation_error_ps": ("estimation_error_ps", float, False),
     "margins.added_area_fraction": ("added_area_fraction", float, False),
     "shiftsim.models": ("shiftsim_models", [str], False),
+    "route.rcx_rules": ("rcx_rules", str, False),
+    "route.signal_layers": ("signal_layers", str, False),
+    "route.clock_layers": ("clock_layers", str, False),
+    "route.layer_adjustment": ("layer_adjustment", float, False),
+    "route.filler": ("filler", [str], False),
+    "route.threads": ("route_threads", int, False),
 }
 
 _TYPE_NAMES = {str: "a string", float: "a number", int: "an integer"}
@@ -157,7 +169,7 @@ def load(path):
             raise InputError(path, f"required key liberty.{corner} is missing")
 
     config = Config(path=path, liberty=liberty, exclude=exclude, **values)
-    for attribute in ("sdc_functional", "sdc_shift"):
+    for attribute in ("sdc_functional", "sdc_shift", "rcx_rules"):
         if getattr(config, attribute):
             setattr(config, attribute, _expand(getattr(config, attribute)))
 
@@ -176,6 +188,13 @@ def load(path):
         raise InputError(path, "margins.shift_hold_uncertainty_ps must be between 0 and 10")
     if not 0 < config.added_area_fraction <= 1:
         raise InputError(path, "margins.added_area_fraction must be above 0 and at most 1")
+    for key, layers in (("route.signal_layers", config.signal_layers), ("route.clock_layers", config.clock_layers)):
+        if layers is not None and not re.fullmatch(r"[A-Za-z0-9_]+-[A-Za-z0-9_]+", layers):
+            raise InputError(path, f"{key} must be a layer range such as M2-M7")
+    if not 0 <= config.layer_adjustment < 1:
+        raise InputError(path, "route.layer_adjustment must be at least 0 and below 1")
+    if config.route_threads < 1:
+        raise InputError(path, "route.threads must be at least 1")
     if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", config.prefix):
         raise InputError(path, "cells.prefix must be a plain identifier")
     return config

@@ -337,6 +337,11 @@ proc apply_change { line } {
   refuse "not a change-list command: $line"
 }
 
+# a session that only needs the change-list grammar stops here
+if { [info exists ::lulua_replay_procs_only] } {
+  return
+}
+
 set input $::env(LULUA_INPUT_DB)
 set changes $::env(LULUA_CHANGES)
 set output_db $::env(LULUA_OUTPUT_ODB)

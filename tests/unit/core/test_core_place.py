@@ -191,7 +191,7 @@ def test_missing_liberty_and_usage_errors(tmp_path, capsys):
     assert cli.main(["place", "--config", str(config)]) == 2
     assert capsys.readouterr().err.count("\n") == 1
     assert cli.main(["route", "--config", "c", "--db", "d", "--scandef", "s", "--out", "o"]) == 2
-    assert capsys.readouterr().err == "lulua-scan: error: route: not built yet\n"
+    assert capsys.readouterr().err == "lulua-scan: error: c: configuration file is missing\n"
 
 
 @pytest.mark.parametrize("source, sink, polarity, master, phase", [
