@@ -39,6 +39,20 @@ that needs OpenROAD or a simulator fails when the tool is missing.
    * - ``tests/unit/checks``
      - The Verilog reader, chain tracing, the structure check, wirelength
        pruning and the shift simulation
+   * - ``tests/unit/cts``
+     - The cts stage's parts and the stage on small placed blocks with a
+       built tree
+   * - ``tests/unit/routestage``
+     - The route stage's parts (site search, string choice, margin
+       refusals, regression blame, reasons) and the stage on a small routed
+       block with a late-clocked leaf
+   * - ``tests/unit/routespec``
+     - The route stage's promises, written from the specification alone on
+       another routed block: failing links fixed on the SI side, fewest
+       cells, passing links untouched, dont-touch and area-cap reasons,
+       change-list replay, ``--no-edit``, the report's route section, bad
+       input and a routed, placed result. The fewest-cells case is an
+       expected failure (see the known issues)
 
 End to end in CI
 ----------------
@@ -46,8 +60,11 @@ End to end in CI
 ``make ci`` runs the unit tests, then the reduced packet buffer (about 6,400
 cells, two SRAMs, all three clocks, both edges and scanned synchronizers):
 the stock flow to the stitching point, ``place``, the stock flow to the
-routed final database, and then ``check``, ``check --structure``,
-``measure`` and ``shiftsim`` on the result. The planted bugs of
+tree, ``cts``, the stock flow to the routed final database, and then
+``check``, ``check --structure`` (the place stage's result against the
+start), ``measure`` and ``shiftsim`` on the result, against the cts stage's
+SCANDEF. ``route`` is not run in CI: on the reduced block it took 41
+minutes. The planted bugs of
 ``tests/faults/table.csv`` run beside the flow on the same start database,
 each only as far as the check that must catch it.
 
@@ -71,7 +88,8 @@ Cases of the second review
      - The empty-change ECO steps on the baseline's routed database, with
        functional timing, DRC and overflow of the final database compared
        against it
-     - not built, because ``route`` is not built
+     - ``route --no-edit`` is built and ran on a routed reduced block; not
+       yet run on the baseline's routed database
    * - R20: links into synchronizers frozen before the tree
      - ``test_r5_synchronizer_segments`` checks the entry buffer in front of
        every segment. Shift hold of the entry links is read from signoff on

@@ -24,16 +24,17 @@ goes through OpenROAD sessions driven by the Tcl scripts in
 
 `make ci` is the test command that CI runs (`.ci/run`). It runs the unit
 tests, then the reduced packet buffer through the stock flow with the place
-stage at the stitching point, then `check`, `check --structure`, `measure`
-and `shiftsim` on the routed result, with the planted bugs of
+stage at the stitching point and the cts stage after the tree, then `check`,
+`check --structure`, `measure` and `shiftsim` on the routed result, with
+the planted bugs of
 `tests/faults/table.csv` beside the flow. It needs OpenROAD,
 OpenROAD-flow-scripts (`FLOW_HOME`) with the asap7 platform, Yosys, Icarus
 Verilog, Verilator and signoff on the PATH. `make test` runs the unit tests
 alone.
 
 The full-size packet buffer is rebuilt from committed files by
-`make pktbuf-all` (start and baseline) and `make pktbuf-tool
-STITCH_COMMAND="lulua-scan place --config tests/cases/pktbuf/scan.toml"`.
+`make pktbuf-all`: the start, the baseline, the tool's flow with the place
+stage, and the sign-off, chain and wirelength reports of both.
 
 ## Usage
 
@@ -42,6 +43,8 @@ STITCH_COMMAND="lulua-scan place --config tests/cases/pktbuf/scan.toml"`.
     lulua-scan check --structure --config block.toml --netlist place/result.v --base start.v
     lulua-scan measure --config block.toml --db 6_final.odb --scandef place/scan.def --json measure.json
     lulua-scan shiftsim --config block.toml --netlist final.v --scandef place/scan.def --out shiftsim
+    lulua-scan cts --config block.toml --db 4_1_cts_tree.odb --scandef place/scan.def --out cts
+    lulua-scan route --config block.toml --db 6_final.odb --scandef cts/scan.def --out route
 
 ## Status
 
