@@ -177,13 +177,16 @@ $(1)-report-$(2):
 	$$($(1)_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$$(LULUA_FLOW)/scan_report.tcl RUN_LOG_NAME_STEM=scan_report \
 	  SCAN_REPORT_ODB=$$($(1)_RESULTS)/$(2)/6_final.odb SCAN_REPORT_SDC=$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_shift.sdc) \
 	  SCAN_REPORT_SIGNOFF=$$(abspath $(3))
+	$$($(1)_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$$(LULUA_FLOW)/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	  CLOCK_REPORT_ODB=$$($(1)_RESULTS)/$(2)/6_final.odb CLOCK_REPORT_SIGNOFF=$$(abspath $(3)) \
+	  CLOCK_REPORT_SDC="$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_func.sdc) $(5)"
 	openroad -python -exit $$(LULUA_FLOW)/placement_png.py $$($(1)_RESULTS)/$(2)/6_final.odb $$($(1)_BUILD)/$(2).png 400
 	lulua-scan measure --config $$(PKTBUF_DIR)/scan.toml --db $$($(1)_RESULTS)/$(2)/6_final.odb \
 	  $(4) --json $$($(1)_BUILD)/measure-$(2).json
 endef
 
-$(eval $(call report_steps,pktbuf,baseline,build/signoff-base,))
-$(eval $(call report_steps,pktbuf,tool,build/signoff-tool,--scandef $(pktbuf_RESULTS)/tool/place_stage/scan.def))
+$(eval $(call report_steps,pktbuf,baseline,build/signoff-base,,))
+$(eval $(call report_steps,pktbuf,tool,build/signoff-tool,--scandef $(pktbuf_RESULTS)/tool/place_stage/scan.def,$(abspath $(PKTBUF_DIR)/sdc/pktbuf_scan_crossings.sdc)))
 
 # every full-size result from committed files
 .PHONY: pktbuf-all

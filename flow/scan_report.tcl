@@ -100,11 +100,18 @@ if { [llength $spef] > 0 } {
 set ::clock_tree_built 1
 read_sdc $::env(SCAN_REPORT_SDC)
 set endpoints [get_pins -hierarchical */SI]
+foreach inst [$block getInsts] {
+  if { [string match D?Lx* [[$inst getMaster] getName]] } {
+    lappend endpoints [get_pins [$inst getName]/D]
+  }
+}
 set failing 0
+set untimed 0
 set worst 1e30
 foreach pin $endpoints {
   set slack [get_property $pin slack_min]
   if { $slack == "INF" || $slack == "" } {
+    incr untimed
     continue
   }
   set worst [expr {min($worst, $slack)}]
@@ -121,6 +128,6 @@ foreach port [get_ports [string map {"[{}]" "*" "{}" "*"} $::env(SCAN_OUT_PATTER
     }
   }
 }
-puts [format "shift hold at the fast corner: %d of %d scan endpoints failing, worst %.1f ps" \
-  $failing [expr {[llength $endpoints] + 8}] $worst]
+puts [format "shift hold at the fast corner: %d of %d scan endpoints failing, worst %.1f ps, %d untimed" \
+  $failing [expr {[llength $endpoints] + 8}] $worst $untimed]
 report_checks -path_delay min -to $endpoints -group_path_count 3 -format end
