@@ -137,6 +137,16 @@ Weaknesses
        bare scan-out port or a new latch is not placed. The clock latency
        is read from OpenSTA's path text, and a change of that text makes
        the stage fail.
+   * - Scan-only crossings in the flow
+     - The tool's chains may run from an egress register into an ingress
+       register through a lockup latch, which makes the block's only path
+       between clk_eg and clk_in. Sign-off reads
+       ``pktbuf_scan_crossings.sdc`` for the tool variant and bounds it like
+       the other crossings, but the flow's SDC does not, so the stock repair
+       of the full-size tool run chased that one link as a single-cycle path
+       (-455 ps setup after the tree, -504 ps at global route, and -70 ps
+       hold) and could not fix it. The flow needs the same file for the tool
+       variant.
    * - Stock hold repair on scan links
      - After the tree, the stock repair of the tool-stitched trial inserted
        5,172 hold buffers, while the tool's own shift session saw only 527

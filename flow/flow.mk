@@ -168,12 +168,14 @@ PKTBUF_FROZEN = $(PKTBUF_DIR)/rtl $(PKTBUF_DIR)/rtl_files.txt $(PKTBUF_DIR)/sdc 
 pktbuf-freeze:
 	$(PYTHON) $(LULUA_FLOW)/freeze.py write runs/pktbuf-freeze.sha256 $(PKTBUF_FROZEN)
 
+SIGNOFF_ONLY ?= timing,routing
+
 # figures of a finished variant: sign-off timing and routing, chains, scan hold, a placement picture
 define report_steps
 .PHONY: $(1)-report-$(2)
 $(1)-report-$(2):
 	rm -rf $(3)
-	signoff run signoff/pktbuf.toml -D variant=$(2) --only timing,routing --out $(3) | tee $(3).log
+	signoff run signoff/pktbuf.toml -D variant=$(2) --only $(SIGNOFF_ONLY) --out $(3) | tee $(3).log
 	$$($(1)_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$$(LULUA_FLOW)/scan_report.tcl RUN_LOG_NAME_STEM=scan_report \
 	  SCAN_REPORT_ODB=$$($(1)_RESULTS)/$(2)/6_final.odb SCAN_REPORT_SDC=$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_shift.sdc) \
 	  SCAN_REPORT_SIGNOFF=$$(abspath $(3))
