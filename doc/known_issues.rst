@@ -41,33 +41,41 @@ Open targets
    * - Target
      - State
    * - Baseline slow-corner WNS between 5% and 10% of the period
-     - Missed on clk_core: +34.6 ps, 2.6% of 1.35 ns (``runs/pktbuf-baseline.md``).
-       Its worst path lost 45 ps between the global-route estimate and
-       routed timing. A period of 1.40 ns should give about 6% and needs a
-       full rerun of about 3.5 hours.
+     - Run 4 (``runs/pktbuf-baseline.md``): clk_core +106.7 ps (7.6%) and
+       clk_eg +79.7 ps (6.6%) are within it; clk_in ends at +117.5 ps,
+       10.4% of 1.125 ns, just above it. Run 3 missed on clk_core (2.6%).
+       A shorter clk_in period needs another full rerun.
    * - Baseline signoff (``--only timing,routing``)
-     - SIGNOFF FAIL: the scan ports have false paths in functional mode
-       instead of delays (constrained, exceptions), 58 to 67 pins exceed the
-       0.32 ns slew limit, and in shift mode 51 functional D pins fail hold
-       at the fast corner (worst -72.7 ps, 44 of them synchronizer first
-       stages fed from another tree, since the kit's SDFH keeps its hold
-       check on D with scan-enable at 1). The constraint fix needs a full
-       rerun.
-   * - Baseline's scan-connection wirelength
-     - Not measured yet with ``lulua-scan measure``.
-   * - Utilization of about 65%
-     - The baseline ends at 61.4%.
-   * - Every bar at full size
-     - Not judged yet. Only the place stage has run at full size
-       (``runs/pktbuf-place.md``).
+     - Run 4: SIGNOFF FAIL on slack and electrical. Four hold misses at the
+       fast corner in both modes (worst -12.3 ps), where the stock
+       stitcher linked a synchronizer stage's dont-touch QN net to an SI
+       pin and the stock repair could not buffer it, and 11 pins over the
+       0.32 ns slew limit at the fast corner by at most 5 ps. Routing,
+       clocks, constrained, exceptions and sdc pass.
+   * - Bars of the tool at full size
+     - With the place stage alone (``runs/pktbuf-tool.md``): balance
+       (0.083%), latches at every group change, scan-connection wirelength
+       (15.2% below the baseline's) and the shift simulation pass. Shift
+       hold on scan paths fails on 7 of 7,229 endpoints at the fast corner
+       (worst -8.2 ps), because cts and route were not in the flow.
+       Functional timing, DRC and overflow against a no-edit rerun, added
+       area over all three stages and equivalence are not judged.
+   * - Functional setup of the tool's flow
+     - clk_core ends at +76.6 ps (5.5%), 30 ps below the baseline's, in a
+       flow whose repair chased the unconstrained scan-only crossing (see
+       Weaknesses). Not yet compared with a no-edit rerun.
    * - Packet buffer size of about 45,000 cells
      - The flow's synthesis gives 57,478 cells with its settings
        (``SYNTH_ARGS = -noabc``), and a plain Yosys count with ABC gives
        47,891. No reduction was found that is not a cut of real function.
    * - CI time of 20 to 25 minutes
-     - The reduced block's detailed route dominates. Its stock flow took 49
-       minutes on 4 cores with the machine loaded, 128 CPU-minutes, of
-       which detailed routing took 95.
+     - The last landing's CI took 34 minutes. The reduced block's detailed
+       route dominates (its tool flow took 62 minutes on 3 cores with the
+       machine loaded), and CI now also runs the cts stage and about five
+       more minutes of unit tests. A rehearsal in a fresh clone passed
+       before the cts stage was added (45 minutes, machine loaded); the
+       next one was stopped after its unit tests passed, to give the cores
+       to the full-size runs.
 
 Weaknesses
 ----------
@@ -137,6 +145,12 @@ Weaknesses
        bare scan-out port or a new latch is not placed. The clock latency
        is read from OpenSTA's path text, and a change of that text makes
        the stage fail.
+   * - Links inside synchronizer segments
+     - The link from a segment's first stage to its second uses the
+       dont-touch net between them, so no stage and no stock repair may put
+       a hold cell on it. Three of them fail shift hold at the fast corner
+       in the full-size tool run (worst -8.2 ps). The specification does not
+       yet say how they are closed or listed.
    * - Scan-only crossings in the flow
      - The tool's chains may run from an egress register into an ingress
        register through a lockup latch, which makes the block's only path

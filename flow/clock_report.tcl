@@ -17,15 +17,25 @@ foreach sdc $::env(CLOCK_REPORT_SDC) {
   read_sdc $sdc
 }
 
+# one line for each path group: a clock's own paths, and the crossings under
+# set_max_delay in the group 'path delay'
+set groups {}
 foreach clock [get_clocks *] {
-  set name [get_name $clock]
-  set period [get_property $clock period]
-  set paths [find_timing_paths -path_delay max -to $clock -group_path_count 1]
+  lappend groups [get_name $clock]
+}
+foreach group [concat $groups {{path delay}}] {
+  set paths [find_timing_paths -path_delay max -path_group $group -group_path_count 1]
   if { [llength $paths] == 0 } {
-    utl::error FLW 943 "no setup path ends at clock $name"
+    utl::error FLW 943 "no setup path in group $group"
   }
-  set slack [get_property [lindex $paths 0] slack]
-  set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if { $group == "path delay" } {
+    puts [format "setup of the crossings: worst slack %.1f ps at %s" $slack $endpoint]
+    continue
+  }
+  set period [get_property [get_clocks $group] period]
   puts [format "setup by clock: %s period %.1f ps, worst slack %.1f ps (%.1f%%) at %s" \
-    $name $period $slack [expr {100.0 * $slack / $period}] $endpoint]
+    $group $period $slack [expr {100.0 * $slack / $period}] $endpoint]
 }

@@ -48,22 +48,32 @@ stage, and the sign-off, chain and wirelength reports of both.
 
 ## Status
 
-Figures are from commit cc02a9b (place) and 8464748 (cts) unless a record in `runs/` says otherwise.
+Full-size figures are from commit 0e248f3 (`runs/pktbuf-baseline.md` run 4,
+`runs/pktbuf-tool.md`); the place stage's from 08cce89
+(`runs/pktbuf-place.md`).
 
 | Part | State |
 |---|---|
 | specification and review table | written |
-| `place` stage | built; on the full-size start it runs in 28.9 s with chains of 902 or 903 bits and 3 lockup latches (`runs/pktbuf-place.md`) |
+| `place` stage | built; 28 s on the full-size start, chains of 902 or 903 bits, 3 lockup latches |
+| `cts` stage | built; runs in CI through the flow on the reduced block; at full size run once on a copy of an earlier tree database, not through the flow |
+| `route` stage | built and tested on small routed blocks; 41 minutes on a routed reduced block (budget 20 at full size); not in CI, not run at full size |
 | `check`, `check --structure`, `measure`, `shiftsim` | built, each seen to fail on a bad input |
-| `cts` stage | built; on a copy of the full-size tree database it took 164 s and cut predicted failing scan links from 521 to 18 with 98 hold cells (7.55 um2); not yet run through the flow or in CI |
-| `route` stage | not built |
 | packet buffer RTL and bench | built; bench, coverage and design checks pass in signoff |
-| packet buffer flow, start and baseline | built; start frozen; baseline routed with 0 DRC and 0 overflow, but clk_core's slow-corner slack is 2.6% of its period, below the 5% floor, and its signoff fails (`runs/pktbuf-baseline.md`) |
+| packet buffer start and baseline | start frozen; baseline run 4 routed with 0 DRC and 0 overflow at 65.1% utilization; signoff fails on 4 hold misses (-12.3 ps) and 11 slew pins |
 | header parser, netlist drop | not built |
 
-None of the requirements' bars has been judged at full size yet: shift hold,
-latches and balance on the final netlist, scan-connection wirelength against
-the baseline, functional timing, DRC and overflow, added area, equivalence
-and the shift simulation of the final netlist are all open. The place
-stage's balance (0.083%) and latch count are from the stitched netlist
-before the stock flow.
+Bars on the packet buffer with the place stage alone (`runs/pktbuf-tool.md`):
+
+| Bar | State |
+|---|---|
+| chain balance within 2% | met: 0.083% |
+| a lockup latch at every group change | met: 3 of 3 |
+| scan-connection wirelength at least 10% below the baseline's | met: 15,769 um against 18,602 um, 15.2% below |
+| every chain shifts in the SCANDEF's order | met: `shiftsim` passes on the final netlist |
+| shift hold on scan paths zero at the fast corner | open: 7 of 7,229 endpoints fail, worst -8.2 ps (cts and route not yet in the full-size flow) |
+| functional timing, DRC and overflow no worse than a no-edit rerun | open: DRC and overflow are 0, but the no-edit rerun has not been made; clk_core setup is 30 ps below the baseline's |
+| added area within 2% | 7.29 um2 from place; cts and route not counted yet |
+| functional equivalence with the baseline | open: not run |
+
+Every open item, miss and weakness is in [doc/known_issues.rst](doc/known_issues.rst).

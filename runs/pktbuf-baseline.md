@@ -8,11 +8,81 @@ stock step with its repairs at the slow and fast corners.
     build/pktbuf/results/asap7/pktbuf/baseline/6_final.odb
     signoff run signoff/pktbuf.toml --only timing,routing --out build/signoff-base
 
-After the manifest was written, `make pktbuf-baseline` passed the freeze
-check and kept every stage (28 s), so the databases below are the ones that
-the frozen sources give.
+Two complete baselines were made. Run 4, the current one, is from the
+fourth start (`runs/pktbuf-start.md`); run 3 is kept below for the
+comparison that decided the changes between them.
 
-## Figures
+## Run 4: clk_core 1.40 ns, 140 um die
+
+Built at commit 0e248f3 (flow settings of c10b5d4, with the flow files
+frozen in `runs/pktbuf-freeze.sha256`), then reported by
+`make pktbuf-report-baseline`. The machine ran the tool's flow beside it on
+8 more cores. Timing is signoff's (extracted, 5% derate, 10% on the SRAMs)
+unless the row names another source. Clock periods: clk_core 1.40 ns,
+clk_in 1.125 ns, clk_eg 1.2 ns, scan_clk 4 ns.
+
+| Figure | Value | Source |
+|---|---|---|
+| standard cells | 63,725 (with taps), 12 SRAMs | `6_report.json` |
+| standard-cell area | 7,738 um2 (7,196 at the start) | `6_report.json` |
+| utilization, cells and SRAMs over the core | 65.1% | `6_report.json` |
+| hold buffers | 4,740 after the tree, 186 at global route | `4_1_cts.log`, `5_1_grt.log` (RSZ-0032) |
+| functional setup, slow corner | WNS +79.7 ps (clk_eg output `out_data[116]`), TNS 0 | signoff func/SS |
+| functional setup by path group, slow corner | clk_core +106.7 ps (7.6%), clk_in +117.5 ps (10.4%), clk_eg +79.7 ps (6.6%), crossings +94.3 ps | `flow/clock_report.tcl` on signoff's SS parasitics |
+| functional setup, fast corner | WNS +143.8 ps | signoff func/FF |
+| functional hold, slow / fast corner | WNS +13.3 / -12.3 ps; 4 of 14,846 endpoints fail at FF, 21.6 ps in all | signoff func/SS, func/FF |
+| shift hold on scan paths, fast corner | 2 of 7,226 endpoints failing (SI pins and scan_out), worst -12.3 ps | `flow/scan_report.tcl` with signoff's FF parasitics |
+| shift hold on all endpoints, fast corner | 4 of 14,937 failing, worst -12.3 ps | signoff shift/FF |
+| chain lengths | 1,246 (clk_in), 246 (clk_eg rising), 1,117 x 4 and 1,114 (clk_core), 144 (clk_eg falling) | `flow/scan_report.tcl` |
+| scan-connection wirelength | 18,602 um on 9,259 nets | `lulua-scan measure` |
+| routed wirelength | 393,713 um, 676,088 vias | `5_2_route.log`, signoff |
+| DRC | 0 router markers after 7 iterations; signoff routing passed 4 of 4 | `5_2_route.log`, signoff |
+| global-route overflow | 0 on every layer | `5_1_grt.log` |
+| clock latency, skew, port skew | 415 ps, 156 ps, 88 ps | signoff figures |
+| run time | stitching 40 s, placement 1,312 s, tree and repair 3,531 s, global and detailed routing 9,461 s, finish 886 s: 4 h 13 min after the start | `build/pktbuf/stamps` |
+
+The post-tree repair took 59 minutes, three times as long as in run 3,
+because the flow now times scan_clk through the three clock muxes after the
+tree: it found 2,159 hold violations and could not repair one of them
+(-57.4 ps in its own figures, RSZ-0064). That endpoint is the one that
+fails at sign-off: the stock stitcher linked the QN of an egress FIFO's
+synchronizer stage (`g_egress[3].u_fifo.u_sync_write.stage[1]`), whose net
+is dont-touch, to `u_banks.bank_data[198]/SI`, so no buffer may go on it.
+The 51 shift-mode hold misses on functional D pins of run 3 are gone.
+Detailed routing took 1 h 49 min with a 19.6 GB peak.
+
+### From signoff, run 4
+
+    FAIL  electrical   11 of 13 items passed, 342 s
+            fail slew/func/FF: 11 pins over; worst _075756_/B 0.3252 ns (at most 0.32), _073973_/B 0.325 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed, 346 s
+            fail hold/func/FF: -0.012333 ns (at least 0), g_egress[3].u_fifo.u_sync_write.stage[1]$_DFF_P_/QN to u_banks.bank_data[198]$_DFFE_PP_/SI; 4 of 14846 endpoints miss, by 0.02159 ns in all
+    PASS  routing      4 of 4 items passed, 515 s
+    PASS  constrained  19 of 19 items passed, 941 s
+    PASS  exceptions   3 of 3 items passed, 941 s
+    PASS  clocks       16 of 16 items passed, 941 s
+    PASS  sdc          24 of 24 items passed, 942 s
+    figures: wire_length_um=3.9371e+05 period_ns=1.4 setup_slack_ns=0.079722 hold_slack_ns=-0.012333 ...
+    SIGNOFF FAIL pktbuf-baseline (not signed off): 7 passed; failed: slack, electrical
+
+### Run 4: failed or not checked
+
+- clk_in ends at 10.4% of its period, just above the 10% that the
+  specification allows; clk_core (7.6%) and clk_eg (6.6%) are within 5 to
+  10%.
+- Four hold misses at the fast corner, in both modes, worst -12.3 ps, on
+  stock scan links (above).
+- Eleven pins exceed the 0.32 ns slew limit at the fast corner, by at most
+  5 ps, against 58 to 67 in every corner in run 3. repair_design works at
+  the slow corner only.
+- Not run on this database: crossings, structure, equivalence, gate-level
+  simulation, placement, macros, grid, DRC and LVS decks, power.
+
+![placement of the baseline](pktbuf-baseline.png)
+
+Red: scan flops; green: hold buffers; blue: other cells; grey: SRAMs.
+
+## Run 3: clk_core 1.35 ns, 144 um die
 
 Timing is signoff's (extracted, 5% derate, 10% on the SRAMs) unless the
 row names another source. Clock periods: clk_core 1.35 ns, clk_in 1.125 ns,
@@ -39,7 +109,7 @@ clk_eg 1.2 ns, scan_clk 4 ns.
 Detailed routing took 1 h 49 min on 8 cores with a 22 GB peak. It went from
 22,506 markers after the first iteration to 0 after the seventh.
 
-## From signoff
+### From signoff, run 3
 
     FAIL  slack        33 of 36 items passed, 350 s
             fail hold/shift/FF: -0.072661 ns (at least 0), g_egress[3].u_fifo.flush$_DFF_P_/QN to g_egress[3].u_fifo.u_sync_write.stage[4]$_DFF_P_/D; 51 of 14937 endpoints miss, by 2.733 ns in all
@@ -56,22 +126,7 @@ Detailed routing took 1 h 49 min on 8 cores with a 22 GB peak. It went from
     figures: wire_length_um=3.9018e+05 period_ns=1.35 setup_slack_ns=0.034593 hold_slack_ns=-0.10683 ...
     SIGNOFF FAIL pktbuf-baseline (not signed off): 5 passed; failed: slack, electrical, constrained, exceptions
 
-## Runs that decided the periods
-
-| Run | clk_core / clk_in / clk_eg | Result | Action |
-|---|---|---|---|
-| 1 | 1.0 / 1.25 / 1.1 ns | -166 ps after placement; the post-tree repair went from -187 to -135 ps in 8 minutes on 3,605 endpoints | stopped |
-| 2 | 1.25 / 1.125 / 1.125 ns | -29 ps after placement on clk_core | stopped |
-| 3 | 1.35 / 1.125 / 1.2 ns, 85 ps repair margin | +50 ps after placement, +76.9 ps after the post-tree repair, +80.5 ps at global route, +34.6 ps after routing (signoff) | recorded |
-
-The flow's estimate at global route was 45 ps too hopeful for clk_core: the
-worst path after routing (into `u_lists.queue_head`) lost that much to
-detailed routing, so clk_core ends at 2.6% of its period, below the 5% the
-specification asks for. clk_in and clk_eg land at 8.7% and 7.6%. Another
-full run at a clk_core period of 1.40 ns would put the same path at about
-6%, but it takes about 3.5 hours and was not made.
-
-## Failed or not checked
+### Run 3: failed or not checked
 
 - clk_core slack is 2.6% of its period, under the 5% floor (above).
 - Shift-mode hold fails on 51 functional D pins at the fast corner (44 at
@@ -93,6 +148,18 @@ full run at a clk_core period of 1.40 ns would put the same path at about
   keeps the four clock domains apart and picks one length limit for all.
   No chain ends on a synchronizer's first stage in this run.
 
-![placement of the baseline](pktbuf-baseline.png)
+## Runs that decided the periods
 
-Red: scan flops; green: hold buffers; blue: other cells; grey: SRAMs.
+| Run | clk_core / clk_in / clk_eg | Result | Action |
+|---|---|---|---|
+| 1 | 1.0 / 1.25 / 1.1 ns | -166 ps after placement; the post-tree repair went from -187 to -135 ps in 8 minutes on 3,605 endpoints | stopped |
+| 2 | 1.25 / 1.125 / 1.125 ns | -29 ps after placement on clk_core | stopped |
+| 3 | 1.35 / 1.125 / 1.2 ns, 85 ps repair margin | +50 ps after placement, +76.9 ps after the post-tree repair, +80.5 ps at global route, +34.6 ps after routing (signoff) | recorded |
+| 4 | 1.40 / 1.125 / 1.2 ns, 85 ps repair margin, 50 ps more setup uncertainty on clk_core in the flow, 140 um die | clk_core +106.7 ps after routing (signoff parasitics), clk_in +117.5, clk_eg +79.7 | recorded |
+
+The flow's estimate at global route was 45 ps too hopeful for clk_core: the
+worst path after routing (into `u_lists.queue_head`) lost that much to
+detailed routing, so clk_core ends at 2.6% of its period, below the 5% the
+specification asks for. clk_in and clk_eg land at 8.7% and 7.6%. Another
+full run at a clk_core period of 1.40 ns would put the same path at about
+6%, but it takes about 3.5 hours and was not made.

@@ -1,0 +1,109 @@
+# pktbuf with lulua-scan place
+
+The tool's flow on the frozen start: `lulua-scan place` at the stitching
+point, then the same stock steps as the baseline, with every repair on.
+The cts and route stages were not in this run.
+
+    make pktbuf-tool STITCH_COMMAND="lulua-scan place --config tests/cases/pktbuf/scan.toml"
+    make pktbuf-report-tool SIGNOFF_ONLY=slack,routing,electrical
+
+Built at commit 0e248f3 (flow settings of b10bf6f, tool code of 08cce89)
+beside the baseline's run 4 on the same machine, 8 cores each. The
+comparison is with run 4 of `runs/pktbuf-baseline.md`, from the same start.
+
+## Bars
+
+| Bar | Tool | Baseline run 4 | Judge |
+|---|---|---|---|
+| chain lengths within 2% of the mean | 902 or 903 bits, 0.083% | 144 to 1,246 bits, 84% | `lulua-scan measure` on `6_final.odb` |
+| a lockup latch at every group change | 3 changes, 3 latches | no chain changes group | `lulua-scan measure`, `lulua-scan check` |
+| scan-connection wirelength at least 10% below the baseline's | 15,769 um on 9,218 nets, 15.2% below | 18,602 um on 9,259 nets | `lulua-scan measure` on both |
+| shift hold on scan paths at the fast corner | 7 of 7,229 endpoints failing, worst -8.2 ps | 2 of 7,226, worst -12.3 ps | `flow/scan_report.tcl` on signoff's FF parasitics |
+| chains shift end to end in the SCANDEF's order | PASS, 8 chains, 7,218 bits, 14,448 clocks | | `lulua-scan shiftsim` (see below) |
+| place stage run time, budget 3 minutes | 28 s | | `build/pktbuf/stamps/tool-stitch.json` |
+| added cell area | 7.29 um2 (94 cells), 0.09% of the standard-cell area | | `lulua-scan measure` |
+
+`lulua-scan check` passed on `6_final.v` against the place stage's SCANDEF
+(8 chains, 7,218 bits, 3 latches), and every one of the 94 prefixed cells is
+in the final database.
+
+## Other figures
+
+Timing is signoff's (extracted, 5% derate, 10% on the SRAMs).
+
+| Figure | Tool | Baseline run 4 |
+|---|---|---|
+| standard cells, area | 64,060, 7,766 um2 | 63,725, 7,738 um2 |
+| utilization | 65.3% | 65.1% |
+| hold buffers after the tree, at global route | 4,832, 325 | 4,740, 186 |
+| functional setup by path group, slow corner | clk_core +76.6 ps (5.5%), clk_in +112.9 (10.0%), clk_eg +76.8 (6.4%), crossings +103.2 | clk_core +106.7 (7.6%), clk_in +117.5 (10.4%), clk_eg +79.7 (6.6%), crossings +94.3 |
+| functional hold, fast corner | 7 of 14,847 endpoints fail, worst -8.2 ps | 4 of 14,846, worst -12.3 ps |
+| shift hold, all endpoints, fast corner | 8 of 14,940 fail, worst -8.2 ps | 4 of 14,937, worst -12.3 ps |
+| electrical | passed, 13 of 13 | 11 pins over the slew limit at the fast corner |
+| routed wirelength | 366,327 um, 666,887 vias | 393,713 um, 676,088 vias |
+| DRC, overflow | 0 router markers after 7 iterations, signoff routing passed; 0 overflow | the same |
+| run time after the start | 4 h 0 min (place stage 28 s, placement 1,761 s, tree 2,915 s, routing 9,268 s, finish 773 s) | 4 h 13 min |
+
+The per-group setup figures come from `flow/clock_report.tcl` for the
+baseline and from signoff's `setup.rpt` for the tool. In the tool's clk_eg
+group the worst path ends at the D pin of `lulua_chain4_lockup0` with 0 ps:
+signoff lets the transparent latch borrow, so that path shows no slack by
+construction; the figure in the table is the worst path to a flop or port.
+
+## From signoff
+
+    PASS  electrical   13 of 13 items passed, 248 s
+    FAIL  slack        31 of 36 items passed, 249 s
+            fail hold/func/FF: -0.008176 ns (at least 0), g_egress[1].u_fifo.u_sync_write.stage[1]$_DFF_P_/QN to g_egress[1].u_fifo.u_sync_write.q[1]$_DFF_P_/SI; 7 of 14847 endpoints miss, by 0.02161 ns in all
+            fail hold/shift/FF: -0.008176 ns (at least 0), g_egress[1].u_fifo.u_sync_write.stage[1]$_DFF_P_/QN to g_egress[1].u_fifo.u_sync_write.q[1]$_DFF_P_/SI; 8 of 14940 endpoints miss, by 0.02449 ns in all
+            fail output_hold/shift/FF: -0.002997 ns (at least 0), g_ingress[1].u_fifo.memory[7][16]$_DFFE_PP_/QN to scan_out[7]; 1 of 156 endpoints miss, by 0.002997 ns in all
+    PASS  routing      4 of 4 items passed, 412 s
+    figures: wire_length_um=3.6633e+05 period_ns=1.4 setup_slack_ns=0 hold_slack_ns=-0.008176
+    SIGNOFF FAIL pktbuf-tool (not signed off): 2 passed; failed: slack
+
+From `flow/scan_report.tcl`:
+
+    chain bits: total 7218, min 902, max 903
+    shift hold at the fast corner: 7 of 7229 scan endpoints failing, worst -8.2 ps, 0 untimed
+
+## What failed and why
+
+- Shift hold. The three worst misses (-8.2, -6.8 and -2.7 ps) are links
+  inside synchronizer segments, from a first stage's QN to the second
+  stage's SI. The place stage keeps each segment in order, and the net
+  between the stages is dont-touch, so the stock repair cannot buffer it.
+  Another is the link into `scan_out[7]` (-3.0 ps). Signoff's report lists
+  five paths, so the other misses were not read. These are what the cts and
+  route stages are for; neither ran here. The entry links into the
+  synchronizers (R20) are not among the listed misses.
+- clk_core setup is 30 ps below the baseline's, at 5.5%. The flow's SDC does
+  not yet read the scan-crossing constraints, so its repair chased the
+  egress-to-ingress scan link as a single-cycle path that it could not fix
+  (-455 ps after the tree, -504 ps at global route, in the flow's own
+  figures). The bar compares with a no-edit rerun, which needs the route
+  stage, so it is not judged here. The routing noise of this kit is 20 to
+  45 ps (the design review, R10).
+- The stock repair added 231 hold buffers more than in the baseline,
+  because the place stage orders by distance alone and the tree's skew then
+  falls on scan links.
+
+## Shift simulation
+
+`lulua-scan shiftsim` (the default mode) simulated the netlist written from
+`5_1_grt.odb` in Icarus while detailed routing ran, and passed in about 52
+minutes: 8 chains, 7,218 bits, 14,448 clocks. Afterwards `6_final.v` was
+compared with that netlist instance by instance, leaving out filler, tap
+and decap cells: both hold the same 60,599 instances with the same masters
+and connections, so the result stands for the final netlist. The same
+comparison against the start's netlist reports thousands of differences.
+
+## Not run
+
+The cts and route stages; signoff's clocks, constrained, exceptions and sdc
+checks on this database (left out for time; they passed on the baseline
+with the same functional SDC); crossings, structure, equivalence,
+gate-level simulation, DRC and LVS decks, power.
+
+![placement with lulua-scan](pktbuf-tool.png)
+
+Red: scan flops; green: hold buffers; blue: other cells; grey: SRAMs.
