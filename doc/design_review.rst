@@ -200,7 +200,8 @@ named here that does not exist yet is listed in the known issues.
        first stage. Later stages change only the buffer's input, and the
        dont-touch flop is never touched again.
      - unit test of the segment with its entry buffer; shift hold of the
-       entry links in the full-size runs
+       entry links in the full-size runs (none among the listed misses of
+       the tool's flow with the place stage, ``runs/pktbuf-tool.md``)
    * - R21
      - A reset of one domain alone corrupts a Gray-coded FIFO. With a
        16-entry FIFO empty at pointer 20, a core reset alone sets the read

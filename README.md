@@ -48,8 +48,9 @@ stage, and the sign-off, chain and wirelength reports of both.
 
 ## Status
 
-Full-size figures are from commit 0e248f3 (`runs/pktbuf-baseline.md` run 4,
-`runs/pktbuf-tool.md`); the place stage's from 08cce89
+Full-size figures are from the runs recorded at commit df952f9
+(`runs/pktbuf-baseline.md` run 4, `runs/pktbuf-tool.md`, built from the
+files of 08cce89 and b10bf6f); the place stage's are from 08cce89
 (`runs/pktbuf-place.md`).
 
 | Part | State |

@@ -14,9 +14,9 @@ comparison that decided the changes between them.
 
 ## Run 4: clk_core 1.40 ns, 140 um die
 
-Built at commit 0e248f3 (flow settings of c10b5d4, with the flow files
-frozen in `runs/pktbuf-freeze.sha256`), then reported by
-`make pktbuf-report-baseline`. The machine ran the tool's flow beside it on
+Built from the files of commit 08cce89 and reported by
+`make pktbuf-report-baseline` with those of 0e248f3, whose changes to the
+flow folder touch only the report scripts and the tool variant's hook. The machine ran the tool's flow beside it on
 8 more cores. Timing is signoff's (extracted, 5% derate, 10% on the SRAMs)
 unless the row names another source. Clock periods: clk_core 1.40 ns,
 clk_in 1.125 ns, clk_eg 1.2 ns, scan_clk 4 ns.

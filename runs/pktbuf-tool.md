@@ -7,7 +7,9 @@ The cts and route stages were not in this run.
     make pktbuf-tool STITCH_COMMAND="lulua-scan place --config tests/cases/pktbuf/scan.toml"
     make pktbuf-report-tool SIGNOFF_ONLY=slack,routing,electrical
 
-Built at commit 0e248f3 (flow settings of b10bf6f, tool code of 08cce89)
+Built from the files of commit b10bf6f (tool code as in 08cce89; the hook
+that holds the tool's nets through global placement was committed there
+unchanged after the run had started) and reported with those of 0e248f3,
 beside the baseline's run 4 on the same machine, 8 cores each. The
 comparison is with run 4 of `runs/pktbuf-baseline.md`, from the same start.
 
