@@ -72,10 +72,10 @@ Open targets
      - The last landing's CI took 34 minutes. The reduced block's detailed
        route dominates (its tool flow took 62 minutes on 3 cores with the
        machine loaded), and CI now also runs the cts stage and about five
-       more minutes of unit tests. A rehearsal in a fresh clone passed
-       before the cts stage was added (45 minutes, machine loaded); the
-       next one was stopped after its unit tests passed, to give the cores
-       to the full-size runs.
+       more minutes of unit tests. A rehearsal of ``.ci/run`` in a fresh
+       clone at commit df952f9, with an empty HOME, passed in 29.5 minutes
+       on an otherwise idle machine (unit tests 5.5 minutes, the reduced
+       tool flow with the cts stage about 20).
 
 Weaknesses
 ----------
