@@ -247,12 +247,71 @@ pktbuf-noedit-tool:
 	  -- sh -c 'rm -rf $(PKTBUF_TOOL)/noedit_stage && lulua-scan route --no-edit --config $(PKTBUF_CONFIG) \
 	     --db $(PKTBUF_TOOL)/6_final.odb --scandef $(PKTBUF_TOOL)/cts_stage/scan.def --out $(PKTBUF_TOOL)/noedit_stage'
 
-# every full-size result from committed files
-.PHONY: pktbuf-all
-pktbuf-all: pktbuf-baseline
+# Checks of the route stage's result: check, check --structure against the
+# stage's input netlist, shiftsim in its default mode and over the whole
+# netlist (about an hour a load at full size).
+PKTBUF_ROUTED = $(PKTBUF_TOOL)/route_stage
+.PHONY: pktbuf-checks-tool pktbuf-shiftsim-full
+pktbuf-checks-tool:
+	$(STAGE) --stamp $(pktbuf_STAMPS)/tool-checks.json --input $(pktbuf_STAMPS)/tool-route-stage.json \
+	  $(addprefix --input ,$(TOOL_INPUTS)) --output $(pktbuf_BUILD)/checks/shiftsim.log \
+	  -- sh -c 'rm -rf $(pktbuf_BUILD)/checks && mkdir -p $(pktbuf_BUILD)/checks && \
+	     lulua-scan check --config $(PKTBUF_CONFIG) --netlist $(PKTBUF_ROUTED)/result.v \
+	       --scandef $(PKTBUF_ROUTED)/scan.def --json $(pktbuf_BUILD)/checks/check.json && \
+	     lulua-scan check --structure --config $(PKTBUF_CONFIG) --netlist $(PKTBUF_ROUTED)/result.v \
+	       --base $(PKTBUF_TOOL)/6_final.v --json $(pktbuf_BUILD)/checks/structure.json && \
+	     lulua-scan shiftsim --config $(PKTBUF_CONFIG) --netlist $(PKTBUF_ROUTED)/result.v \
+	       --scandef $(PKTBUF_ROUTED)/scan.def --out $(pktbuf_BUILD)/checks/shiftsim \
+	       > $(pktbuf_BUILD)/checks/shiftsim.log'
+
+pktbuf-shiftsim-full:
+	$(STAGE) --stamp $(pktbuf_STAMPS)/tool-shiftsim-full.json --input $(pktbuf_STAMPS)/tool-route-stage.json \
+	  $(addprefix --input ,$(TOOL_INPUTS)) --output $(pktbuf_BUILD)/shiftsim-full.log \
+	  -- sh -c 'rm -rf $(pktbuf_BUILD)/shiftsim-full && \
+	     lulua-scan shiftsim --full --config $(PKTBUF_CONFIG) --netlist $(PKTBUF_ROUTED)/result.v \
+	       --scandef $(PKTBUF_ROUTED)/scan.def --out $(pktbuf_BUILD)/shiftsim-full \
+	       > $(pktbuf_BUILD)/shiftsim-full.log'
+
+# A report once for each database and set of sign-off checks; $(1) report
+# name, $(2) stamp of the database's stage
+PKTBUF_RELEASE_SIGNOFF ?= timing,routing,placement,structure,crossings,equiv
+define stamped_report
+	$(STAGE) --stamp $(pktbuf_STAMPS)/report-$(1).json --input $(pktbuf_STAMPS)/$(2).json \
+	  --value "$(PKTBUF_RELEASE_SIGNOFF)" $(addprefix --input ,$(wildcard signoff/pktbuf*.toml) $(TOOL_INPUTS)) \
+	  --output $(pktbuf_BUILD)/measure-$(1).json \
+	  -- $(MAKE) --no-print-directory pktbuf-report-$(1) SIGNOFF_ONLY=$(PKTBUF_RELEASE_SIGNOFF)
+endef
+
+# Every full-size result from committed files. The baseline's branch and the
+# tool's branch run side by side as shell jobs (a -j would reach the flow's
+# own make); each stage is stamped, so a stopped run resumes where it was.
+.PHONY: pktbuf-all pktbuf-all-baseline pktbuf-all-tool
+pktbuf-all:
+	$(MAKE) --no-print-directory pktbuf-start
+	mkdir -p $(pktbuf_BUILD)/all
+	$(MAKE) --no-print-directory pktbuf-all-baseline > $(pktbuf_BUILD)/all/baseline.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory pktbuf-all-tool > $(pktbuf_BUILD)/all/tool.log 2>&1; tool=$$?; \
+	wait $$base; base=$$?; \
+	echo "pktbuf-all: baseline branch exit $$base, tool branch exit $$tool"; \
+	[ $$base -eq 0 ] && [ $$tool -eq 0 ]
+	$(PYTHON) $(LULUA_FLOW)/bars.py --build $(pktbuf_BUILD) --out $(pktbuf_BUILD)/bars.md
+	@echo "pktbuf-all: bar table in $(pktbuf_BUILD)/bars.md"
+
+pktbuf-all-baseline: pktbuf-baseline
+	$(MAKE) --no-print-directory pktbuf-noedit-baseline
+	$(call stamped_report,baseline,baseline-final)
+	$(call stamped_report,reference,baseline-noedit)
+
+pktbuf-all-tool:
 	$(MAKE) --no-print-directory pktbuf-tool-flow
 	$(MAKE) --no-print-directory pktbuf-route
-	$(MAKE) --no-print-directory pktbuf-noedit
-	$(MAKE) --no-print-directory pktbuf-report-baseline
-	$(MAKE) --no-print-directory pktbuf-report-reference
-	$(MAKE) --no-print-directory pktbuf-report-tool-route
+	$(MAKE) --no-print-directory pktbuf-shiftsim-full > $(pktbuf_BUILD)/all/shiftsim-full-make.log 2>&1 & full=$$!; \
+	$(MAKE) --no-print-directory pktbuf-noedit-tool && \
+	$(MAKE) --no-print-directory pktbuf-checks-tool && \
+	$(MAKE) --no-print-directory pktbuf-report-stamped-tool-route; done=$$?; \
+	wait $$full; full=$$?; cat $(pktbuf_BUILD)/all/shiftsim-full-make.log; \
+	[ $$done -eq 0 ] && [ $$full -eq 0 ]
+
+.PHONY: pktbuf-report-stamped-tool-route
+pktbuf-report-stamped-tool-route:
+	$(call stamped_report,tool-route,tool-route-stage)

@@ -26,8 +26,8 @@ class Config:
     lockup_high: str
     lockup_low: str
     link_buffer: str
-    sdc_functional: str | None = None
-    sdc_shift: str | None = None
+    sdc_functional: str | list | None = None
+    sdc_shift: str | list | None = None
     dont_touch: list = field(default_factory=list)
     synchronizer: list = field(default_factory=list)
     exclude: list = field(default_factory=list)
@@ -56,6 +56,14 @@ class Config:
             raise InputError(self.path, f"{key} is required by this stage")
         return value
 
+    def sdc_files(self, attribute, key):
+        """The SDC files of one mode, in reading order: a key holds one path or a list."""
+        value = self.require(attribute, key)
+        files = [value] if isinstance(value, str) else list(value)
+        if not files:
+            raise InputError(self.path, f"{key} names no file")
+        return files
+
     def exclusion(self, instance):
         for rule in self.exclude:
             if matches(rule.pattern, instance):
@@ -71,8 +79,8 @@ _KEYS = {
     "design.scan_enable": ("scan_enable", str, True),
     "design.test_mode": ("test_mode", str, True),
     "design.scan_clock": ("scan_clock", str, True),
-    "sdc.functional": ("sdc_functional", str, False),
-    "sdc.shift": ("sdc_shift", str, False),
+    "sdc.functional": ("sdc_functional", (str, [str]), False),
+    "sdc.shift": ("sdc_shift", (str, [str]), False),
     "rules.dont_touch": ("dont_touch", [str], False),
     "rules.synchronizer": ("synchronizer", [str], False),
     "cells.lockup_high": ("lockup_high", str, True),
@@ -102,6 +110,8 @@ _TYPE_NAMES = {str: "a string", float: "a number", int: "an integer"}
 
 
 def _type_name(kind):
+    if isinstance(kind, tuple):
+        return " or ".join(_type_name(item) for item in kind)
     if isinstance(kind, list):
         return "a list of strings"
     if isinstance(kind, dict):
@@ -110,6 +120,13 @@ def _type_name(kind):
 
 
 def _convert(path, key, value, kind):
+    if isinstance(kind, tuple):
+        for item in kind:
+            try:
+                return _convert(path, key, value, item)
+            except InputError:
+                pass
+        raise InputError(path, f"{key} must be {_type_name(kind)}")
     if isinstance(kind, list):
         if isinstance(value, list) and all(isinstance(item, str) for item in value):
             return list(value)
@@ -170,8 +187,11 @@ def load(path):
 
     config = Config(path=path, liberty=liberty, exclude=exclude, **values)
     for attribute in ("sdc_functional", "sdc_shift", "rcx_rules"):
-        if getattr(config, attribute):
-            setattr(config, attribute, _expand(getattr(config, attribute)))
+        value = getattr(config, attribute)
+        if isinstance(value, list):
+            setattr(config, attribute, [_expand(item) for item in value])
+        elif value:
+            setattr(config, attribute, _expand(value))
 
     if len(config.scan_in) == 0:
         raise InputError(path, "design.scan_in names no port")

@@ -463,9 +463,10 @@ def run_sessions(db, config, libraries, requests, folder):
     rc = Path(os.path.expandvars(RC_SCRIPT))
     if not rc.is_file():
         raise InputError(RC_SCRIPT, "parasitic settings of the platform are missing")
-    sdc = Path(config.require("sdc_shift", "sdc.shift"))
-    if not sdc.is_file():
-        raise InputError(str(sdc), "shift SDC is missing")
+    sdc = [Path(path) for path in config.sdc_files("sdc_shift", "sdc.shift")]
+    for path in sdc:
+        if not path.is_file():
+            raise InputError(str(path), "shift SDC is missing")
     request_file = folder / "timing_requests.txt"
     request_file.write_text(requests)
 
@@ -478,7 +479,7 @@ def run_sessions(db, config, libraries, requests, folder):
         env = {
             "LULUA_INPUT_DB": Path(db).resolve(),
             "LULUA_LIBERTY": liberty_list.resolve(),
-            "LULUA_SDC": sdc.resolve(),
+            "LULUA_SDC": "\n".join(str(path.resolve()) for path in sdc),
             "LULUA_RC": rc,
             "LULUA_REQUEST": request_file.resolve(),
             "LULUA_OUTPUT_JSON": output.resolve(),
@@ -1730,13 +1731,13 @@ def run(args):
     else:
         if not Path(args.db).is_file():
             raise InputError(args.db, "database is missing")
-        config.require("sdc_shift", "sdc.shift")
+        config.sdc_files("sdc_shift", "sdc.shift")
         facts = str(out / "design.json")
         dumped = time.perf_counter()
         openroad.dump_design(args.db, facts)
         dump_time = time.perf_counter() - dumped
         inputs.append(args.db)
-        inputs.append(config.sdc_shift)
+        inputs += config.sdc_files("sdc_shift", "sdc.shift")
 
         def timing(requests):
             return run_sessions(args.db, config, libraries, requests, out)

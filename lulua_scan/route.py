@@ -92,8 +92,9 @@ def check_inputs(config, no_edit):
         config.require(attribute, key)
     if not config.filler:
         raise InputError(config.path, "route.filler is required by this stage")
-    for path, what in ((config.sdc_functional, "functional SDC"), (config.sdc_shift, "shift SDC"),
-                       (config.rcx_rules, "OpenRCX rules file of route.rcx_rules")):
+    sdc = [(path, "functional SDC") for path in config.sdc_files("sdc_functional", "sdc.functional")]
+    sdc += [(path, "shift SDC") for path in config.sdc_files("sdc_shift", "sdc.shift")]
+    for path, what in sdc + [(config.rcx_rules, "OpenRCX rules file of route.rcx_rules")]:
         if not Path(path).is_file():
             raise InputError(path, f"{what} is missing")
     if not no_edit and not config.hold:
@@ -183,7 +184,9 @@ def time_sessions(db, config, libraries, spefs, requests, folder, path_limits):
         env = {
             "LULUA_INPUT_DB": Path(db).resolve(),
             "LULUA_LIBERTY": lists[corner].resolve(),
-            "LULUA_SDC": Path(config.sdc_shift if mode == "shift" else config.sdc_functional).resolve(),
+            "LULUA_SDC": "\n".join(str(Path(path).resolve()) for path in (
+                config.sdc_files("sdc_shift", "sdc.shift") if mode == "shift"
+                else config.sdc_files("sdc_functional", "sdc.functional"))),
             "LULUA_SPEF": Path(spefs[corner]).resolve(),
             "LULUA_REQUEST": request_files[mode].resolve(),
             "LULUA_OUTPUT_JSON": output.resolve(),
@@ -847,7 +850,8 @@ def run(args):
             raise InputError(args.db, "database is missing")
         facts = str(out / "design.json")
         openroad.dump_design(args.db, facts)
-        inputs += [args.db, config.sdc_shift, config.sdc_functional, config.rcx_rules]
+        inputs += [args.db, *config.sdc_files("sdc_shift", "sdc.shift"),
+                   *config.sdc_files("sdc_functional", "sdc.functional"), config.rcx_rules]
         timing = None
     inputs.append(facts)
     netlist = from_design_json(facts)

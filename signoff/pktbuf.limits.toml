@@ -63,6 +63,13 @@ to = ["g_egress[*].u_port.in_packet", "g_egress[*].u_port.stage_data", "g_egress
 reason = "egress FIFO words, read only where the synchronized write pointer shows them written"
 
 [[crossing]]
+scheme = "other"
+from = ["g_ingress[*].u_fifo.memory"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a scan chain may end at an ingress FIFO word, whose flop then drives its scan-out port; the port is read only in shift mode, so in functional mode its value crosses into no register"
+
+[[crossing]]
 scheme = "qualified"
 from = ["g_ingress[*].u_fifo.memory"]
 reason = "ingress FIFO words, read only where the synchronized write pointer shows them written"

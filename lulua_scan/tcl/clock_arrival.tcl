@@ -79,7 +79,9 @@ if { [catch {
   close $channel
   read_db $input
   set ::clock_tree_built 1
-  read_sdc $::env(LULUA_SDC)
+  foreach path [split [string trim $::env(LULUA_SDC)] \n] {
+    read_sdc $path
+  }
   set_propagated_clock [all_clocks]
   source $::env(LULUA_RC)
   estimate_parasitics -placement

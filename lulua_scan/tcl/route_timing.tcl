@@ -38,7 +38,9 @@ if { [catch {
   close $channel
   read_db $input
   set ::clock_tree_built 1
-  read_sdc $::env(LULUA_SDC)
+  foreach path [split [string trim $::env(LULUA_SDC)] \n] {
+    read_sdc $path
+  }
   set_propagated_clock [all_clocks]
   read_spef $::env(LULUA_SPEF)
   sta::find_timing 1

@@ -117,3 +117,22 @@ def test_detour_weight_range(tmp_path, weight):
 def test_negative_detour_weight(tmp_path):
     with pytest.raises(InputError, match="detour_weight"):
         config_model.load(write(tmp_path, BASE + "\n[place]\ndetour_weight = -0.5\n"))
+
+
+def test_sdc_keys_take_a_list(tmp_path, monkeypatch):
+    monkeypatch.setenv("SDC_HOME", "/blocks")
+    text = BASE + '\n[sdc]\nfunctional = ["f.sdc", "$SDC_HOME/x.sdc"]\nshift = "s.sdc"\n'
+    config = config_model.load(write(tmp_path, text))
+    assert config.sdc_files("sdc_functional", "sdc.functional") == ["f.sdc", "/blocks/x.sdc"]
+    assert config.sdc_files("sdc_shift", "sdc.shift") == ["s.sdc"]
+
+
+@pytest.mark.parametrize("value, message", [
+    ("3", "sdc.functional must be a string or a list of strings"),
+    ("[1]", "sdc.functional must be a string or a list of strings"),
+    ("[]", "sdc.functional names no file"),
+])
+def test_bad_sdc_list(tmp_path, value, message):
+    text = BASE + f"\n[sdc]\nfunctional = {value}\n"
+    with pytest.raises(InputError, match=message.replace(".", r"\.")):
+        config_model.load(write(tmp_path, text)).sdc_files("sdc_functional", "sdc.functional")
