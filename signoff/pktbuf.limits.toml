@@ -64,10 +64,10 @@ reason = "egress FIFO words, read only where the synchronized write pointer show
 
 [[crossing]]
 scheme = "other"
-from = ["g_ingress[*].u_fifo.memory"]
+from = ["*"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "a scan chain may end at an ingress FIFO word, whose flop then drives its scan-out port; the port is read only in shift mode, so in functional mode its value crosses into no register"
+reason = "the last flop of each scan chain, of whatever domain, drives its scan-out port; the port is read only in shift mode, so in functional mode its value crosses into no register"
 
 [[crossing]]
 scheme = "qualified"
