@@ -217,8 +217,10 @@ The block configuration is a TOML file. An unknown key is an error.
      - Liberty files of one corner (glob patterns allowed). The corners named
        ``slow`` and ``fast`` are required; others are optional.
    * - ``sdc.functional``, ``sdc.shift``
-     - string
-     - SDC of each mode, needed from ``cts`` on
+     - string or list of strings
+     - SDC of each mode, needed from ``cts`` on. A list is read in its
+       order, so a block's scan-only crossing constraints can follow its
+       functional SDC as sign-off reads them.
    * - ``rules.dont_touch``
      - list of strings
      - instance patterns held dont-touch, besides those flagged in the
