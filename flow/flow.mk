@@ -128,7 +128,7 @@ $(1)-start: $(1)-lib
 
 # baseline: the stock stitcher on the start, then every stock step
 .PHONY: $(1)-baseline
-$(1)-baseline: $(1)-start
+$(1)-baseline: $$(if $$(START_DONE),,$(1)-start)
 	$$(call orfs_vars,$(1),baseline)
 	$$(STAGE) --stamp $$($(1)_STAMPS)/baseline-stitch.json --vars $$($(1)_VARS)/baseline/vars.sh --vars-stage place \
 	  --input $$($(1)_STAMPS)/start-gp_skip_io.json --input $$(LULUA_FLOW)/stitch_baseline.tcl \
@@ -140,7 +140,7 @@ $(1)-baseline: $(1)-start
 
 # tool: the stitching command on the start, then the same stock steps
 .PHONY: $(1)-tool
-$(1)-tool: $(1)-start
+$(1)-tool: $$(if $$(START_DONE),,$(1)-start)
 ifeq ($$(strip $$(STITCH_COMMAND)),)
 	$$(error $(1)-tool needs STITCH_COMMAND, for example STITCH_COMMAND="lulua-scan place --config tests/cases/pktbuf/scan.toml")
 endif
@@ -285,12 +285,14 @@ endef
 # Every full-size result from committed files. The baseline's branch and the
 # tool's branch run side by side as shell jobs (a -j would reach the flow's
 # own make); each stage is stamped, so a stopped run resumes where it was.
+# The branches must not make the start again: both would rewrite its
+# variable dump at once, and a half-written dump reads as a changed stage.
 .PHONY: pktbuf-all pktbuf-all-baseline pktbuf-all-tool
 pktbuf-all:
 	$(MAKE) --no-print-directory pktbuf-start
 	mkdir -p $(pktbuf_BUILD)/all
-	$(MAKE) --no-print-directory pktbuf-all-baseline > $(pktbuf_BUILD)/all/baseline.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory pktbuf-all-tool > $(pktbuf_BUILD)/all/tool.log 2>&1; tool=$$?; \
+	$(MAKE) --no-print-directory pktbuf-all-baseline START_DONE=1 > $(pktbuf_BUILD)/all/baseline.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory pktbuf-all-tool START_DONE=1 > $(pktbuf_BUILD)/all/tool.log 2>&1; tool=$$?; \
 	wait $$base; base=$$?; \
 	echo "pktbuf-all: baseline branch exit $$base, tool branch exit $$tool"; \
 	[ $$base -eq 0 ] && [ $$tool -eq 0 ]
