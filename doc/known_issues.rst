@@ -209,6 +209,11 @@ Weaknesses
        nets on the endpoint's worst path; others are listed as unexplained
        and nothing is removed for them. A second round starts again from
        the input and only reports its own regressions.
+   * - Reference of the bars
+     - Signoff was not run on the no-edit rerun of the baseline's routed
+       database (the tool run record, run 5). Its ECO found nothing to
+       reroute, so the database is the baseline's with the fillers taken out
+       and put back, and the baseline's signoff figures stand for it.
    * - Specification gaps found by its tests
      - The values of the design-facts fields (direction, net type, status,
        orientation) and the key names inside ``measure``'s JSON are not
