@@ -3,14 +3,19 @@ Design review
 
 The plan was worked through on concrete cases before any design work. Each
 row gives the failing case, its severity, the fix now in the specification or
-the reason for none, and the test or run that covers it. A covering test
-named here that does not exist yet is listed in the known issues. The change
-of R23 was worked through the same way, against the requirements and the
-specification alone, and R24 to R36 are what that found.
+the reason for none, and the test or run that covers it with its result. The
+change of R23 was worked through the same way, against the requirements and
+the specification alone, and R24 to R36 are what that found.
+
+A unit test is named by file and function, and its result is that of the
+whole unit-test suite on the revision that last changed this table. A run is
+named by its record in ``runs/`` (the start, baseline, tool and CI run
+records) and the record's section. Where nothing covers a case, the row says
+so, and a serious case is then also listed in the known issues.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 40 8 30 17
+   :widths: 4 30 7 26 33
 
    * - ID
      - Failing case
@@ -29,8 +34,10 @@ specification alone, and R24 to R36 are what that found.
      - The latch type follows the phase needed at the mux output, corrected
        for the leaf polarity of the net it is wired to. ``check`` verifies
        each latch's phase against its source and sink.
-     - unit tests of all four edge pairs on direct and inverted leaf nets;
-       ``check`` seen to fail on a latch of the wrong type
+     - ``tests/unit/spec/test_place_groups.py::test_r1_lockup_master_by_edge_and_leaf``
+       and
+       ``tests/unit/spec/test_check.py::test_check_fails_on_wrong_latch_type``,
+       passed
    * - R2
      - One chain of 64 falling and 811 rising egress elements ordered as one
        open path gives R R F R F F R. Every rising-to-falling link loses a
@@ -38,8 +45,9 @@ specification alone, and R24 to R36 are what that found.
      - serious
      - One sub-path per clock group, between fixed ends. No move crosses a
        sub-path boundary.
-     - unit test with interleaved groups in one region; shift simulation of
-       the reduced block
+     - ``tests/unit/spec/test_place_groups.py::test_r2_interleaved_groups``,
+       passed; ``shiftsim`` of the reduced block passed (CI run record, route
+       stage on the whole die)
    * - R3
      - A stock hold buffer in the middle of a short link, or a hold cell
        beside an SI pin, stops the pruning, so the wire before it counts as
@@ -49,8 +57,8 @@ specification alone, and R24 to R36 are what that found.
      - A buffer, inverter, delay cell or latch whose loads are all scan
        loads is itself a scan load, transitively, and each link counts from
        its branch point.
-     - unit tests of QN to HB to HB to SI, and of a mid-link buffer whose
-       driver also feeds logic
+     - ``tests/unit/checks/test_scan_wirelength.py::test_hold_cells_on_a_link_count_whole``
+       and ``::test_mid_link_buffer_counts_from_the_branch_point``, passed
    * - R4
      - ``check --structure`` against one base netlist cannot both pass and
        fail correctly: the start flags every clock and repair buffer, the
@@ -60,8 +68,9 @@ specification alone, and R24 to R36 are what that found.
      - Every added cell carries a reserved prefix. Its fan-in and fan-out
        must stay on scan paths, and each functional net may differ from the
        route stage's input only by SI pins moved behind prefixed cells.
-     - ``check --structure`` seen to fail on a hold cell placed on a
-       functional load
+     - ``tests/unit/spec/test_check.py::test_structure_fails_on_hold_cell_on_functional_load``,
+       passed; ``check --structure`` passed on the reduced block (CI run
+       record, route stage on the whole die)
    * - R5
      - Synchronizer flops flagged dont-touch stop the stock tree builder
        (ODB-0370), and a replayed connect on a dont-touch SI pin fails partway
@@ -73,8 +82,12 @@ specification alone, and R24 to R36 are what that found.
        inside a synchronizer are fixed. Every change is checked before
        replay. The SI pin of a dont-touch element is connected once at
        ``place``. Both test blocks scan their synchronizers.
-     - unit test of a refused change on a dont-touch pin; the reduced block
-       with scanned synchronizers through the flow
+     - ``tests/unit/spec/test_replay.py::test_r5_dont_touch_refused_before_replay``
+       and
+       ``tests/unit/spec/test_place_rules.py::test_r5_synchronizer_segments``,
+       passed; the reduced block's scanned synchronizers passed through CI (CI
+       run record, route stage on the whole die); the header parser is not
+       built
    * - R6
      - Hold cells beside a crowded SRAM edge make the ECO reroute an
        untouched net near the worst path, and functional setup ends a few ps
@@ -85,8 +98,10 @@ specification alone, and R24 to R36 are what that found.
      - Four timing sessions, functional fast included. Every functional
        endpoint is compared with the no-edit rerun and the cells behind a
        regression are removed. Hold cells keep away from near-critical nets.
-     - full-size route stage against the no-edit rerun, per endpoint
-       (start 5: no endpoint worse)
+     - ``tests/unit/routestage/test_route_functional_hold.py`` (both tests) and
+       ``tests/unit/routestage/test_route_parts.py::test_endpoint_worse_than_the_rerun_blames_the_link_on_its_path``,
+       passed; no endpoint worse than the no-edit rerun (tool run record,
+       run 5)
    * - R7
      - A clock gate whose test enable is held at 1 in the shift SDC passes
        no edge in OpenSTA. The elements behind it get no arrival and their
@@ -95,8 +110,11 @@ specification alone, and R24 to R36 are what that found.
      - serious
      - A stage fails when its shift session leaves any SI pin, latch input
        or scan-out port unclocked.
-     - unit test of an element behind a clock gate; ``cts`` on the reduced
-       block
+     - ``tests/unit/cts/test_cts_openroad.py::test_cts_gated_clock_fails_the_stage``
+       and
+       ``tests/unit/routespec/test_routespec_bad_input.py::test_unclocked_sink``,
+       passed; ``cts`` on the reduced block passed (CI run record, route stage
+       on the whole die)
    * - R8
      - One ECO detailed route took about 15 minutes at this size on this
        kit, and one stopped after 10 with DRT-1231. Three rounds of route,
@@ -105,8 +123,8 @@ specification alone, and R24 to R36 are what that found.
      - Budgets of 3, 5 and 20 minutes. Predicted hold cells go in at ``cts``
        so that the stock router routes them. One ECO round is the normal
        case, with the wires of the nets beside new cells destroyed too.
-     - stage times of every full-size run (start 5: place 20.5 s, cts
-       80.2 s, route 2,433 s, over its budget)
+     - place 20.5 s, cts 80.2 s, route 2,433 s in one round, over its budget
+       (tool run record, run 5; known issues)
    * - R9
      - At the kit's rate of 800 hold buffers for 2,900 scan flops, 7,000
        flops need about 1,900 cells, 2.0% to 3.6% of the cell area. A shift
@@ -115,10 +133,10 @@ specification alone, and R24 to R36 are what that found.
      - The stock repair times shift paths inside each tree in both flows.
        The shift hold uncertainty is at most 10 ps. At most about 1,000
        links may reach ``route``, and ``route`` stops at the area cap.
-     - failing-link count after ``cts`` and added area of every full-size
-       run (start 5: 26 predicted failing links after ``cts``, 23.69 um2
-       from place and cts; 1,938 stock hold buffers against the
-       baseline's 5,175)
+     - 26 predicted failing links after ``cts``, 23.69 um2 added by place and
+       cts, 1,938 stock hold buffers against the baseline's 5,175 (tool run
+       record, run 5);
+       ``tests/unit/routespec/test_routespec_limits.py::test_area_cap``, passed
    * - R10
      - Judged against the baseline, a run that differs in 7,000 nets from the
        start, bar 4 would fail by chance, because detailed routing moves
@@ -126,62 +144,70 @@ specification alone, and R24 to R36 are what that found.
      - serious
      - Functional timing, DRC and overflow are judged against a rerun with
        no edits (see R19). Added area is counted from the change lists.
-     - full-size bar table in ``runs/pktbuf-tool.md`` (run 5, on the routed
-       database before ``route``)
+     - the bar table of the tool run record, run 5: functional timing, DRC and
+       overflow no worse than the reference
    * - R11
      - CI's 20 minutes were spent before any planted bug ran, and each bug
        needs a run up to the check that catches it.
      - serious
      - Planted bugs run on the databases built earlier in the same CI run,
        only as far as the check that catches them.
-     - CI time of every landing
+     - planted bugs F1 to F5 caught beside the flow, but CI took 38.1 minutes
+       (CI run record, route stage on the whole die; known issues)
    * - R12
      - ``cts`` after the stock post-tree repair leaves that repair's hold
        buffers on links that the reorder breaks.
      - minor
      - ``cts`` runs before the stock repair.
-     - reduced flow
+     - ``cts`` between the tree and the stock repair, in CI and in the tool run
+       record, run 5
    * - R13
      - On a netlist drop, ``place`` read no earlier SCANDEF, and renamed
        flops match nothing by name.
      - minor
      - The earlier SCANDEF is an input, and elements match by name first
        (see R22 for renamed ones).
-     - netlist-drop run
+     - ``tests/unit/core/test_core_place.py::test_earlier_order_is_kept``,
+       passed; the netlist-drop run is not built
    * - R14
      - An asynchronous-reset flop with no scan form was left out of every
        chain without a word.
      - minor
      - Every sequential cell left out is listed with its reason, and one
        that the configuration does not exclude stops the stage.
-     - unit test with such a flop
+     - ``tests/unit/spec/test_place_rules.py::test_r14_async_flop_stops_place``
+       and ``::test_r14_excluded_flop_listed_with_reason``, passed
    * - R15
      - The kit's Liberty has no ``test_cell``, so a tool relying on it finds
        no scan flops.
      - minor
      - Scan pins are derived from ``next_state``. ``test_cell`` is only a
        cross-check.
-     - unit test on the kit's SDFH and SDFL
+     - ``tests/unit/spec/test_place_rules.py::test_r15_kit_scan_cells_without_test_cell``,
+       passed
    * - R16
      - One SCANDEF chain spanning two groups lets a later reorder move a
        falling element past the latch.
      - minor
      - Chains are split at every latch and fixed segment, one PARTITION per
        clock group.
-     - SCANDEF round-trip test
+     - ``tests/unit/spec/test_scandef.py::test_r16_pieces_split_at_latches_and_segments``
+       and ``::test_r16_reread_keeps_order``, passed
    * - R17
      - Twelve SRAMs with the platform's default halo of 10 um leave no room
        for rows at 65% utilization.
      - minor
      - Halo and arrangement are derived in the block's physical document.
-     - full-size floorplan run
+     - 63% utilization at the start (start record, Figures), routed at 65.3%
+       with 0 DRC (baseline run record, run 5)
    * - R18
      - A full-size evaluation takes about four hours, so only two fit in a
        working day.
      - minor
      - The routed database before ``route`` is kept for route-stage work,
        and the slow equivalence check runs at release.
-     - run records
+     - ``route`` ran on the kept routed database, and signoff's equivalence
+       check passed on both final netlists (tool run record, run 5)
    * - R19
      - The no-edit rerun starts from the tool's own routed database, which
        already holds the order, latches and hold cells of ``place`` and
@@ -194,9 +220,10 @@ specification alone, and R24 to R36 are what that found.
        database, and functional timing, DRC and overflow are judged against
        that. The rerun on the tool's database is kept to isolate ``route``.
        Added area counts the prefixed cells of all three change lists.
-     - the no-edit rerun on baseline run 5's routed database (nothing to
-       reroute, so the baseline's figures stand); the rerun on the tool's
-       database made no detailed route either
+     - the no-edit rerun on the baseline's routed database found nothing to
+       reroute, so the baseline's signoff figures are the reference, and added
+       area is 23.81 um2 over the three change lists (tool run record, run 5);
+       signoff was not run on the rerun itself (known issues)
    * - R20
      - ``place`` picks the element that feeds a synchronizer by distance
        alone. If the tree later clocks the synchronizer 25 ps after that
@@ -206,11 +233,14 @@ specification alone, and R24 to R36 are what that found.
        Two FIFOs with two 5-bit pointers each already give 20 such links.
      - serious
      - ``place`` puts a prefixed entry buffer before every synchronizer's
-       first stage. Later stages change only the buffer's input, and the
-       dont-touch flop is never touched again.
-     - unit test of the segment with its entry buffer; shift hold of the
-       entry links in the full-size runs (none among the misses of run 5,
-       ``runs/pktbuf-tool.md``)
+       first stage. Later stages change only the buffer's input net and put
+       hold cells behind its output (R23), and the dont-touch flop is never
+       touched again.
+     - ``tests/unit/spec/test_place_rules.py::test_r5_synchronizer_segments``
+       and
+       ``tests/unit/cts/test_cts_linked.py::test_cts_closes_synchronizer_latch_and_port_links``,
+       passed; no entry link among the shift-hold misses (tool run record,
+       run 5)
    * - R21
      - A reset of one domain alone corrupts a Gray-coded FIFO. With a
        16-entry FIFO empty at pointer 20, a core reset alone sets the read
@@ -222,8 +252,9 @@ specification alone, and R24 to R36 are what that found.
        them through a reset handshake, and the ports behind it are held not
        ready until both sides acknowledge. The packet buffer's document
        states what happens to packets in flight.
-     - the packet buffer's testbench: each reset alone in mid-traffic, and
-       an access in the first cycle after each reset ends
+     - runs ``reset_in``, ``reset_core``, ``reset_eg`` and ``resets`` of the
+       packet buffer's testbench, passed in signoff's bench check (the packet
+       buffer's document, Verification)
    * - R22
      - A netlist drop renames about 700 of 7,000 flops. Matched by name
        alone, a link survives only when both its ends keep their names, so
@@ -232,7 +263,7 @@ specification alone, and R24 to R36 are what that found.
      - ``place`` may also read the earlier netlist and match the remaining
        elements by their connections to matched elements, ports and macros.
        An ambiguous match is a new element.
-     - netlist-drop run (not built yet)
+     - not covered, because the netlist-drop run is not built (known issues)
    * - R23
      - Found on the full-size run with the place stage. A synchronizer
        segment links one stage's QN to the next stage's SI over the net
@@ -246,11 +277,10 @@ specification alone, and R24 to R36 are what that found.
        flagged. Later stages put hold cells only behind its output, on nets
        that the tool owns. The entry buffer of R20 is the case of a
        dont-touch sink.
-     - ``test_core_link_buffers.py``; ``test_replay_link_buffers.py``; the
-       route-stage test of a two-stage synchronizer whose entry, inside and
-       exit links all fail hold (``test_route_linked.py``,
-       ``test_link_buffers.py``); no synchronizer link among the full-size
-       shift-hold misses of run 5
+     - ``tests/unit/core/test_core_link_buffers.py::test_entry_and_inside_links_buffered_free_exit_not``,
+       ``tests/unit/routestage/test_route_linked.py::test_route_closes_every_link_whatever_its_sink``
+       and ``::test_route_edits_no_dont_touch_net_or_pin``, passed; no
+       synchronizer link among the shift-hold misses (tool run record, run 5)
    * - R24
      - The input database already flags the net that a link buffer must be
        connected to, as on every flagged exit link. OpenROAD refuses the
@@ -259,8 +289,8 @@ specification alone, and R24 to R36 are what that found.
      - At ``place`` the input of a new link buffer may be connected once to
        a dont-touch net. The replay clears the net's flag for that connect
        and sets it again.
-     - ``test_replay_link_buffers.py`` (replay with both synchronizer nets
-       flagged)
+     - ``tests/unit/spec/test_replay_link_buffers.py::test_buffers_on_flagged_nets_replayed``,
+       passed
    * - R25
      - An inside link needs more than about 8 ps, so the link buffer is
        swapped for an HB3 or HB4, one or two sites wider with its pins
@@ -272,8 +302,9 @@ specification alone, and R24 to R36 are what that found.
      - No swap. Every buffered link takes its hold cells between the
        buffer's output and the net that holds the sink, so the dont-touch
        net keeps its wires.
-     - route-stage test of the synchronizer block, comparing the wires of
-       every dont-touch net before and after
+     - ``tests/unit/routestage/test_route_linked.py::test_route_keeps_the_wires_of_every_dont_touch_net``
+       and ``::test_route_closes_every_link_whatever_its_sink`` (no swap),
+       passed
    * - R26
      - A hold string on an entry link lands within 0.5 um of the first stage
        in one row, and the ECO destroys the wires of every net on that
@@ -281,7 +312,10 @@ specification alone, and R24 to R36 are what that found.
      - serious
      - No stage destroys the wires of a dont-touch net, and new cells keep
        0.5 um from dont-touch instances.
-     - the same route-stage test
+     - ``tests/unit/routestage/test_route_linked.py::test_route_strings_sit_behind_the_link_buffers``
+       and
+       ``tests/unit/routestage/test_route_links.py::test_rip_up_list_never_holds_a_dont_touch_net``,
+       passed
    * - R27
      - A segment at a chain's start or end, two segments back to back (a
        FIFO's pointer synchronizers sit together), or a segment beside a
@@ -290,14 +324,18 @@ specification alone, and R24 to R36 are what that found.
      - serious
      - No piece is written without an element. The segment's piece takes the
        adjoining boundary.
-     - unit tests of each arrangement with a SCANDEF round trip
+     - the nine arrangement tests of ``tests/unit/core/test_core_segments.py``,
+       from ``test_segment_at_chain_start`` to
+       ``test_flagged_exit_of_a_segment_before_a_latch_and_at_the_end``, each
+       with a SCANDEF round trip, passed
    * - R28
      - The synchronizer pattern also matches the source-domain flop, so one
        segment spans two clock groups. The fixed inside link crosses groups
        with no latch, and from rising to falling it loses a bit.
      - serious
      - Bad input: ``synchronizer stages in two clock groups``.
-     - unit test of the refused segment
+     - ``tests/unit/core/test_core_segments.py::test_segment_in_two_clock_groups_is_bad_input``,
+       passed
    * - R29
      - A dont-touch synchronizer stage arrives with its SE pin unconnected.
        The SI exception does not cover SE, so ``place`` stops on legal
@@ -305,14 +343,16 @@ specification alone, and R24 to R36 are what that found.
      - serious
      - The SE pin of a dont-touch element is connected once at ``place``,
        like its SI pin.
-     - unit test with a replay of that connection
+     - ``tests/unit/spec/test_replay.py::test_r5_dont_touch_open_se_replayed``,
+       passed
    * - R30
      - A second round takes out the cells behind a regression. On a link
        whose only cell is the link buffer, that leaves the SI pin undriven.
      - minor
      - A link buffer is never removed. A second round takes out only the
        hold cells after it.
-     - unit test of a second round on a buffered link
+     - ``tests/unit/routestage/test_route_links.py::test_second_round_takes_out_only_the_hold_cells_after_a_buffer``,
+       passed
    * - R31
      - The cap's base counts filler cells once the database is routed, about
        169 um2 against the 110 um2 of the bar, and the sizes table ignores
@@ -320,7 +360,8 @@ specification alone, and R24 to R36 are what that found.
      - minor
      - The standard-cell area counts only instances with a signal pin. The
        sizes table takes the link buffers and latches from the cap.
-     - unit test of the area base on a database with fillers
+     - ``tests/unit/routestage/test_route_linked.py::test_area_base_of_a_routed_database_leaves_its_fillers_out``,
+       passed
    * - R32
      - The specification said both that inside links get no hold cell and
        that every link can take cells, and a ``cts`` reorder that changes an
@@ -328,14 +369,18 @@ specification alone, and R24 to R36 are what that found.
      - minor
      - Inside links take cells only behind their buffers. An exit buffer
        moves beside its new sink.
-     - the route-stage and cts tests of the synchronizer block
+     - ``tests/unit/routestage/test_route_links.py::test_cts_moves_an_exit_buffer_beside_its_new_sink``
+       and
+       ``tests/unit/cts/test_cts_linked.py::test_cts_closes_synchronizer_latch_and_port_links``,
+       passed
    * - R33
      - Stages joined through an inverter have no single net between them, so
        the rule for a dont-touch source net did not say which net is meant.
      - minor
      - Every net on the path from one stage's output to the next stage's
        data pin is dont-touch.
-     - ``test_core_link_buffers.py``
+     - ``tests/unit/routestage/test_route_links.py::test_net_between_synchronizer_stages_counts_as_dont_touch``,
+       passed
    * - R34
      - The cut at 875 bits falls inside a three-stage segment, giving 874 or
        877 bits, outside the floor and ceiling of T/N that the specification
@@ -343,18 +388,22 @@ specification alone, and R24 to R36 are what that found.
      - minor
      - A chain may hold up to n - 1 bits more or fewer for a segment of n
        stages. The 17-bit balance bar still holds.
-     - unit test of a cut inside a three-stage segment
+     - ``tests/unit/core/test_core_segments.py::test_cut_inside_a_segment_keeps_it_whole``
+       and
+       ``::test_cuts_inside_segments_move_each_chain_by_less_than_a_segment``,
+       passed
    * - R35
      - The no-edit rerun on the baseline's routed database needs a SCANDEF,
        and the baseline never ran ``cts``.
      - minor
      - ``route --no-edit`` runs without a SCANDEF and lists no links. The
        baseline's rerun is the reference of the bars.
-     - unit test of ``route --no-edit`` without a SCANDEF; the full-size
-       no-edit rerun
+     - ``tests/unit/routestage/test_route_stage.py::test_route_no_edit_runs_without_a_scandef``,
+       passed; the full-size no-edit rerun on the baseline's routed database
+       ran without one (tool run record, run 5)
    * - R36
      - On a netlist drop, the earlier SCANDEF starts and stops pieces at
        pins of tool-added buffers that the new netlist lacks.
      - minor
      - On a drop, piece ends that name prefixed instances are ignored.
-     - netlist-drop run (not built yet)
+     - not covered, because the netlist-drop run is not built
