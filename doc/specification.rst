@@ -738,9 +738,12 @@ Margins and sizes
      - a hold cell must leave the slow-corner shift setup of its link and the
        functional setup of the driving net's other loads above this
    * - added area cap
-     - 2% of the standard-cell area, about 110 um2
-     - about 1,000 HB4xp67 cells (0.102 um2 each), so at most about 1,000
-       links may reach ``route``
+     - 2% of the standard-cell area without fillers, taps, end caps and
+       decaps (153 um2 on baseline 5)
+     - every prefixed cell counts against it: link buffers, lockup latches
+       and hold cells of all three stages. About 23 um2 went to link buffers
+       and latches on the packet buffer, which leaves room for about 1,200
+       HB4xp67 cells (0.102 um2 each)
    * - run time
      - ``place`` 3, ``cts`` 5, ``route`` 20 minutes
      - one ECO detailed route at this size takes about 15 minutes

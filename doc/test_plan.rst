@@ -99,8 +99,9 @@ Cases of the second review
      - The empty-change ECO steps on the baseline's routed database, with
        functional timing, DRC and overflow of the final database compared
        against it
-     - ``route --no-edit`` is built and ran on a routed reduced block; not
-       yet run on the baseline's routed database
+     - ``route --no-edit`` ran on baseline 5's routed database (the tool
+       run record, run 5) and is a step of ``make pktbuf-all``, whose
+       sign-off report on its result is the reference of the bars
    * - R20: links into synchronizers frozen before the tree
      - ``test_r5_synchronizer_segments`` checks the entry buffer in front of
        every segment and a link buffer on every link inside it. Shift hold
