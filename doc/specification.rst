@@ -741,9 +741,10 @@ Margins and sizes
      - 2% of the standard-cell area without fillers, taps, end caps and
        decaps (153 um2 on baseline 5)
      - every prefixed cell counts against it: link buffers, lockup latches
-       and hold cells of all three stages. About 23 um2 went to link buffers
-       and latches on the packet buffer, which leaves room for about 1,200
-       HB4xp67 cells (0.102 um2 each)
+       and hold cells of all three stages. The place stage's link buffers
+       and latches took 13.9 um2 on the packet buffer (the tool run record,
+       run 5), which leaves room for about 1,350 HB4xp67 cells (0.102 um2
+       each)
    * - run time
      - ``place`` 3, ``cts`` 5, ``route`` 20 minutes
      - one ECO detailed route at this size takes about 15 minutes
