@@ -147,12 +147,6 @@ Weaknesses
        takes most of the stage's time and at full size would take far over
        its 20 minutes. A session with nothing to reroute skips the detailed
        route.
-   * - Route stage's functional constraints
-     - ``sdc.functional`` names one file, so the route stage times a chain
-       from clk_eg into clk_in as a single-cycle functional path (-191.5 ps
-       in its no-edit run on the tool's database). Both the edited and the
-       no-edit sessions see the same path, so no endpoint is blamed for it,
-       but the report's functional figures are not signoff's.
    * - User guide
      - Followed in a fresh clone on the reduced block before the ECO route
        was switched to the whole die; its route-stage paragraphs were
@@ -209,6 +203,18 @@ Weaknesses
        nets on the endpoint's worst path; others are listed as unexplained
        and nothing is removed for them. A second round starts again from
        the input and only reports its own regressions.
+   * - Stage stamps of the full-size flow
+     - A stage is redone when an input file or a listed value changes. The
+       command of a stage that is not passed as a value (the checks and
+       reports at the end of ``make pktbuf-all``) is not part of its
+       digest, so a change to such a recipe alone keeps the old result.
+   * - Baseline's crossings in sign-off
+     - The stock stitcher ends two chains at the source registers of
+       synchronizers (``g_egress[1].u_fifo.flush``,
+       ``g_ingress[2].u_fifo.write_gray[2]``), which then drive scan-out
+       ports, and sign-off's synchroniser scheme fails them (baseline 5,
+       ``--only crossings`` at a0f7e0e). The tool's chains pass the same
+       check.
    * - Reference of the bars
      - Signoff was not run on the no-edit rerun of the baseline's routed
        database (the tool run record, run 5). Its ECO found nothing to
