@@ -48,6 +48,34 @@ databases, and the sign-off, chain and wirelength reports.
     lulua-scan cts --config block.toml --db 4_1_cts_tree.odb --scandef place/scan.def --out cts
     lulua-scan route --config block.toml --db 6_final.odb --scandef cts/scan.def --out route
 
+## Release 1.0
+
+Release 1.0 (package version 1.0.0) is the tool on the packet buffer, the
+first of the two test blocks.
+
+It does:
+- stitch the scan chains of a placed, flat ASAP7 netlist at the stitching
+  point of an ORFS flow, with one sub-path per clock group, a lockup latch
+  at every group change, chains balanced to within a bit or a segment, and
+  a link buffer on every link that meets a dont-touch net or instance;
+- reorder the chains against the built clock tree, recreate the lockup
+  latches on the leaf nets, and put hold cells on links predicted to fail;
+- close shift-mode hold after routing with the fewest cells, choosing
+  among the three Vt flavors under the setup margin, with an ECO route and
+  a no-edit rerun to compare against;
+- write a SCANDEF, a replayable Tcl change list and a report with a reason
+  for every link left unfixed, at each stage;
+- judge a run with `check`, `check --structure`, `measure`, `shiftsim` and
+  `route --no-edit`.
+
+It does not:
+- meet the route stage's 20-minute budget at full size (the ECO detailed
+  route covers the whole die);
+- handle the header parser or match renamed elements on a netlist drop
+  (both second release);
+- read hierarchical netlists, time capture with the scan clock, or take
+  more than one process corner from the extraction rules.
+
 ## Status
 
 Full-size figures are from the fifth start: baseline run 5
