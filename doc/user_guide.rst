@@ -23,8 +23,8 @@ and the shared settings in ``flow/asap7.mk``. The specification
 Installation
 ------------
 
-The package needs Python 3.11 or later and has no Python dependencies. It
-is installed from the checkout::
+This guide describes release 1.0.0. The package needs Python 3.11 or later
+and has no Python dependencies. It is installed from the checkout::
 
     python3 -m pip install -e .
 
@@ -130,10 +130,13 @@ Chains that cross between clock domains with no functional path between
 them create timing paths that only shift uses. The tool's variant reads
 constraints for them on top of the block's own (for the packet buffer,
 ``tests/cases/pktbuf/sdc/pktbuf_scan_crossings.sdc``, named by
-``<block>_TOOL_SDC`` in ``flow/flow.mk``). The flow appends the file to ``2_floorplan.sdc`` of
-the tool's variant, so that placement loads it, and the post-tree hook reads
-it again through ``LULUA_EXTRA_SDC``. Without it, the stock repair times
-such a link as a single-cycle path between unrelated clocks and chases it.
+``<block>_TOOL_SDC`` in ``flow/flow.mk``). The flow appends the file to
+``2_floorplan.sdc`` of the tool's variant, so that placement loads it, and
+the post-tree hook reads it again through ``LULUA_EXTRA_SDC``. Without it,
+the stock repair times such a link as a single-cycle path between unrelated
+clocks and chases it. The route stage takes the same file from the block
+configuration, where ``sdc.functional`` lists it after the block's
+functional SDC (see Route stage).
 
 CTS stage
 ~~~~~~~~~
@@ -177,14 +180,16 @@ any functional endpoint that got worse than that rerun.
 flow's own ``6_final.odb``, ``6_final.v`` and ``6_final.gds`` predate the
 stage and do not hold its cells.
 
-The functional sessions read ``sdc.functional`` alone. Constraints that the
-tool's flow reads on top of the block's own, such as those for scan-only
-crossings, are missing there. On the reduced packet buffer, the chain that
-crosses from ``clk_eg`` into ``clk_in`` through a lockup latch therefore
-shows in the route report as a functional setup slack of -170.8 ps at the
-SI pin behind the latch. The no-edit rerun has the same figure, so no cell
-is removed for it. The sign-off configuration of the packet buffer reads
-both files for its functional mode.
+The functional sessions read the files of ``sdc.functional`` in the order
+given, and the shift sessions those of ``sdc.shift``. Constraints that the
+flow reads on top of the block's own must be listed there too, or the
+stage's functional timing will differ from sign-off's. The packet buffer's
+configuration lists its functional SDC and then its scan-only crossings
+file, as its sign-off configuration for the tool's databases does. Without
+the second file, the chain that crosses from ``clk_eg`` into ``clk_in``
+through a lockup latch is timed as a single-cycle functional path, and the
+SI pin behind the latch shows as the worst functional setup endpoint of
+the report.
 
 Stage inputs and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,13 +298,18 @@ The route stage then runs on the final database::
     lulua-scan route --config tests/cases/pktbuf/scan.toml \
       --db $R/tool/6_final.odb --scandef $R/tool/cts_stage/scan.def --out build/route
 
+The configuration gives the ECO detailed route 8 threads. On a shared
+machine a copy with fewer can be used for the route stage and its no-edit
+runs, given to ``--config`` in place of the committed file::
+
+    sed 's/^threads = 8$/threads = 4/' tests/cases/pktbuf/scan.toml > build/scan_4threads.toml
+
 On this block the stage adds two hold cells, one before the port buffer
 of ``scan_out[6]``, and closes every link (worst +6.9 ps after the stage)
-in about 11 minutes on a loaded machine, most of it the
-whole-die detailed route (with 4 router threads; the configuration now
-gives 8). The links that the stage would fix are listed
-beforehand by a no-edit run with the cts stage's SCANDEF, which takes
-about a minute::
+in about 11 minutes on a loaded machine with 4 router threads, most of it
+the whole-die detailed route. The links that the stage would fix are
+listed beforehand by a no-edit run with the cts stage's SCANDEF, which
+takes about a minute::
 
     lulua-scan route --no-edit --config tests/cases/pktbuf/scan.toml \
       --db $R/tool/6_final.odb --scandef $R/tool/cts_stage/scan.def --out build/noedit_tool
@@ -360,13 +370,14 @@ may be left out until that stage runs, which then names the missing key.
      - Liberty files of one corner, glob patterns allowed, every macro
        included. Cells are classified from ``slow``.
    * - ``sdc.functional``
-     - string
+     - string or list of strings
      - none, required at ``route``
-     - SDC of the functional mode
+     - SDC files of the functional mode, read in the order given
    * - ``sdc.shift``
-     - string
+     - string or list of strings
      - none, required at ``cts`` and ``route``
-     - SDC of the shift mode, with the scan clock through every clock mux
+     - SDC files of the shift mode, read in the order given, with the scan
+       clock through every clock mux
    * - ``rules.dont_touch``
      - list of strings
      - empty
@@ -501,7 +512,7 @@ Example
     fast = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_FF_nldm_2*.lib*", "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"]
 
     [sdc]
-    functional = "tests/cases/pktbuf/sdc/pktbuf_func.sdc"
+    functional = ["tests/cases/pktbuf/sdc/pktbuf_func.sdc", "tests/cases/pktbuf/sdc/pktbuf_scan_crossings.sdc"]
     shift = "tests/cases/pktbuf/sdc/pktbuf_shift.sdc"
 
     [rules]
@@ -531,14 +542,23 @@ Example
     clock_layers = "M4-M7"
     layer_adjustment = 0.25
     filler = ["FILLER*_ASAP7_75t_*", "DECAP*_ASAP7_75t_*"]
-    threads = 4
+    threads = 8
 
 The hold list names the HB1 to HB4 delay cells and BUFx2 in all three
 flavors. The synchronizer patterns are also dont-touch patterns, because
 the flow flags those flops only after routing, and the tool must treat them
 as dont-touch from the place stage on. The setup margin is 5% of the
 shortest functional period (``clk_in``, 1,090 ps). The margins are derived
-in the specification's Margins and sizes section. The block has no
+in the specification's Margins and sizes section. The functional mode
+reads two files, the block's functional SDC and then the constraints of the
+crossings that only the chains make.
+
+The route stage's ECO detailed route gets 8 threads. On a shared machine,
+a copy of the file with a smaller ``threads`` can be given to ``route``.
+The copy may be kept anywhere, because its paths are taken relative to the
+current folder and not to the file.
+
+The block has no
 asynchronous-reset flops, so it has no ``rules.exclude``. A block with some
 would list them as:
 
@@ -849,6 +869,17 @@ The sign-off configurations of the packet buffer are in ``signoff/``, and
 them on the full-size block. The route stage's own timing can differ from
 sign-off by a few ps, so a link just above the target in the report can
 still fail in sign-off.
+
+``make pktbuf-all`` builds every full-size result from committed files.
+After the start, the baseline's branch and the tool's branch run side by
+side. The baseline's branch runs the baseline, its no-edit rerun and the
+sign-off reports of both. The tool's branch runs the tool's flow, the route
+stage, its no-edit rerun, the checks of the route stage's result
+(``pktbuf-checks-tool``: ``check``, ``check --structure`` and ``shiftsim``)
+beside ``shiftsim --full`` (``pktbuf-shiftsim-full``), and the sign-off
+report of the route stage's result. Every step is stamped, so a stopped run
+resumes where it stopped, and the bars are tabled in
+``build/pktbuf/bars.md``.
 
 Limits and errors
 -----------------
