@@ -28,7 +28,10 @@ and has no Python dependencies. It is installed from the checkout::
 
     python3 -m pip install -e .
 
-The stages and ``measure`` run OpenROAD, which must be on the PATH.
+The flow's make targets call ``lulua-scan`` by name, so where the package
+is installed in a virtual environment, that environment must be active
+when they run. The stages and ``measure`` run OpenROAD, which must be on
+the PATH.
 ``shiftsim`` runs Icarus Verilog (``iverilog`` and ``vvp``). The kit's
 Liberty files, cell models and extraction rules are read from the ASAP7
 platform of ORFS, so ``FLOW_HOME`` must point to the ``flow`` folder of
@@ -258,16 +261,19 @@ files. The cts stage adds its shift timing (``timing_slow.*``,
 ``timing_fast.*``). The route stage adds ``parasitics/``, the timing
 before the edits (``timing_before/``), and one folder for each ECO run and
 its timing (``eco_no_edit/``, ``eco_round1/``, ``timing_no_edit/``,
-``timing_round1/``, and the same for a second round).
+``timing_round1/``, and the same for a second round), and ``replay/``,
+where the change list is replayed on the input to write ``result.v``.
 
 Worked example
 --------------
 
 The reduced packet buffer (about 6,400 cells, two SRAMs, the three clocks
 ``clk_in``, ``clk_core`` and ``clk_eg``, rising and falling edges and
-scanned synchronizers) runs through the whole flow in 20 to 30 minutes on
-4 cores. Its ORFS configuration is ``tests/cases/pktbuf/flow/config_reduced.mk``
-and its tool configuration ``tests/cases/pktbuf/scan.toml``. Every command
+scanned synchronizers) runs through the start and the tool's flow in about
+36 minutes on 4 cores of a shared machine, and through the route stage in
+about 12 more. Its ORFS configuration is
+``tests/cases/pktbuf/flow/config_reduced.mk`` and its tool configuration
+``tests/cases/pktbuf/scan.toml``. Every command
 below is run from the top of the checkout, with ``FLOW_HOME`` set. The
 flow's make targets must not be given ``-j``, because the ORFS steps that
 they run must run in order.
@@ -287,8 +293,8 @@ tree, the cts stage, the stock repair, routing and finishing::
 
 The place and cts stages write into ``$R/tool/place_stage`` and
 ``$R/tool/cts_stage``, and the flow ends with ``$R/tool/6_final.odb``. On
-4 cores of a shared machine, the start took 3 minutes and the tool's flow
-24 minutes, 19 of them in routing, with 3 s in the place stage and 19 s in
+4 cores of a shared machine, the start took 4 minutes and the tool's flow
+32 minutes, 24 of them in routing, with 5 s in the place stage and 29 s in
 the cts stage. A stage of the flow is redone only when the content of its
 inputs changes (``flow/stage.py``), so the same command run again after a
 change in the tool's cts stage keeps the placement.
@@ -299,17 +305,20 @@ The route stage then runs on the final database::
       --db $R/tool/6_final.odb --scandef $R/tool/cts_stage/scan.def --out build/route
 
 The configuration gives the ECO detailed route 8 threads. On a shared
-machine a copy with fewer can be used for the route stage and its no-edit
-runs, given to ``--config`` in place of the committed file::
+machine a copy with fewer can be given to ``--config`` of the route stage
+and its no-edit runs in place of the committed file. The copy may be kept
+anywhere, because the paths in it are taken from the current folder and
+not from the file::
 
     sed 's/^threads = 8$/threads = 4/' tests/cases/pktbuf/scan.toml > build/scan_4threads.toml
 
-On this block the stage adds two hold cells, one before the port buffer
-of ``scan_out[6]``, and closes every link (worst +6.9 ps after the stage)
-in about 11 minutes on a loaded machine with 4 router threads, most of it
-the whole-die detailed route. The links that the stage would fix are
-listed beforehand by a no-edit run with the cts stage's SCANDEF, which
-takes about a minute::
+On this block the stage adds two hold cells (``HB1xp67_ASAP7_75t_R``),
+before the port buffers of ``scan_out[0]`` and ``scan_out[6]``, and closes
+both links that were below the 5 ps target (worst -5.5 ps before and
++6.9 ps after the stage). It took 12 minutes with 4 router threads on a
+shared machine, 11 of them in the whole-die detailed route. The links that
+the stage would fix are listed beforehand by a no-edit run with the cts
+stage's SCANDEF, which takes about a minute::
 
     lulua-scan route --no-edit --config tests/cases/pktbuf/scan.toml \
       --db $R/tool/6_final.odb --scandef $R/tool/cts_stage/scan.def --out build/noedit_tool
@@ -320,7 +329,7 @@ baseline::
 
     make pktbuf_reduced-baseline REDUCED_CORES=4
 
-It took 33 minutes after the start on the same shared machine.
+It took 33 minutes after the start in an earlier run of this example.
 
 ``make ci`` runs the same sequence, with the unit tests and planted bugs,
 and ``make pktbuf-all`` runs the full-size block with its sign-off reports.
@@ -552,11 +561,6 @@ shortest functional period (``clk_in``, 1,090 ps). The margins are derived
 in the specification's Margins and sizes section. The functional mode
 reads two files, the block's functional SDC and then the constraints of the
 crossings that only the chains make.
-
-The route stage's ECO detailed route gets 8 threads. On a shared machine,
-a copy of the file with a smaller ``threads`` can be given to ``route``.
-The copy may be kept anywhere, because its paths are taken relative to the
-current folder and not to the file.
 
 The block has no
 asynchronous-reset flops, so it has no ``rules.exclude``. A block with some
@@ -798,40 +802,66 @@ the cts stage's SCANDEF, it isolates the effect of the route stage::
 
     lulua-scan route --no-edit --config $C --db $R/baseline/6_final.odb --out build/noedit_baseline
 
-The worked example gave these results on the reduced packet buffer, with
-the flow's ``6_final`` as the tool's final database because the route
-stage stopped:
+The worked example gave these results on the reduced packet buffer. The
+baseline's figures come from an earlier run of the example on the same
+start and were not taken again.
 
 .. list-table::
    :header-rows: 1
 
    * - Command
-     - Tool's flow
+     - Flow's ``6_final``
+     - Route stage's result
      - Baseline
    * - ``check``
      - PASS, 8 chains, 1,459 bits, 3 latches
+     - PASS, the same
      - not run
-   * - ``check --structure`` (place stage against the start)
-     - PASS, 81 added instances
+   * - ``check --structure``
+     - PASS, 81 added instances (place stage against the start)
+     - PASS, 85 added instances (against ``6_final.v``)
      -
    * - ``measure``, chain lengths
      - 182 to 183 bits (0.34% from the mean)
+     - the same
      - 72 to 238 bits (60.5%)
    * - ``measure``, group changes without a latch
      - 0 of 3
+     - 0 of 3
      - 0 of 0
+   * - ``measure``, added cells
+     - 83, 6.46 um2
+     - 85, 6.58 um2 (cap 23.33 um2)
+     -
    * - ``measure``, scan-connection wirelength
-     - 1,621.2 um (38.8% below the baseline's)
+     - 1,621.2 um
+     - 1,622.0 um (38.7% below the baseline's)
      - 2,647.9 um
    * - ``shiftsim`` and ``shiftsim --full``
+     - PASS, 13 loads, 2,562 clocks (default mode only)
      - PASS, 13 loads, 2,562 clocks
      - not run
-   * - ``route --no-edit``, links below the target
-     - 2 (worst -5.5 ps)
+   * - ``route``, links below the 5 ps target
+     - 2 (worst -5.5 ps, ``route --no-edit``)
+     - 0 (worst +6.9 ps)
      - no SCANDEF, so no links
-   * - ``route --no-edit``, functional setup WNS at the slow corner
-     - -170.8 ps, the scan-only crossing (see Route stage)
+   * - ``route``, functional hold WNS at the fast corner
+     - +7.7 ps
+     - +7.2 ps, no endpoint worse than the no-edit rerun
+     -
+   * - ``route``, functional setup WNS at the slow corner
+     - 0.0 ps at a lockup latch, +86.7 ps elsewhere
+     - 0.0 ps at the same latch, +86.6 ps elsewhere
      - +91.8 ps
+   * - ``route``, ECO detailed route
+     - skipped, nothing to reroute
+     - 0 violations
+     -
+
+The functional setup WNS of 0.0 ps is the data pin of
+``lulua_chain2_lockup0``, which OpenSTA reports with zero slack because the
+latch borrows time. The worst flop or port endpoint (``out_data[22]``) is
+read from ``functional_slow.json`` in the route stage's timing folders.
 
 Bars
 ~~~~
@@ -975,9 +1005,13 @@ The object in each message below is shown in angle brackets.
      - ``route`` was given a database before detailed routing.
    * - ``route: --scandef is required unless --no-edit is given``
      - ``route`` without ``--scandef``.
-   * - ``<shift SDC>: shift SDC is missing``, ``<path>: OpenRCX rules file of
-       route.rcx_rules is missing``
-     - A configured file does not exist.
+   * - ``<path>: shift SDC is missing``, ``<path>: functional SDC is
+       missing``, ``<path>: OpenRCX rules file of route.rcx_rules is
+       missing``
+     - A configured file does not exist. Every file of an SDC list is
+       checked before any session starts.
+   * - ``<config>: sdc.functional names no file``
+     - An SDC key holds an empty list.
 
 Limits
 ~~~~~~
