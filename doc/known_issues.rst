@@ -147,10 +147,12 @@ Weaknesses
        takes most of the stage's time and at full size would take far over
        its 20 minutes. A session with nothing to reroute skips the detailed
        route.
-   * - User guide
-     - Followed in a fresh clone on the reduced block before the ECO route
-       was switched to the whole die; its route-stage paragraphs were
-       revised from the CI rehearsal's run and not followed again.
+   * - Route stage's own setup figures
+     - The report's worst functional and shift setup slack is read from
+       every endpoint, so a transparent lockup latch whose data pin borrows
+       reads 0.0 ps and hides the worst flop or port (on the reduced block,
+       ``out_data[22]`` at +86.7 ps). Sign-off's figures are taken from
+       flops and ports by ``flow/clock_report.tcl``.
    * - ``route`` with nothing to reroute
      - The stage then skips the detailed route and reports the input's own
        figures: the DRC markers that the flow's detailed route left and the
