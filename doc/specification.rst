@@ -854,19 +854,35 @@ dont-touch nets. A clock net is left routed because its reroute would move
 the clock arrival at every flop it feeds. A change list that would destroy
 the wires of a dont-touch net stops the stage.
 
-The detailed route runs on the whole die. The script can confine it to the
-window around the rerouted nets (the bounding box of their pins, of their
-global-route guides and of the new cells, widened by 2 um, with the die area
-and the gcell grid set to the window and the guides of the nets that keep
-their wires cut to it), but that is switched off: on both the reduced and
-the full-size packet buffer a cut guide piece that reaches none of its
-net's pins stopped the router (DRT-0218), and a router that has stopped
-cannot route again in the same session. A net that reaches a port is never
-rerouted for lying beside a new cell. A run with nothing destroyed and
-nothing added, such as a no-edit rerun, has no detailed route and reports
-the input's figures: the violations recorded by the detailed route that
-made it (its DRC markers) and its routed wire length. An input without such
-markers then stops the stage.
+The detailed route runs inside the window around the rerouted nets: the
+bounding box of their pins, of their global-route guides and of the new
+cells, widened by 2 um and snapped to the gcell grid. The die area and the
+gcell grid are set to the window for the detailed route and put back after
+it, so that the router's workers tile the window only. A net that keeps its
+wires and whose guides leave the window gets, for this route, one guide on
+each of its layers over its guide extent inside the window, because guides
+cut to the window can fall apart and the router stops on a piece that
+reaches none of the net's pins (DRT-0218). The router leaves a net with
+wires alone in its incremental passes and reroutes it only to repair a
+violation, inside the window. The session fails if a wire of a net clear of
+the window changes. A window over more than 60% of the die, or one whose
+rerouted nets reach a port, is routed as the whole die with the input's
+guides.
+
+Each new cell takes the pin access class of an unmoved instance of the same
+master, orientation and offsets to the preferred tracks of its pin layers
+and the layer above, which is the class that the router's own pin access
+gives it. The confined route then uses the access points stored in the
+database instead of running pin access on the whole block. Where a new cell
+has no such instance, the router runs its own pin access. A confined route
+that fails, reruns in the session included, is run again on the whole die
+in a fresh session, and the report keeps the failure.
+
+A net that reaches a port is never rerouted for lying beside a new cell. A
+run with nothing destroyed and nothing added, such as a no-edit rerun, has
+no detailed route and reports the input's figures: the violations recorded
+by the detailed route that made it (its DRC markers) and its routed wire
+length. An input without such markers then stops the stage.
 
 A detailed route that stops on a pin without access point (DRT-1231) writes
 nothing, so it is run again in the same session, at most twice: inside a
@@ -928,8 +944,11 @@ carries its slacks before and after.
        no link, and the links whose cells were removed
    * - ``eco``
      - for each ECO run, ``wirelength_um``, ``violations``, ``runtime_s``,
-       the rerouted nets, the window (``window_um``, ``confined``), the
-       detailed-route attempts and the instances that stopped it, and the
+       the rerouted nets, the window (``window_um``, ``confined``), whether
+       the stored pin access served (``stored_access``), the failure of a
+       confined route that was run again on the whole die
+       (``confined_failure``), the detailed-route attempts and the
+       instances that stopped it, and the
        times of the global route, detailed route, fill, re-extraction and
        re-timing (``global_route_s``, ``detailed_route_s``, ``fill_s``,
        ``extraction_s``, ``timing_s``)

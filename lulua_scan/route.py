@@ -236,6 +236,7 @@ ACCESS_RETRIES = 2
 # the detailed route of an ECO covers the pins and guides of the rerouted
 # nets and this much around them
 WINDOW_MARGIN_UM = 2.0
+CONFINED_MARK = "lulua-scan: detailed route confined to"
 
 
 def eco_route(db, changes_path, destroy, config, folder, window_nets=None):
@@ -246,7 +247,8 @@ def eco_route(db, changes_path, destroy, config, folder, window_nets=None):
     no-edit run reroutes the same window as the edited one. A detailed route
     that stops on a pin without access point (DRT-1231) is run again inside
     the session, on shifted workers or with the stopped instance's nets
-    rerouted."""
+    rerouted, and a confined route that fails is run again on the whole die
+    in a fresh session."""
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     output = folder / "eco.odb"
@@ -278,7 +280,21 @@ def eco_route(db, changes_path, destroy, config, folder, window_nets=None):
         "LULUA_LAYER_ADJUSTMENT": config.layer_adjustment,
     }
     started = time.perf_counter()
-    openroad.run_tcl(SCRIPTS / "route_eco.tcl", log, env, timeout=ECO_TIMEOUT, threads=config.route_threads)
+    confined_failure = None
+    try:
+        openroad.run_tcl(SCRIPTS / "route_eco.tcl", log, env, timeout=ECO_TIMEOUT, threads=config.route_threads)
+    except RuntimeError as error:
+        # A confined route that fails is run again on the whole die in a
+        # fresh session, because the router's state after a failure is not
+        # fit for another run.
+        text = log.read_text(errors="replace") if log.is_file() else ""
+        if CONFINED_MARK not in text:
+            raise
+        confined_failure = str(error)
+        for path in [log, *folder.glob("detailed_route*.log"), *folder.glob("drc*.rpt")]:
+            path.rename(path.with_name(f"{path.stem}_confined{path.suffix}"))
+        openroad.run_tcl(SCRIPTS / "route_eco.tcl", log, {**env, "LULUA_WHOLE_DIE": 1}, timeout=ECO_TIMEOUT,
+                         threads=config.route_threads)
     if not output.is_file() or not facts.is_file():
         raise RuntimeError(f"route_eco.tcl: session ended without writing {output} (log {log})")
     result = json.loads(facts.read_text())
@@ -287,6 +303,7 @@ def eco_route(db, changes_path, destroy, config, folder, window_nets=None):
     result["log"] = str(log)
     result["wirelength_um"] = result.pop("kept_wirelength_um")
     result["violations"] = result.pop("kept_violations")
+    result["confined_failure"] = confined_failure
     result["access_stops"] = []
     for path in result["route_logs"]:
         text = Path(path).read_text(errors="replace") if Path(path).is_file() else ""

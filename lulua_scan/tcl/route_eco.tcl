@@ -158,10 +158,11 @@ proc set_grid { origin_x count_x origin_y count_y } {
   $grid addGridPatternY $origin_y $count_y $::step_y
 }
 
-# Guides of the nets that keep their wires are cut to the box.  A repair
-# iteration opens a worker over every guide of a net with a violation, and
-# one outside the box would route outside the die.
-proc clip_guides { box } {
+# A net that keeps its wires and whose guides leave the box gets, for a
+# confined route, one guide on each of its layers over its guide extent inside
+# the box.  Guides cut to the box can fall apart, and a piece that reaches
+# none of the net's pins stops the router (DRT-0218).
+proc confine_guides { box } {
   lassign $box x0 y0 x1 y1
   set saved {}
   foreach net [$::block getNets] {
@@ -169,36 +170,31 @@ proc clip_guides { box } {
       continue
     }
     set guides {}
+    set extent ""
+    set layers {}
+    set inside 1
     foreach guide [$net getGuides] {
       set rect [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-                        [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] \
+      set corners [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] $corners \
                         [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      grow extent $rect
+      dict set layers [$guide getLayer] 1
+      lassign $corners u0 v0 u1 v1
+      if { $u0 < $x0 || $v0 < $y0 || $u1 > $x1 || $v1 > $y1 } {
+        set inside 0
+      }
     }
-    if { $guides == "" } {
+    if { $guides == "" || $inside } {
       continue
     }
     dict set saved $net $guides
     $net clearGuides
-    # A net that only passes through the box keeps no guide there, since a
-    # guide piece that reaches none of its pins stops the router (DRT-0218).
-    set inside 0
-    foreach iterm [$net getITerms] {
-      set bbox [[$iterm getInst] getBBox]
-      if { [$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1 } {
-        set inside 1
-        break
-      }
-    }
-    if { !$inside } {
-      continue
-    }
-    foreach item $guides {
-      lassign $item layer via_layer rect congested jumper term
-      lassign $rect u0 v0 u1 v1
-      set cut [list [expr {max($u0, $x0)}] [expr {max($v0, $y0)}] [expr {min($u1, $x1)}] [expr {min($v1, $y1)}]]
-      if { [lindex $cut 0] < [lindex $cut 2] && [lindex $cut 1] < [lindex $cut 3] } {
-        make_guide $net [list $layer $via_layer $cut $congested $jumper $term]
+    lassign $extent u0 v0 u1 v1
+    set cut [list [expr {max($u0, $x0)}] [expr {max($v0, $y0)}] [expr {min($u1, $x1)}] [expr {min($v1, $y1)}]]
+    if { [lindex $cut 0] < [lindex $cut 2] && [lindex $cut 1] < [lindex $cut 3] } {
+      foreach layer [dict keys $layers] {
+        make_guide $net [list $layer $layer $cut 0 0 0]
       }
     }
   }
@@ -223,18 +219,139 @@ proc put_guides { saved } {
   }
 }
 
+# routing levels that the router's pin access looks at for a master: its
+# signal pin layers and the layer above
+proc access_levels { master } {
+  set low ""
+  set high ""
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { $layer == "NULL" || [$layer getRoutingLevel] == 0 } {
+          continue
+        }
+        set level [$layer getRoutingLevel]
+        if { $low == "" || $level < $low } {
+          set low $level
+        }
+        if { $high == "" || $level > $high } {
+          set high $level
+        }
+      }
+    }
+  }
+  if { $low == "" } {
+    return ""
+  }
+  return [list $low [expr {$high + 1}]]
+}
+
+# offsets to the preferred tracks of those levels, which with the master and
+# orientation make an instance's class in the router's pin access
+proc track_offsets { inst levels } {
+  lassign $levels low high
+  set bbox [$inst getBBox]
+  lassign [$inst getLocation] x y
+  set offsets {}
+  foreach layer [[$::db getTech] getLayers] {
+    set level [$layer getRoutingLevel]
+    if { $level < $low || $level > $high } {
+      continue
+    }
+    set grid [$::block findTrackGrid $layer]
+    if { $grid == "NULL" } {
+      continue
+    }
+    if { [$layer getDirection] == "HORIZONTAL" } {
+      set count [$grid getNumGridPatternsY]
+      set axis Y
+      set coordinate $y
+      set span [list [$bbox yMin] [$bbox yMax]]
+    } else {
+      set count [$grid getNumGridPatternsX]
+      set axis X
+      set coordinate $x
+      set span [list [$bbox xMin] [$bbox xMax]]
+    }
+    for { set i 0 } { $i < $count } { incr i } {
+      lassign [$grid getGridPattern$axis $i] origin tracks step
+      set last [expr {$origin + $step * ($tracks - 1)}]
+      if { $origin > [lindex $span 1] || $last < [lindex $span 0] } {
+        lappend offsets -
+      } else {
+        lappend offsets [expr {$coordinate % $step}]
+      }
+    }
+  }
+  return $offsets
+}
+
+# Each new or moved instance takes the pin access class of an unmoved one of
+# the same class, so that the detailed route can use the access points stored
+# in the database instead of running pin access on the whole block again.
+# Returns 0 when an instance has no such peer.
+proc borrow_access { insts } {
+  set names {}
+  set masters {}
+  foreach inst $insts {
+    dict set names [$inst getName] 1
+    dict set masters [[$inst getMaster] getName] 1
+  }
+  set peers {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [dict exists $masters $master] && ![dict exists $names [$inst getName]]
+         && [$inst getPinAccessIdx] >= 0 } {
+      dict lappend peers "$master [$inst getOrient]" $inst
+    }
+  }
+  set found {}
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set levels [access_levels $master]
+    set key "[$master getName] [$inst getOrient]"
+    if { $levels == "" || ![dict exists $peers $key] } {
+      return 0
+    }
+    set offsets [track_offsets $inst $levels]
+    set match ""
+    foreach peer [dict get $peers $key] {
+      if { [track_offsets $peer $levels] == $offsets } {
+        set match $peer
+        break
+      }
+    }
+    if { $match == "" } {
+      return 0
+    }
+    dict set found $inst [$match getPinAccessIdx]
+  }
+  dict for {inst index} $found {
+    $inst setPinAccessIdx $index
+  }
+  return 1
+}
+
 # One detailed route, inside the box when it is confined.  Its log goes to
 # its own file, so that a stop that the caller recovers from leaves no error
 # line in the session log.
 proc detailed_route_in { box confined drc_report log } {
+  set options {}
   if { $confined } {
     lassign $box x0 y0 x1 y1
-    set guides [clip_guides $box]
+    set guides [confine_guides $box]
+    if { $::reuse_access } {
+      lappend options -no_pin_access
+    }
     set_grid $x0 [expr {($x1 - $x0) / $::step_x}] $y0 [expr {($y1 - $y0) / $::step_y}]
     set_die $box
   }
   utl::redirectFileBegin $log
-  set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+  set failed [catch { detailed_route -output_drc $drc_report -verbose 1 {*}$options } message]
   utl::redirectFileEnd
   if { $confined } {
     set_die $::die_box
@@ -254,11 +371,9 @@ set ::cleared {}
 set ::bracket_connects 0
 set ::moved {}
 set ::bracket_allowed 0
-# A window over more than this share of the die is routed as the whole die.
-# Confined routing is off: with the guides of the nets that keep their wires
-# cut to the window, the router stops on pieces that reach none of their
-# pins (DRT-0218) on the reduced and the full-size packet buffer.
-set ::full_window 0.0
+# a window over more than this share of the die is routed as the whole die
+set ::full_window 0.6
+set ::reuse_access 0
 
 if { [catch {
   read_db $input
@@ -369,6 +484,13 @@ if { [catch {
   }
   if { $port_net != "" } {
     puts "lulua-scan: net $port_net reaches a port, so the whole die is routed"
+  }
+  if { $confined } {
+    puts "lulua-scan: detailed route confined to [lmap x $routed_box {expr {$x / double($dbu)}}] um"
+    set ::reuse_access [expr {[llength $added] == 0 || [borrow_access $added]}]
+    if { !$::reuse_access } {
+      puts "lulua-scan: a new cell has no class in the stored pin access, so the router runs its own"
+    }
   }
 
   # detailed route
@@ -499,6 +621,7 @@ if { [catch {
   puts $channel "\"added\": [llength $added],"
   puts $channel "\"window_um\": $window_json,"
   puts $channel "\"confined\": [expr {$confined ? "true" : "false"}],"
+  puts $channel "\"stored_access\": [expr {$confined && $::reuse_access ? "true" : "false"}],"
   puts $channel "\"detailed_route_attempts\": $attempts,"
   puts $channel "\"kept_violations\": $kept_violations,"
   puts $channel "\"kept_wirelength_um\": $kept_length,"
