@@ -123,8 +123,10 @@ so, and a serious case is then also listed in the known issues.
      - Budgets of 3, 5 and 20 minutes. Predicted hold cells go in at ``cts``
        so that the stock router routes them. One ECO round is the normal
        case, with the wires of the nets beside new cells destroyed too.
-     - place 20.5 s, cts 80.2 s, route 2,433 s in one round, over its budget
-       (tool run record, run 5; known issues)
+     - place 20.5 s, cts 80.2 s (tool run record, run 5); route 840 s in
+       one round with the confined ECO route on run 5's change list, 2,433 s
+       on the whole die before it (route-time record); an L or SL hold cell
+       still costs whole-block pin access (known issues)
    * - R9
      - At the kit's rate of 800 hold buffers for 2,900 scan flops, 7,000
        flops need about 1,900 cells, 2.0% to 3.6% of the cell area. A shift

@@ -13,10 +13,6 @@ Not built yet
 
    * - Item
      - Reason
-   * - ``route`` stage time at full size
-     - 2,433 s on start 5 against a budget of 20 minutes, 2,077 s of it the
-       whole-die ECO detailed route on 8 threads beside other runs, after
-       the confined route stopped on DRT-0218 (``runs/pktbuf-tool.md``).
    * - Matching renamed elements by their connections on a netlist drop
        (R22)
      - Needed for the second release. Elements are matched by name only,
@@ -48,26 +44,26 @@ Open targets
        corner (worst 0.335 ns). Routing, clocks, constrained, exceptions,
        sdc, corners and parasitics pass.
    * - Bars of the tool at full size
-     - Run 5: shift hold fails on none of 7,229 scan endpoints after
-       ``route`` (signoff parasitics, worst +6.1 ps). The route stage takes
-       twice its time budget. Balance, latches,
-       scan-connection wirelength (34.0% below), functional timing, DRC
-       and overflow against the reference, added area (0.31%) and
-       equivalence are met. ``shiftsim`` on the final netlist and
-       ``check --structure`` are listed in the run record.
+     - Run 5 (``runs/pktbuf-tool.md``): shift hold fails on none of 7,229
+       scan endpoints after ``route`` (signoff parasitics, worst +6.1 ps).
+       Balance, latches, scan-connection wirelength (34.0% below),
+       functional timing, DRC and overflow against the reference, added
+       area (0.31%), equivalence, ``check --structure`` and ``shiftsim``
+       in both modes are met. The route stage took 2,433 s on the whole
+       die in run 5; with the confined ECO route it took 840 s on run 5's
+       change list (``runs/pktbuf-route-time.md``), within its 20 minutes,
+       see the weakness on its run time.
    * - Signoff of the tool's database
-     - Slack fails on three functional hold misses inside synchronizers
-       (worst -4.7 ps, the D path over the dont-touch net between two
-       stages, not a scan link, which no stage may edit), one SRAM data pin
-       in shift mode (-2.5 ps, not a scan endpoint) and the scan-out hold
-       above. Electrical fails on 35 slew pins at the fast corner (worst
-       0.334 ns). Crossings fails because ``scan_out[1]`` and
-       ``scan_out[7]`` end chains at ingress FIFO words, which functional
-       mode times against clk_core's port budget, and the limits file's
-       entry for those words takes the crossing first. Exceptions failed
-       on the scan-only crossing file's unused direction, which was taken
-       out after the run and not judged again. Clocks, constrained, sdc and
-       structure pass.
+     - On the route stage's result of run 5, with the limits of a0f7e0e
+       (``--only timing,routing,placement,structure,crossings,equiv``): 11
+       checks pass, clocks, constrained, exceptions, sdc, crossings,
+       structure, equiv, placement and routing among them. Slack fails on
+       three functional hold misses inside synchronizers (worst -4.7 ps,
+       the D path over the dont-touch net between two stages, not a scan
+       link, which no stage may edit) and two SRAM data pins in shift mode
+       (worst -2.8 ps, not scan endpoints). Electrical fails on 35 slew pins
+       at the fast corner (worst 0.334 ns, functional logic that the stock
+       repair left) against the reference's 16.
    * - Packet buffer size of about 45,000 cells
      - The flow's synthesis gives 57,478 cells with its settings
        (``SYNTH_ARGS = -noabc``), and a plain Yosys count with ABC gives
@@ -140,13 +136,18 @@ Weaknesses
        is read from OpenSTA's path text, and a change of that text makes
        the stage fail.
    * - ``route`` run time
-     - The confined ECO detailed route (``runs/pktbuf-reduced-ci.md``: 19.7
-       to 4.1 minutes for an ECO of three cells) is switched off, because
-       cut guide pieces stopped the router (DRT-0218) on both blocks and the
-       router cannot run again in the same session. The whole-die route
-       takes most of the stage's time and at full size would take far over
-       its 20 minutes. A session with nothing to reroute skips the detailed
-       route.
+     - The ECO detailed route is confined to a window around the rerouted
+       nets and reuses the stored pin access of a like cell for each new
+       cell (``runs/pktbuf-route-time.md``). A hold cell whose master and
+       orientation no unmoved instance has (at full size every L and SL
+       hold cell) makes the router redo pin access over the whole block:
+       1,135 s for one ECO session in a trial with L cells, so a stage
+       that picks such a cell takes about 25 minutes on 4 threads. The
+       window is one box around every edit, so edits spread over the die
+       fall back to the whole die (over 60% of it) and its old cost. The
+       router may still repair nets near the edits inside the window,
+       clock nets included. A session with nothing to reroute skips the
+       detailed route.
    * - Route stage's own setup figures
      - The report's worst functional and shift setup slack is read from
        every endpoint, so a transparent lockup latch whose data pin borrows

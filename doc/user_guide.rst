@@ -175,7 +175,7 @@ sessions (shift hold at the fast corner, shift setup at the slow corner,
 functional setup at the slow corner and functional hold at the fast
 corner), puts hold cells on the SI side of every scan link below
 ``margins.hold_target_ps``, and runs one ECO route whose detailed route
-covers the whole die. It runs the same steps with an empty change list on
+is confined to a window around the rerouted nets. It runs the same steps with an empty change list on
 a copy of the input beside the edited run, and removes the cells behind
 any functional endpoint that got worse than that rerun.
 
@@ -316,7 +316,10 @@ On this block the stage adds two hold cells (``HB1xp67_ASAP7_75t_R``),
 before the port buffers of ``scan_out[0]`` and ``scan_out[6]``, and closes
 both links that were below the 5 ps target (worst -5.5 ps before and
 +6.9 ps after the stage). It took 12 minutes with 4 router threads on a
-shared machine, 11 of them in the whole-die detailed route. The links that
+shared machine, 11 of them in the detailed route, when that route still
+covered the whole die; with the confined route the same two cells took
+about 9 minutes at a target of 8 ps (``runs/pktbuf-route-time.md``). The
+links that
 the stage would fix are listed beforehand by a no-edit run with the cts
 stage's SCANDEF, which takes about a minute::
 
@@ -1038,10 +1041,14 @@ Limits
   zero and are left to ``route``.
 - ``shiftsim`` takes link inversions from the netlist, so an inverter
   swapped for a buffer on a link is found only by ``check``.
-- The ECO detailed route covers the whole die, because the confined route
-  stopped on DRT-0218 on the packet buffer. At full size it takes about as
-  long as a large part of the flow's own detailed route, far over the
-  stage's 20 minutes. A second ECO round is reported as over budget.
+- The ECO detailed route is confined to a window around the rerouted nets
+  and reuses the stored pin access of an unmoved cell of the same master
+  and orientation. A hold cell that no such cell matches (on the packet
+  buffer, every L and SL hold cell) makes the router redo pin access over
+  the whole block, and edits spread over most of the die are routed on the
+  whole die. Either takes the stage past its 20 minutes at full size. A
+  confined route that fails is rerun on the whole die, and the report's
+  ``eco`` section says so.
 - A net that reaches a port is not rerouted for lying beside a new cell,
   because its pin on the die edge may lose its access point (DRT-1231,
   which the stage cannot retry on a port).

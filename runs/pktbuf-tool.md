@@ -67,7 +67,8 @@ endpoints.
 | added cell area, three change lists | 23.81 um2 (place 13.92, cts 9.75, route 0.12), 0.31% of the baseline's 7,765 um2 | | `lulua-scan measure`, the stage reports |
 | standard-cell area | 7,592 um2, 60,866 cells | 7,765 um2, 64,000 cells | `6_report.json` |
 | functional logic equal with scan off | signoff equiv passed 6 of 6 | passed 6 of 6 | `signoff --only equiv` |
-| chains shift in the SCANDEF's order | PASS on `6_final.v` in the default mode: 8 chains, 7,218 bits, 15 loads, 14,448 clocks; `--full` was started and not finished at the time of writing | | `lulua-scan shiftsim` |
+| chains shift in the SCANDEF's order | PASS on `6_final.v` in the default mode: 8 chains, 7,218 bits, 15 loads, 14,448 clocks; PASS on the route stage's `result.v` in the whole-netlist mode (`--full`, run afterwards) | | `lulua-scan shiftsim` |
+| added cells only on scan paths | `check --structure` of the route stage's result against its input: PASS, 313 added instances (run afterwards) | | `lulua-scan check --structure` |
 | run time | place 20.5 s, cts 80.2 s, route 2,433 s (budgets 3, 5 and 20 minutes; route over) | | stage reports |
 
 Shift hold on scan paths through the flow, fast corner:
@@ -107,45 +108,46 @@ From signoff on `tool/6_final.odb`:
     chain bits: total 7218, min 902, max 903
     shift hold at the fast corner: 1 of 7229 scan endpoints failing, worst -0.8 ps, 0 untimed
 
-### What failed and what was not run
+### Checks run afterwards on the same databases
 
-- The route stage's run time: 40.6 minutes against 20, nearly all in the
-  whole-die detailed route. The functional hold miss inside a synchronizer
-  (stage to second stage D, a functional path on the dont-touch net
-  between the stages, -4.7 ps) stays; it is not a scan link and no stage
-  may edit it.
-- Its own timing sessions read one functional SDC, without the scan-only
-  crossings, so the route stage reports the chain from clk_eg into clk_in
-  as a functional setup miss (-191.5 ps in `route --no-edit` on the tool's
-  database). Signoff reads both files and is the judge.
-- Slew at the fast corner: 35 pins over the limit against the baseline's 16,
-  by at most 14 ps. Electrical is not one of the bars; it is listed.
-- Signoff's other checks on this database (`--only
-  clocks,constrained,exceptions,sdc,crossings,structure`, at 8ff46cd):
-  clocks, constrained, sdc and structure pass. Exceptions failed because
-  the scan-only crossing file bounded both directions between clk_eg and
-  clk_in while the chains only run from clk_eg into clk_in; the unused
-  direction was taken out afterwards and the check was not run again.
-  Crossings fails on `scan_out[1]` and `scan_out[7]`, which end chains at
-  ingress FIFO words: functional mode times those ports against clk_core,
-  and the limits file's entry for the words takes the crossing first.
+These ran on the kept databases of run 5 while the release run was being
+built, with the package and sign-off limits of a0f7e0e (the functional SDC
+list, and the crossing entry for scan-out ports):
 
-      PASS  structure    7 of 7 items passed
-      FAIL  crossings    5 of 6 items passed
-              fail qualified/g_ingress[*].u_fifo.memory: scan_out[1] takes g_ingress[*].u_fifo.memory with no select, enable or clock gate that follows from a listed synchroniser out of clk_in ...
-      PASS  constrained  19 of 19 items passed
-      FAIL  exceptions   2 of 3 items passed
-              fail paths: 2 of 23 exceptions match no path in any mode: set_max_delay at tests/cases/pktbuf/sdc/pktbuf_scan_crossings.sdc:8, set_false_path at tests/cases/pktbuf/sdc/pktbuf_scan_crossings.sdc:10
-      PASS  clocks       16 of 16 items passed
-      PASS  sdc          24 of 24 items passed
+| Check | Result |
+|---|---|
+| `check` on the route stage's `result.v` and `scan.def` | PASS, 8 chains, 7,218 bits, 3 latches |
+| `check --structure`, `result.v` against the route stage's input `6_final.v` | PASS, 313 added instances, 57,574 base nets |
+| `shiftsim --full` on the route stage's `result.v` | PASS, 8 chains, 7,218 bits, 15 loads, 14,448 clocks, 101.7 minutes under nice beside two flows |
+| signoff on the route stage's result, `--only timing,routing,placement,structure,crossings,equiv` | 11 pass (clocks, constrained, exceptions, sdc, crossings, structure, equiv, placement, routing, corners, parasitics); slack and electrical fail as above |
+| signoff on the no-edit rerun of the baseline (the reference), same checks | 10 pass; slack (4 functional hold misses, worst -35.2 ps), electrical (16 slew pins) and crossings (the stock stitcher's chains end at synchronizer source registers) fail |
+| `route` with the confined ECO route on a copy of the same input | 840 s, the same two cells, 0 violations, worst +6.1 ps (`runs/pktbuf-route-time.md`) |
 
-- Equivalence: signoff's equiv proves each final netlist equal to the
-  synthesized one with `scan_en` and `test_mode` at 0 (6 of 6 items on
-  both), so the tool's and the baseline's final netlists are equal to
-  each other through it; the scan-out ports are not compared.
-- Not run on this database: `check --structure` (its base is the route
-  stage's input), the no-edit rerun's own signoff, signoff's drc and lvs
-  decks.
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          24 of 24 items passed
+    PASS  crossings    7 of 7 items passed
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.004694 ns ... 3 of 14847 endpoints miss
+            fail hold/shift/FF: -0.002797 ns ... u_banks.g_bank[3].u_ram/wd_in[9]; 2 of 9093 endpoints miss
+    FAIL  electrical   7 of 13 items passed (35 pins over 0.32 ns at FF, worst 0.3336 ns)
+
+The reference's functional hold is worse than the tool's at every corner
+(SS -14.0 ps against +18.9 ps, FF -35.2 against -4.7 ps), its setup figures
+are the baseline's, and both route with 0 DRC markers.
+
+### What failed
+
+- The route stage's run time on the whole die: 40.6 minutes against 20.
+  The confined ECO route brought the same ECO to 14.0 minutes afterwards.
+- The functional hold miss inside a synchronizer (stage to second stage D,
+  a functional path on the dont-touch net between the stages, -4.7 ps)
+  stays; it is not a scan link and no stage may edit it.
+- Slew at the fast corner: 35 pins over the limit against the reference's
+  16, by at most 14 ps, on functional logic. Electrical is not one of the
+  bars; it is listed.
+- Not run on these databases: signoff's drc and lvs decks.
 
 ## Run 4: the place stage alone
 
