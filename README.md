@@ -81,23 +81,26 @@ It does not:
 Full-size figures are from the fifth start: baseline run 5
 (`runs/pktbuf-baseline.md`) and the tool's flow on the same start
 (`runs/pktbuf-tool.md`, run 5), built from the files of 7297220 and
-fea3fcd, with the route stage and the reports at 8ff46cd.
+fea3fcd, with the route stage and the reports at 8ff46cd, the checks run
+afterwards at a0f7e0e, and the confined ECO route at fd09e3c
+(`runs/pktbuf-route-time.md`). The release run, `make pktbuf-all` in a
+clean checkout, is recorded in `runs/pktbuf-release.md`.
 
 | Part | State |
 |---|---|
-| specification and review table | written; the link-buffer change (R23) reviewed against the requirements and the specification, rows R24 to R36 |
+| specification and review table | written; every serious row names its test or run with its result |
 | `place` stage | built; 20.5 s at full size, chains of 902 or 903 bits, 3 lockup latches, a link buffer on every link that meets a dont-touch net or instance |
 | `cts` stage | built; 80 s at full size through the flow, 640 predicted failing links cut to 26 with 126 cells |
-| `route` stage | built; in CI on the reduced block; at full size 2 hold cells close the last 2 links, 0 DRC, no functional endpoint worse, in 40.6 minutes against 20 (whole-die ECO detailed route) |
-| `check`, `check --structure`, `measure`, `shiftsim` | built, each seen to fail on a bad input |
+| `route` stage | built; in CI on the reduced block; at full size 2 hold cells close the last 2 links, 0 DRC, no functional endpoint worse, in 14.0 minutes with the confined ECO route (40.6 on the whole die in run 5) |
+| `check`, `check --structure`, `measure`, `shiftsim` | built, each seen to fail on a bad input; all pass on run 5's final netlist, `shiftsim` in both modes |
 | packet buffer RTL and bench | built; bench, coverage and design checks pass in signoff |
 | packet buffer start and baseline | start 5 frozen; baseline run 5 routed with 0 DRC and 0 overflow at 65.3% utilization; signoff fails on 4 hold misses (-35.2 ps, the stock stitcher's link on a synchronizer's dont-touch net) and 16 slew pins |
-| user guide | written (`doc/user_guide.rst`) and followed on the reduced block in a fresh clone |
-| release 1.0, header parser, netlist drop | not done |
+| user guide | written (`doc/user_guide.rst`) and followed on the reduced block in a fresh clone at 7385b6a |
+| release 1.0 | version 1.0.0; the release run is recorded in `runs/pktbuf-release.md` as far as it has run |
+| header parser, netlist drop | not done (second release) |
 
-Bars on the packet buffer, tool's flow run 5 against baseline run 5 (the
-no-edit rerun of the baseline found nothing to reroute, so the baseline's
-figures are the reference):
+Bars on the packet buffer, tool's flow run 5 against the no-edit rerun of
+baseline run 5 (the reference):
 
 | Bar | State |
 |---|---|
@@ -105,14 +108,21 @@ figures are the reference):
 | a lockup latch at every group change | met: 3 of 3 |
 | chain balance within 2% | met: 0.083% |
 | scan-connection wirelength at least 10% below the baseline's | met: 12,316 um against 18,665 um, 34.0% below |
-| functional setup and hold, DRC and overflow no worse than a no-edit rerun | met on the routed database before `route`: setup better on every clock (clk_core +108.1 against +87.0 ps), crossings +102.3 against +104.7 ps, hold 3 misses (worst -4.7 ps) against 4 (-35.2 ps), 0 DRC and 0 overflow on both |
+| functional setup and hold, DRC and overflow no worse than a no-edit rerun | met: setup better on every clock (clk_core +108.0 against +87.0 ps), crossings +102.0 against +104.7 ps (see the run record), hold at FF 3 misses (worst -4.7 ps) against 4 (-35.2 ps), 0 DRC and 0 overflow on both |
 | added area within 2% | met: 23.81 um2 over the three stages, 0.31% of 7,765 um2 |
 | functional equivalence with scan off | met: signoff equiv passes on both final netlists |
-| every chain shifts in the SCANDEF's order | met on the routed netlist before `route`: `shiftsim` passes (default mode; `--full` not finished) |
+| added cells only on scan paths | met: `check --structure` passes on the route stage's result |
+| every chain shifts in the SCANDEF's order | met: `shiftsim` passes on the route stage's result in the whole-netlist mode |
+| run time: place 3, cts 5, route 20 minutes | met on run 5's change list with the confined ECO route (20.5 s, 80.2 s, 840 s); a stage that picks an L or SL hold cell would take about 25 minutes |
 
-The tool's flow ends with 1,938 stock hold buffers against the baseline's
-5,175, and 173 um2 less standard-cell area. CI (`.ci/run` in a fresh clone
-with an empty HOME) passed at 8ff46cd in 38 minutes on a loaded machine,
-over the aim of 20 to 25 (`runs/pktbuf-reduced-ci.md`).
+Signoff on the route stage's result passes 11 of its 13 checks run; slack
+fails on 3 functional hold misses inside synchronizers and 2 SRAM data pins
+in shift mode, and electrical on 35 slew pins at the fast corner (the
+reference has 16). The tool's flow ends with 1,938 stock hold buffers
+against the baseline's 5,175, and 173 um2 less standard-cell area. CI
+(`.ci/run` in a fresh clone with an empty HOME) passed at 8ff46cd in 38
+minutes on a loaded machine, over the aim of 20 to 25
+(`runs/pktbuf-reduced-ci.md`); it was not rehearsed again after the ECO
+route was confined.
 
 Every open item, miss and weakness is in [doc/known_issues.rst](doc/known_issues.rst).
