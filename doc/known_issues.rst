@@ -69,12 +69,13 @@ Open targets
        (``SYNTH_ARGS = -noabc``), and a plain Yosys count with ABC gives
        47,891. No reduction was found that is not a cut of real function.
    * - CI time of 20 to 25 minutes
-     - CI now also runs the route stage, whose whole-die ECO detailed
-       route on the reduced block took 570 s of its 644 s with 4 router
-       threads on a loaded machine. The rehearsal of ``.ci/run`` in a fresh
-       clone at 8ff46cd passed in 38.1 minutes while full-size runs shared
-       the machine (``runs/pktbuf-reduced-ci.md``); it was not timed on an
-       idle machine.
+     - The rehearsal of ``.ci/run`` in a fresh clone at 8ff46cd passed in
+       38.1 minutes while full-size runs shared the machine, 9 of them in
+       the route stage's whole-die ECO route; the landing at 7bb3d1f took
+       32 minutes. The confined ECO route cut CI's route step from 546 to
+       184 s in a hand run (``runs/pktbuf-reduced-ci.md``). The whole
+       ``.ci/run`` was not rehearsed again, and was never timed on an idle
+       machine.
 
 Weaknesses
 ----------

@@ -151,3 +151,24 @@ while the full-size route stage (8 router threads), two full-size
 The rehearsal passed, in 38 minutes on the loaded machine, against the aim
 of 20 to 25. The whole-die detailed route of the route stage is about 8 of
 them. Not measured on an idle machine.
+
+## Route stage in CI with the confined ECO route
+
+With the confined ECO route of fd09e3c (`runs/pktbuf-route-time.md`), CI's
+route step was run by hand on a reduced tool flow built with the same
+commands as `make ci-start ci-tool` (4 cores), with the committed
+`scan.toml` (5 ps target, 8 router threads) under `nice -n 10` beside the
+two full-size flows of the release run:
+
+| Step | Whole die (rehearsal at 8ff46cd) | Window (fd09e3c) |
+|---|---|---|
+| route stage | 546 s | 184 s |
+| detailed route | 474 s | 108 s, window 22.2 x 34.8 um, 10 nets rerouted |
+| links below the target, before and after | 2 and 0, worst +6.9 ps | 2 and 0, worst +7.1 ps |
+| violations | 0 | 0 |
+
+`check` (8 chains, 1,459 bits, 3 latches), `check --structure` (85 added
+instances against the stage's input) and `shiftsim` (13 loads, 2,562
+clocks) pass on the result. The whole `.ci/run` was not rehearsed again;
+about 6 minutes fewer than the 38.1 of the rehearsal at 8ff46cd are
+expected from this step.
