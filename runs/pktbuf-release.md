@@ -32,5 +32,49 @@ compared with run 5 below.
 
 ## Figures
 
-The tool's flow and the baseline were in detailed routing when this record
-was last written; the figures of the later steps follow when the run ends.
+Stage times from the stamps, wall clock, both flows side by side on 8
+cores each of the 15-core machine:
+
+| Stage | Baseline | Tool |
+|---|---|---|
+| start (shared) | synthesis 384 s (run again, see above), floorplan 268 s, global placement 98 s | |
+| stitching | 35 s | 25 s (place stage 23.6 s) |
+| placement | 1,114 s | 1,062 s |
+| tree and repair | 2,941 s | 2,864 s (cts stage 94.2 s) |
+| routing | 7,799 s | 7,824 s |
+| finish | 766 s | 855 s |
+| route stage | | 756 s (stage's own figure 753.0 s) |
+| no-edit rerun | 359 s | 314 s |
+
+The baseline's final netlist is byte for byte that of baseline run 5
+(`runs/pktbuf-baseline.md`), and its reports repeat run 5's figures:
+64,000 standard cells, 7,765.13 um2, clk_core +87.0 ps, clk_in +110.7 ps,
+clk_eg +71.7 ps, crossings +104.7 ps, shift hold 2 of 7,226 scan endpoints
+failing (worst -35.2 ps), scan-connection wirelength 18,664.6 um on 9,464
+nets. Its sign-off (`--only timing,routing,placement,structure,crossings,equiv`)
+passes 10 checks and fails crossings, slack and electrical, as the
+reference of run 5 did.
+
+The tool's flow ends with 60,870 standard cells and 7,591.86 um2 before
+the route stage (run 5: 60,866 and 7,591.60), with the same 1,846 and 92
+stock hold buffers as run 5.
+
+Route stage, with the confined ECO route:
+
+| Figure | Release run | Run 5 |
+|---|---|---|
+| links below the 5 ps target before, below 0 | 2, 1 (worst -5.6 ps) | 2, 1 (worst -5.9 ps) |
+| hold cells | 2, 0.117 um2, one round | 2, 0.117 um2, one round |
+| links after, own timing | 0 below 0, worst +6.9 ps | 0 below 0, worst +6.1 ps |
+| functional endpoints worse than the no-edit rerun | 0 | 0 |
+| ECO detailed route | window 56.4 x 29.6 um, 13 nets, 302.4 s, 0 violations | whole die, 2,077 s, 0 violations |
+| stage | 753.0 s (inputs 29, extraction 70, timing 107, ECO 370, re-timing 165 s) | 2,433.0 s |
+
+    round1     wire 360048.0 um, 0 violations, 13 nets rerouted, window 0.00 110.01 56.43 139.65 um, detailed route attempts 1
+               session 369.8 s (global route 8.1, detailed route 302.4, fill 3.2), then extraction 51.4 s, timing 90.1 s
+
+Checks of the route stage's result:
+
+    check: PASS (8 chains, 7218 bits, 3 latches)
+    check: PASS (317 added instances, 57578 base nets)
+
