@@ -77,6 +77,14 @@ def overflow(log):
     return int(search(log, r"^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ /\s+\d+ /\s+(\d+)", "final congestion total")[-1])
 
 
+def missed_ps(item):
+    """Total negative slack of a failing item; 0 where nothing misses."""
+    match = re.search(r"by (-?[0-9.e-]+) ns in all", item["text"])
+    if misses(item) and not match:
+        raise Missing(f"slack item {item['name']}: no total in {item['text'][:80]}")
+    return float(match.group(1)) * 1000.0 if match else 0.0
+
+
 def verdict(met):
     return "met" if met else "NOT MET"
 
@@ -144,10 +152,12 @@ def main():
 
     # bars
     rows = []
-    left = [link for link in route_links if link["state"] != "ok"]
+    fixed = [link for link in route_links if link["state"] == "fixed"]
+    left = [link for link in route_links if link["state"] not in ("ok", "fixed")]
     reasons = sorted({link["reason"] for link in left if link.get("reason")})
     rows.append(("1. shift hold zero at the fast corner, bar listed links",
-                 f"{failing} of {total} failing, worst {worst:.1f} ps; {len(left)} links listed by route"
+                 f"{failing} of {total} failing, worst {worst:.1f} ps; route fixed {len(fixed)} links "
+                 f"and listed {len(left)}"
                  + (f" ({', '.join(reasons)})" if reasons else ""),
                  f"{base_failing} of {base_total}, worst {base_worst:.1f} ps", failing == 0 or len(left) >= failing))
 
@@ -179,17 +189,18 @@ def main():
             return 1
         rows.append((f"4a. functional setup, slow corner, {clock} (to flops and ports)",
                      f"{tool_clocks[clock]:+.1f} ps", f"{ref_clocks[clock]:+.1f} ps",
-                     tool_clocks[clock] >= ref_clocks[clock] or tool_clocks[clock] >= 0 and ref_clocks[clock] >= 0))
+                     tool_clocks[clock] >= ref_clocks[clock]))
     rows.append(("4a. functional setup, slow corner, crossings group", f"{tool_crossings:+.1f} ps",
-                 f"{ref_crossings:+.1f} ps", tool_crossings >= ref_crossings or tool_crossings >= 0 and ref_crossings >= 0))
+                 f"{ref_crossings:+.1f} ps", tool_crossings >= ref_crossings))
     for corner in ("SS", "FF"):
         tool_item = signoff_item(signoff["tool-route"], "slack", f"hold/func/{corner}")
         ref_item = signoff_item(signoff["reference"], "slack", f"hold/func/{corner}")
         tool_slack, ref_slack = slack_ps(tool_item), slack_ps(ref_item)
         rows.append((f"4b. functional hold, {corner}",
-                     f"{tool_slack:+.1f} ps, {misses(tool_item)} endpoints miss",
-                     f"{ref_slack:+.1f} ps, {misses(ref_item)} endpoints miss",
-                     tool_slack >= min(ref_slack, 0.0) and misses(tool_item) <= misses(ref_item)))
+                     f"{tool_slack:+.1f} ps, {misses(tool_item)} endpoints miss by {missed_ps(tool_item):.1f} ps in all",
+                     f"{ref_slack:+.1f} ps, {misses(ref_item)} endpoints miss by {missed_ps(ref_item):.1f} ps in all",
+                     tool_slack >= ref_slack and misses(tool_item) <= misses(ref_item)
+                     and missed_ps(tool_item) <= missed_ps(ref_item)))
     tool_routing = signoff["tool-route"]["checks"]["routing"]["status"]
     ref_routing = signoff["reference"]["checks"]["routing"]["status"]
     tool_markers = signoff["tool-route"]["figures"].get("router_violations")
@@ -257,5 +268,13 @@ def main():
     return 0
 
 
+def run():
+    try:
+        return main()
+    except Missing as error:
+        print(f"bars: {error}", file=sys.stderr)
+        return 1
+
+
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(run())
