@@ -69,60 +69,64 @@ It does:
   `route --no-edit`.
 
 It does not:
-- meet the route stage's 20-minute budget at full size (the ECO detailed
-  route covers the whole die);
 - handle the header parser or match renamed elements on a netlist drop
   (both second release);
 - read hierarchical netlists, time capture with the scan clock, or take
-  more than one process corner from the extraction rules.
+  more than one process corner from the extraction rules;
+- keep the route stage within its 20 minutes when a hold cell's master has
+  no stored pin access (every L and SL cell at full size: about 25 minutes)
+  or when the edits are spread over the die.
 
 ## Status
 
-Full-size figures are from the fifth start: baseline run 5
-(`runs/pktbuf-baseline.md`) and the tool's flow on the same start
-(`runs/pktbuf-tool.md`, run 5), built from the files of 7297220 and
-fea3fcd, with the route stage and the reports at 8ff46cd, the checks run
-afterwards at a0f7e0e, and the confined ECO route at fd09e3c
-(`runs/pktbuf-route-time.md`). The release run, `make pktbuf-all` in a
-clean checkout, is recorded in `runs/pktbuf-release.md`.
+Full-size figures are from the release run (`runs/pktbuf-release.md`):
+`make pktbuf-all` in a clean clone of aff5f0a, package version 1.0.0, from
+an empty build folder, the start, the baseline, the tool's flow with all
+three stages, both no-edit reruns, the checks and the sign-off reports, in
+2 h 12 min. Its bar table was read again by the `flow/bars.py` of d936f6a,
+which compares every figure with the reference's as the bar says. The
+earlier full-size runs are in `runs/pktbuf-baseline.md` and
+`runs/pktbuf-tool.md` (run 5).
 
 | Part | State |
 |---|---|
 | specification and review table | written; every serious row names its test or run with its result |
-| `place` stage | built; 20.5 s at full size, chains of 902 or 903 bits, 3 lockup latches, a link buffer on every link that meets a dont-touch net or instance |
-| `cts` stage | built; 80 s at full size through the flow, 640 predicted failing links cut to 26 with 126 cells |
-| `route` stage | built; in CI on the reduced block; at full size 2 hold cells close the last 2 links, 0 DRC, no functional endpoint worse, in 14.0 minutes with the confined ECO route (40.6 on the whole die in run 5) |
-| `check`, `check --structure`, `measure`, `shiftsim` | built, each seen to fail on a bad input; all pass on run 5's final netlist, `shiftsim` in both modes |
+| `place` stage | built; 19.7 s at full size, chains of 902 or 903 bits, 3 lockup latches, a link buffer on every link that meets a dont-touch net or instance |
+| `cts` stage | built; 38.7 s at full size, 640 predicted failing links cut to 22 with 130 hold cells |
+| `route` stage | built; in CI on the reduced block; at full size 2 hold cells close the last 2 links, 0 DRC, no functional endpoint worse than its no-edit rerun, 301.6 s with the confined ECO route |
+| `check`, `check --structure`, `measure`, `shiftsim` | built, each seen to fail on a bad input; all pass on the route stage's result, `shiftsim` in both modes |
 | packet buffer RTL and bench | built; bench, coverage and design checks pass in signoff |
-| packet buffer start and baseline | start 5 frozen; baseline run 5 routed with 0 DRC and 0 overflow at 65.3% utilization; signoff fails on 4 hold misses (-35.2 ps, the stock stitcher's link on a synchronizer's dont-touch net) and 16 slew pins |
+| packet buffer start and baseline | start 5 frozen; the baseline routes with 0 DRC and 0 overflow at 65.3% utilization; signoff fails on 4 hold misses (-35.2 ps, the stock stitcher's link on a synchronizer's dont-touch net), 16 slew pins and the crossings of two chains that end at synchronizer source registers |
 | user guide | written (`doc/user_guide.rst`) and followed on the reduced block in a fresh clone at 7385b6a |
-| release 1.0 | version 1.0.0; the release run is recorded in `runs/pktbuf-release.md` as far as it has run |
+| release 1.0 | version 1.0.0; the release run is recorded in `runs/pktbuf-release.md` |
 | header parser, netlist drop | not done (second release) |
 
-Bars on the packet buffer, tool's flow run 5 against the no-edit rerun of
-baseline run 5 (the reference):
+Bars on the packet buffer, release run, the tool's flow against the
+no-edit rerun of the baseline (the reference):
 
 | Bar | State |
 |---|---|
-| shift hold on scan paths zero at the fast corner | met: 0 of 7,229 failing after `route`, worst +6.1 ps, from signoff's parasitics (1 failing at -0.8 ps before it) |
+| shift hold on scan paths zero at the fast corner | met: 0 of 7,229 failing after `route`, worst +6.9 ps, from signoff's parasitics (1 failing at -5.6 ps before it; 2 of 7,226 in the baseline) |
 | a lockup latch at every group change | met: 3 of 3 |
 | chain balance within 2% | met: 0.083% |
-| scan-connection wirelength at least 10% below the baseline's | met: 12,316 um against 18,665 um, 34.0% below |
-| functional setup and hold, DRC and overflow no worse than a no-edit rerun | met: setup better on every clock (clk_core +108.0 against +87.0 ps), crossings +102.0 against +104.7 ps (see the run record), hold at FF 3 misses (worst -4.7 ps) against 4 (-35.2 ps), 0 DRC and 0 overflow on both |
-| added area within 2% | met: 23.81 um2 over the three stages, 0.31% of 7,765 um2 |
+| scan-connection wirelength at least 10% below the baseline's | met: 12,303 um against 18,665 um, 34.1% below |
+| functional setup no worse than the reference | met on every clock, to flops and ports: clk_core +102.1 against +87.0 ps, clk_in +152.9 against +110.7, clk_eg +97.6 against +71.7; **not met** on the crossings group: +99.8 against +104.7 ps (both with no failing endpoint; see the known issues) |
+| functional hold no worse than the reference | met: FF 3 misses by 7.7 ps in all (worst -5.1 ps) against 4 by 81.3 ps (-35.2 ps); SS +18.2 against -14.0 ps |
+| DRC and overflow no worse than the reference | met: signoff routing passes on both, 0 router markers, 0 ECO violations, 0 overflow |
+| added area within 2% | met: 24.07 um2 over the three stages, 317 cells, 0.31% of 7,664 um2 |
 | functional equivalence with scan off | met: signoff equiv passes on both final netlists |
-| added cells only on scan paths | met: `check --structure` passes on the route stage's result |
-| every chain shifts in the SCANDEF's order | met: `shiftsim` passes on the route stage's result in the whole-netlist mode |
-| run time: place 3, cts 5, route 20 minutes | met on run 5's change list with the confined ECO route (20.5 s, 80.2 s, 840 s); a stage that picks an L or SL hold cell would take about 25 minutes |
+| added cells only on scan paths | met: `check --structure` passes on the route stage's result, 317 added instances |
+| every chain shifts in the SCANDEF's order | met: `shiftsim` passes on the route stage's result in both modes |
+| run time: place 3, cts 5, route 20 minutes | met: 19.7 s, 38.7 s, 301.6 s |
 
-Signoff on the route stage's result passes 11 of its 13 checks run; slack
-fails on 3 functional hold misses inside synchronizers and 2 SRAM data pins
-in shift mode, and electrical on 35 slew pins at the fast corner (the
-reference has 16). The tool's flow ends with 1,938 stock hold buffers
-against the baseline's 5,175, and 173 um2 less standard-cell area. CI
-(`.ci/run` in a fresh clone with an empty HOME) passed at 8ff46cd in 38
-minutes on a loaded machine, over the aim of 20 to 25
-(`runs/pktbuf-reduced-ci.md`); it was not rehearsed again after the ECO
-route was confined.
+Signoff on the route stage's result passes 12 of its 13 checks run,
+electrical and crossings among them; slack fails on 3 functional hold
+misses at FF inside synchronizers (worst -5.1 ps, behind a dont-touch
+net) and 2 SRAM data pins in shift mode (-1.8 ps, not scan endpoints). The
+reference passes 10 and fails crossings, slack and electrical. The tool's
+flow ends with 1,938 stock hold buffers against the baseline's 5,175, and
+173 um2 less standard-cell area. CI (`.ci/run` in a fresh clone of
+aff5f0a with an empty HOME) passed in 11.1 minutes beside the release
+run's last reports (`runs/pktbuf-reduced-ci.md`).
 
 Every open item, miss and weakness is in [doc/known_issues.rst](doc/known_issues.rst).

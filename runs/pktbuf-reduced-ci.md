@@ -172,3 +172,25 @@ instances against the stage's input) and `shiftsim` (13 loads, 2,562
 clocks) pass on the result. The whole `.ci/run` was not rehearsed again;
 about 6 minutes fewer than the 38.1 of the rehearsal at 8ff46cd are
 expected from this step.
+
+## Rehearsal at aff5f0a, on the replacement machine
+
+A rehearsal of `.ci/run` in a fresh clone of commit aff5f0a, with an empty
+HOME, `CI=true`, a virtual environment over the system's packages and no
+other variables than the flow's, passed in 667 s (11.1 minutes). The
+release run's last steps shared the machine (two `shiftsim` simulations
+and the route stage's sign-off; load about 3 to 5 on 15 cores), so the
+time is an upper bound for an idle machine of this kind.
+
+| Step | Result |
+|---|---|
+| unit tests | 452 passed, 3 expected failures, in 248 s, beside the flow |
+| planted bugs | F1 to F5 all caught (`faults: 5 caught, 0 missed`) |
+| reduced start | synthesis 27 s, floorplan 42 s, global placement without IOs 13 s |
+| tool flow from the place stage | detailed route 266 s, global route 40 s, the rest under 30 s a step |
+| route stage | 67.9 s; no_edit and round1 with 0 violations |
+| checks of the flow's result | `check` PASS (8 chains, 1459 bits, 3 latches), `check --structure` of the place result PASS (81 added instances, 7899 base nets), `shiftsim` PASS (13 loads, 2562 clocks) |
+| checks of the route stage's result | `check` PASS, `check --structure` against its input PASS (85 added instances, 8081 base nets), `measure`, `shiftsim` PASS |
+
+The same detailed route took about 22 minutes in the first rehearsal on
+the earlier machine under load, so most of the gain is the machine's.
