@@ -30,52 +30,54 @@ Open targets
    * - Target
      - State
    * - Baseline slow-corner WNS between 5% and 10% of the period
-     - Run 5 (``runs/pktbuf-baseline.md``): clk_core +87.0 ps (6.2%) and
-       clk_eg +71.7 ps (6.6%) are within it; clk_in ends at +110.7 ps,
+     - Run 5 (``runs/pktbuf-baseline.md``), repeated by the release run:
+       clk_core +87.0 ps (6.2%) and
+       clk_eg +71.7 ps (6.0%) are within it; clk_in ends at +110.7 ps,
        10.2% of its new period of 1.09 ns, above it again (run 4: 10.4% of
        1.125 ns). The repair works clk_in's worst path to about the same
        slack at either period. The block was not rebuilt again for it.
    * - Baseline signoff (``--only timing,routing``)
-     - Run 5: SIGNOFF FAIL on slack and electrical. Four hold misses at the
+     - Run 5, repeated by the release run: SIGNOFF FAIL on slack and
+       electrical (and on crossings, see below). Four hold misses at the
        fast corner in functional mode and two in shift mode (worst
        -35.2 ps), where the stock stitcher linked a synchronizer stage's
        dont-touch QN net to an SI pin and the stock repair could not
        buffer it, and 16 pins over the 0.32 ns slew limit at the fast
        corner (worst 0.335 ns). Routing, clocks, constrained, exceptions,
        sdc, corners and parasitics pass.
-   * - Bars of the tool at full size
-     - Run 5 (``runs/pktbuf-tool.md``): shift hold fails on none of 7,229
-       scan endpoints after ``route`` (signoff parasitics, worst +6.1 ps).
-       Balance, latches, scan-connection wirelength (34.0% below),
-       functional timing, DRC and overflow against the reference, added
-       area (0.31%), equivalence, ``check --structure`` and ``shiftsim``
-       in both modes are met. The route stage took 2,433 s on the whole
-       die in run 5; with the confined ECO route it took 840 s on run 5's
-       change list (``runs/pktbuf-route-time.md``), within its 20 minutes,
-       see the weakness on its run time.
+   * - Functional setup of the crossings group against the reference
+     - Release run (``runs/pktbuf-release.md``): the set_max_delay paths
+       between the clocks end at +99.8 ps in the tool's flow against
+       +104.7 ps in the reference, 4.9 ps worse (run 5: +102.3 ps, 2.4 ps
+       worse). Every clock's own group is better than the reference's
+       (clk_core +102.1 against +87.0 ps, clk_in +152.9 against +110.7,
+       clk_eg +97.6 against +71.7), both crossings groups have no failing
+       endpoint and stay above the 55 ps setup margin, and the route stage
+       made no functional endpoint worse than the no-edit rerun on the
+       tool's own database. The difference comes from the tool's flow
+       before ``route``: the stitched netlist is placed, repaired and routed
+       differently from the baseline's, and the stock repair does not work
+       a group with 100 ps of slack. No attempt to close it has been made.
    * - Signoff of the tool's database
-     - On the route stage's result of run 5, with the limits of a0f7e0e
-       (``--only timing,routing,placement,structure,crossings,equiv``): 11
-       checks pass, clocks, constrained, exceptions, sdc, crossings,
-       structure, equiv, placement and routing among them. Slack fails on
-       three functional hold misses inside synchronizers (worst -4.7 ps,
-       the D path over the dont-touch net between two stages, not a scan
-       link, which no stage may edit) and two SRAM data pins in shift mode
-       (worst -2.8 ps, not scan endpoints). Electrical fails on 35 slew pins
-       at the fast corner (worst 0.334 ns, functional logic that the stock
-       repair left) against the reference's 16.
+     - Release run, on the route stage's result
+       (``--only timing,routing,placement,structure,crossings,equiv``): 12
+       of 13 checks pass, electrical and crossings among them. Slack fails
+       on three functional hold misses at FF inside synchronizers (worst
+       -5.1 ps, 7.7 ps in all, the D path over the dont-touch net between
+       two stages, not a scan link, which no stage may edit) and two SRAM
+       data pins in shift mode (worst -1.8 ps, not scan endpoints). Run 5's
+       layout also failed electrical on 35 slew pins at the fast corner;
+       the release run's, which differs from the cts stage on, has none.
    * - Packet buffer size of about 45,000 cells
      - The flow's synthesis gives 57,478 cells with its settings
        (``SYNTH_ARGS = -noabc``), and a plain Yosys count with ABC gives
        47,891. No reduction was found that is not a cut of real function.
    * - CI time of 20 to 25 minutes
-     - The rehearsal of ``.ci/run`` in a fresh clone at 8ff46cd passed in
-       38.1 minutes while full-size runs shared the machine, 9 of them in
-       the route stage's whole-die ECO route; the landing at 7bb3d1f took
-       32 minutes. The confined ECO route cut CI's route step from 546 to
-       184 s in a hand run (``runs/pktbuf-reduced-ci.md``). The whole
-       ``.ci/run`` was not rehearsed again, and was never timed on an idle
-       machine.
+     - Within it in the rehearsal of ``.ci/run`` in a fresh clone of aff5f0a
+       on the replacement machine: 11.1 minutes, with the release run's
+       last reports beside it (``runs/pktbuf-reduced-ci.md``). The last
+       landing on the earlier machine took 32 minutes, before the ECO route
+       was confined. CI's own time on the next landing is not known here.
 
 Weaknesses
 ----------
@@ -87,7 +89,8 @@ Weaknesses
      - Detail
    * - ``shiftsim`` run time at full size
      - Icarus takes about 0.35 s a clock on the whole netlist, so a full
-       load and unload of 900-bit chains takes about an hour. The default
+       load and unload of 900-bit chains takes about an hour (``--full`` on
+       the route stage's result took 2,522 s in the release run). The default
        mode simulates only the logic that decides shifting. Verilator cannot
        read the kit's sequential models.
    * - ``shiftsim`` takes link inversions from the netlist
@@ -141,7 +144,9 @@ Weaknesses
        nets and reuses the stored pin access of a like cell for each new
        cell (``runs/pktbuf-route-time.md``). A hold cell whose master and
        orientation no unmoved instance has (at full size every L and SL
-       hold cell) makes the router redo pin access over the whole block:
+       hold cell) makes the router redo pin access over the whole block
+       (the release run's two R cells had stored access, and the stage
+       took 301.6 s):
        1,135 s for one ECO session in a trial with L cells, so a stage
        that picks such a cell takes about 25 minutes on 4 threads. The
        window is one box around every edit, so edits spread over the die
@@ -220,10 +225,11 @@ Weaknesses
        ``--only crossings`` at a0f7e0e). The tool's chains pass the same
        check.
    * - Reference of the bars
-     - Signoff was not run on the no-edit rerun of the baseline's routed
-       database (the tool run record, run 5). Its ECO found nothing to
-       reroute, so the database is the baseline's with the fillers taken out
-       and put back, and the baseline's signoff figures stand for it.
+     - The reference is the no-edit rerun of the baseline's routed
+       database. Its ECO finds nothing to reroute, so the database is the
+       baseline's with the fillers taken out and put back; in the release
+       run its sign-off and reports read the same as the baseline's, check
+       for check.
    * - Specification gaps found by its tests
      - The values of the design-facts fields (direction, net type, status,
        orientation) and the key names inside ``measure``'s JSON are not

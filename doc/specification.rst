@@ -1001,6 +1001,20 @@ Judging the bars
    * - every chain shifts end to end in the SCANDEF's order
      - ``shiftsim`` on the final netlist
 
+"No worse" is read figure by figure, with no tolerance: at the slow
+corner, the worst functional setup slack of each clock's group to flops
+and ports (a borrowing lockup latch's data pin reads 0 ps by construction
+and is listed beside it) and of the group of set_max_delay paths between
+the clocks is at least the reference's; at each corner, the worst
+functional hold slack is at least the reference's, and the failing
+endpoints and their total negative slack are no more than the
+reference's; signoff's routing check passes with no more router markers
+than the reference, the ECO routes end with none, and the global route's
+overflow is no more than the baseline's. ``flow/bars.py`` writes these
+verdicts from the run's reports. The endpoint rule of the route stage
+(1 ps and the setup margin, see ``route``) decides only what the stage
+removes; it does not judge the bar.
+
 Netlist drop
 ------------
 
