@@ -146,16 +146,17 @@ so, and a serious case is then also listed in the known issues.
      - serious
      - Functional timing, DRC and overflow are judged against a rerun with
        no edits (see R19). Added area is counted from the change lists.
-     - the bar table of the tool run record, run 5: functional timing, DRC and
-       overflow no worse than the reference
+     - the bar table of the release run record: setup of every clock,
+       hold, DRC and overflow no worse than the reference; the crossings
+       group's setup 4.9 ps below it, not met (known issues)
    * - R11
      - CI's 20 minutes were spent before any planted bug ran, and each bug
        needs a run up to the check that catches it.
      - serious
      - Planted bugs run on the databases built earlier in the same CI run,
        only as far as the check that catches them.
-     - planted bugs F1 to F5 caught beside the flow, but CI took 38.1 minutes
-       (CI run record, route stage on the whole die; known issues)
+     - planted bugs F1 to F5 caught beside the flow; the rehearsal of
+       ``.ci/run`` at aff5f0a passed in 11.1 minutes (CI run record)
    * - R12
      - ``cts`` after the stock post-tree repair leaves that repair's hold
        buffers on links that the reorder breaks.
@@ -223,9 +224,9 @@ so, and a serious case is then also listed in the known issues.
        that. The rerun on the tool's database is kept to isolate ``route``.
        Added area counts the prefixed cells of all three change lists.
      - the no-edit rerun on the baseline's routed database found nothing to
-       reroute, so the baseline's signoff figures are the reference, and added
-       area is 23.81 um2 over the three change lists (tool run record, run 5);
-       signoff was not run on the rerun itself (known issues)
+       reroute; in the release run its sign-off passes 10 checks and fails
+       crossings, slack and electrical, as the baseline's does, and added
+       area is 24.07 um2 over the three change lists (release run record)
    * - R20
      - ``place`` picks the element that feeds a synchronizer by distance
        alone. If the tree later clocks the synchronizer 25 ps after that

@@ -57,7 +57,10 @@ Open targets
        tool's own database. The difference comes from the tool's flow
        before ``route``: the stitched netlist is placed, repaired and routed
        differently from the baseline's, and the stock repair does not work
-       a group with 100 ps of slack. No attempt to close it has been made.
+       a group with 100 ps of slack. The reference is the baseline's own
+       layout, so a group that no repair works differs by the chance of
+       placement and routing, which the review (R10) puts at 20 to 45 ps of
+       setup on this kit. No attempt to close it has been made.
    * - Signoff of the tool's database
      - Release run, on the route stage's result
        (``--only timing,routing,placement,structure,crossings,equiv``): 12
