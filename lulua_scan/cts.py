@@ -30,6 +30,7 @@ SESSION_THREADS = 1
 RC_SCRIPT = "$FLOW_HOME/platforms/asap7/setRC.tcl"
 SCRIPT = Path(__file__).resolve().parent / "tcl" / "clock_arrival.tcl"
 WITHIN_ERROR = "within the estimation error, left to route"
+PORT_NET_SHARED = "port net cannot be split"
 LINK_BUFFER_NAME = re.compile(r"sync\d+_(entry|exit|link\d+)|chain\d+_link\d+")
 # added cells keep this far from every dont-touch instance
 DONT_TOUCH_CLEARANCE_UM = 0.5
@@ -371,13 +372,15 @@ def dont_touch_nets(netlist, library, design):
 class Attachment:
     """Where a link takes its hold cells. Behind a link buffer the string
     runs from the buffer's output pin into net, the net that the buffer
-    drove. Otherwise it starts on net and drives terminal. A link that can
-    take no cell has a reason."""
+    drove, and before a bare scan-out port it runs from driver, the pin
+    that drove the port's net, into that net. Otherwise it starts on net
+    and drives terminal. A link that can take no cell has a reason."""
 
     terminal: tuple | None
     net: str | None
     buffer: str | None = None
     reason: str | None = None
+    driver: tuple | None = None
 
 
 def attach(wiring, terminal, net, cells, dont_touch):
@@ -396,7 +399,29 @@ def attach(wiring, terminal, net, cells, dont_touch):
         return Attachment(None, None, reason="sink is dont-touch")
     if net in dont_touch:
         return Attachment(None, None, reason="driving net is dont-touch")
+    if terminal[0] == PORT:
+        return _before_port(wiring, terminal, net)
     return Attachment(terminal, net)
+
+
+def _before_port(wiring, terminal, net):
+    """The port keeps its net wherever its driver can move off it instead.
+    A port whose net bears its name must keep it, because OpenROAD's
+    Verilog writer would otherwise give that name to two nets."""
+    current = wiring.net_of(terminal)
+    record = wiring.netlist.nets.get(current)
+    if current == net and record is not None and record.loads == [terminal] and len(record.drivers) == 1:
+        driver = record.drivers[0]
+        if driver[0] != PORT and not wiring.dont_touch(driver[0]):
+            return Attachment(terminal, net, driver=driver)
+    if named_after_port(wiring, terminal):
+        return Attachment(None, None, reason=PORT_NET_SHARED)
+    return Attachment(terminal, net)
+
+
+def named_after_port(wiring, terminal):
+    """True for a scan-out port on a net of its own name."""
+    return terminal[0] == PORT and wiring.net_of(terminal) == terminal[1]
 
 
 def scan_nets(chains, wiring):
@@ -896,15 +921,17 @@ class Reorder:
 
     def slot(self, chain, piece, before, after):
         """An element whose scan net or SI pin is dont-touch cannot take a
-        new neighbour there, so it is pinned at its end of the piece."""
+        new neighbour there, so it is pinned at its end of the piece. So is
+        the element before a scan-out port whose net bears the port's name."""
         elements = list(piece.elements)
         head = [before.name if before.kind == "element" else before.key]
         tail = [after.name if after.kind == "element" else after.key]
         source_net = self.nets.get(before.key)
         if elements and source_net is not None and source_net in self.dont_touch:
             head.append(elements.pop(0))
-        sink = self.wiring.sink_terminal(after)[0]
-        if elements and sink != PORT and (sink in self.design.dont_touch or self.netlist.instances[sink].dont_touch):
+        sink = self.wiring.sink_terminal(after)
+        held = sink[0] != PORT and (sink[0] in self.design.dont_touch or self.netlist.instances[sink[0]].dont_touch)
+        if elements and (held or named_after_port(self.wiring, sink)):
             tail.insert(0, elements.pop())
         frozen = any(name in self.design.dont_touch for name in elements)
         return Slot(chain, piece, head, tail, elements, frozen)
@@ -1324,9 +1351,12 @@ def stitch(netlist, library, config, design, chains, wiring, nets, cost, options
         if not record.hold_cells:
             _connect(changes, wiring, record.terminal, nets[record.source.key])
         elif place.buffer is not None:
-            _behind_buffer(changes, wiring, namer, place.buffer, place.net,
-                           [(name, library.cell(masters_of[name])) for name in record.hold_cells])
+            _behind(changes, namer, (place.buffer, wiring.cell(place.buffer).output_pin), place.net,
+                    [(name, library.cell(masters_of[name])) for name in record.hold_cells])
             _connect(changes, wiring, record.terminal, nets[record.source.key])
+        elif place.driver is not None:
+            _behind(changes, namer, place.driver, place.net,
+                    [(name, library.cell(masters_of[name])) for name in record.hold_cells])
         else:
             net = place.net
             for name in record.hold_cells:
@@ -1426,15 +1456,16 @@ def _gap(instance, left, bottom, width, height):
     return math.hypot(dx, dy)
 
 
-def _behind_buffer(changes, wiring, namer, buffer, net, cells):
-    """A string of (name, cell) between a link buffer's output pin and the
-    net that it drove. The buffer drives a new net into the first cell, and
-    the last cell drives net."""
-    output = wiring.cell(buffer).output_pin
+def _behind(changes, namer, driver, net, cells):
+    """A string of (name, cell) between a driving pin, a link buffer's
+    output or the driver of a bare scan-out port's net, and the net that it
+    drove. The pin drives a new net into the first cell, and the last cell
+    drives net."""
+    instance, pin = driver
     inner = namer(f"{cells[0][0]}_a")
     changes.add_net(inner)
-    changes.disconnect(buffer, output)
-    changes.connect(buffer, output, inner)
+    changes.disconnect(instance, pin)
+    changes.connect(instance, pin, inner)
     nets = [inner]
     for position, (name, cell) in enumerate(cells):
         changes.connect(name, cell.input_pin, inner)

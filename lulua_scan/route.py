@@ -63,6 +63,7 @@ class RouteLink:
     new_nets: list = field(default_factory=list)
     buffer: str | None = None
     blocked: str | None = None
+    driver: tuple | None = None
 
     def edited(self):
         return bool(self.hold_cells)
@@ -104,7 +105,9 @@ def check_inputs(config, no_edit):
 def build_links(chains, wiring, dont_touch):
     """One record for each link, timed at its sink pin. A link into an entry
     buffer is timed at the synchronizer stage behind it. Behind a link
-    buffer, net is the net that the buffer drives, as cts.attach gives it."""
+    buffer, net is the net that the buffer drives, as cts.attach gives it,
+    and before a bare scan-out port driver is the pin that its string
+    takes over."""
     links = []
     for chain in chains:
         pairs = cts.link_pairs(chain)
@@ -118,7 +121,7 @@ def build_links(chains, wiring, dont_touch):
             place = cts.attach(wiring, pin, net, cells, dont_touch)
             own = [name for name in cells if wiring.prefix and name.startswith(wiring.prefix)]
             links.append(RouteLink(chain.name, source, sink, pin, _name(pin), place.net or net, own,
-                                   buffer=place.buffer, blocked=place.reason))
+                                   buffer=place.buffer, blocked=place.reason, driver=place.driver))
     return links
 
 
@@ -593,9 +596,10 @@ class Chooser:
         return self.options[key]
 
     def other_loads(self, link):
-        """Loads that share the string's driver. Behind a link buffer the
-        string has a new net of its own."""
-        if link.buffer is not None:
+        """Loads that share the string's driver. Behind a link buffer, and
+        before a bare scan-out port that keeps its net, the string has a new
+        net of its own."""
+        if link.buffer is not None or link.driver is not None:
             return []
         return [load for load in self.netlist.nets[link.net].loads if load != link.terminal]
 
@@ -731,7 +735,10 @@ def change_list(links, netlist, library, wiring, design, namer, dont_touch):
         cells = [(name, library.cell(master)) for name, master in zip(link.hold_cells, link.masters)]
         touched.add(link.net)
         if link.buffer is not None:
-            link.new_nets = cts._behind_buffer(changes, wiring, namer, link.buffer, link.net, cells)
+            link.new_nets = cts._behind(changes, namer, (link.buffer, wiring.cell(link.buffer).output_pin),
+                                        link.net, cells)
+        elif link.driver is not None:
+            link.new_nets = cts._behind(changes, namer, link.driver, link.net, cells)
         else:
             net = link.net
             link.new_nets = []

@@ -66,6 +66,12 @@ def test_cts_closes_synchronizer_latch_and_port_links(staged, linked, tmp_path):
         assert result.instances[buffer].pins["Y"] == result.instances[string[0]].pins["A"]
         assert result.instances[string[-1]].pins["Y"] == net
         assert result.instances[buffer].master == placed.instances[buffer].master
+    # the port keeps its net, and its string takes over the pin that drove it
+    port_net = placed.ports["scan_out[0]"].net
+    string = [name for name in port["cells"] if name.startswith("lulua_cts_hold")]
+    assert result.ports["scan_out[0]"].net == port_net
+    assert result.instances[string[-1]].pins["Y"] == port_net
+    assert result.instances["r1"].pins["QN"] == result.instances[string[0]].pins["A"] != port_net
     for name in STAGES:
         assert result.instances[name].pins == placed.instances[name].pins
         for cell in (item for key, item in result.instances.items() if key.startswith("lulua_cts_hold")):

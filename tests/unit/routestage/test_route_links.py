@@ -338,6 +338,106 @@ def test_string_before_a_bare_port_starts_in_the_core_row_nearest_its_pin():
     assert abs((y - 1.08) / ROW - round((y - 1.08) / ROW)) < 1e-6
 
 
+def port_block(net="scan_out", other_load=False, source_dont_touch=False):
+    """source QN -> bare scan-out port, on a net named after the port
+    unless net says otherwise."""
+    netlist = Netlist("block", core=(0.0, 0.0, 10.8, 2.7), site={"width": SITE, "height": ROW})
+    netlist.instances["source"] = Instance("source", "SDFHx1_ASAP7_75t_R", {"QN": net},
+                                           location=(1.0, ROW), size=(1.08, ROW), status="PLACED",
+                                           dont_touch=source_dont_touch)
+    if other_load:
+        netlist.instances["logic"] = Instance("logic", "INVx1_ASAP7_75t_R", {"A": net, "Y": "logic_y"},
+                                              location=(3.0, ROW), size=(0.27, ROW), status="PLACED")
+    netlist.ports["scan_out"] = Port("scan_out", "output", net, (10.8, 1.5 * ROW))
+    return netlist
+
+
+def port_attachment(netlist, library):
+    wiring = wiring_of(netlist, library)
+    terminal = (PORT, "scan_out")
+    net = wiring.net_of(terminal)
+    return wiring, cts.attach(wiring, terminal, net, wiring.behind(net)[0], dont_touch_of(netlist))
+
+
+@pytest.mark.parametrize("net", ["scan_out", "source_qn"])
+def test_string_before_a_bare_port_takes_over_its_driver(libraries, net):
+    _, libs = libraries
+    _, place = port_attachment(port_block(net), libs["slow"])
+    assert (place.terminal, place.net, place.buffer, place.driver, place.reason) == \
+        ((PORT, "scan_out"), net, None, ("source", "QN"), None)
+
+
+@pytest.mark.parametrize("net, other_load, source_dont_touch, reason", [
+    ("scan_out", True, False, cts.PORT_NET_SHARED),
+    ("scan_out", False, True, cts.PORT_NET_SHARED),
+    ("source_qn", True, False, None),
+    ("source_qn", False, True, None),
+])
+def test_port_whose_net_cannot_be_split_moves_unless_the_net_bears_its_name(libraries, net, other_load,
+                                                                            source_dont_touch, reason):
+    _, libs = libraries
+    _, place = port_attachment(port_block(net, other_load, source_dont_touch), libs["slow"])
+    assert place.driver is None and place.reason == reason
+    if reason is None:
+        assert (place.terminal, place.net) == ((PORT, "scan_out"), net)
+
+
+def test_route_string_before_a_bare_port_keeps_the_port_on_its_net(libraries):
+    config, libs = libraries
+    netlist = port_block()
+    wiring, place = port_attachment(netlist, libs["slow"])
+    link = route.RouteLink("chain0", cts.Stop("element", "source"), cts.Stop("port_out", "scan_out"),
+                           (PORT, "scan_out"), "scan_out", place.net, [], driver=place.driver)
+    link.before = {"shift_fast_hold_ps": -15.0, "shift_slow_setup_ps": 1000.0}
+    si_load = libs["fast"].cell("SDFHx1_ASAP7_75t_R").pins["SI"].capacitance
+    timing = {"functional_slow": {"pins": {}}, "functional_fast": {"pins": {}}}
+    chooser = route.Chooser(config, netlist, libs, timing, lambda terminal: si_load)
+    sites = route.Sites(netlist, libs["slow"], [], set(), set())
+    route.plan([link], config, netlist, libs["slow"], chooser, sites, cts.Namer(netlist.instances), 0.0, 10.0)
+    assert link.state == "fixed" and link.hold_cells
+
+    dont_touch = dont_touch_of(netlist)
+    changes, touched = route.change_list([link], netlist, libs["slow"], wiring, wiring.design,
+                                         cts.Namer(list(netlist.instances) + list(netlist.nets)), dont_touch)
+    first, last = link.hold_cells[0], link.hold_cells[-1]
+    inner = link.new_nets[0]
+    edits = [item for item in changes.items if not isinstance(item, (change_model.AddInstance, change_model.AddNet))]
+    assert change_model.Disconnect("source", "QN") in edits
+    assert change_model.Connect("source", "QN", inner) in edits
+    assert change_model.Connect(first, "A", inner) in edits
+    assert change_model.Connect(last, "Y", "scan_out") in edits
+    assert not any(item.instance == PORT for item in edits)
+    assert "findBTerm" not in change_model.format_tcl(changes, netlist)
+    assert touched == {"scan_out", *link.new_nets}
+
+    # the port's net keeps its name, its port and one driver, the string's last cell
+    result = change_model.apply(changes, netlist)
+    result.connect_terminals(libs["slow"])
+    assert result.ports["scan_out"].net == "scan_out"
+    assert result.nets["scan_out"].drivers == [(last, "Y")]
+    assert result.nets["scan_out"].loads == [(PORT, "scan_out")]
+    assert result.nets[inner].drivers == [("source", "QN")]
+
+
+def test_cts_keeps_the_element_before_a_port_on_a_net_of_its_name_last(libraries):
+    _, libs = libraries
+    for net, pinned in (("scan_out", True), ("source_qn", False)):
+        netlist = port_block(net)
+        for name in ("a", "b"):
+            netlist.instances[name] = Instance(name, "SDFHx1_ASAP7_75t_R", {"QN": f"{name}_qn"},
+                                               location=(5.0, ROW), size=(1.08, ROW), status="PLACED")
+        wiring = wiring_of(netlist, libs["slow"])
+        reorder = cts.Reorder.__new__(cts.Reorder)
+        reorder.wiring, reorder.design, reorder.netlist = wiring, wiring.design, netlist
+        reorder.nets, reorder.dont_touch = {}, set()
+        piece = SimpleNamespace(elements=["a", "b", "source"])
+        slot = reorder.slot(None, piece, cts.Stop("port_in", "scan_in"), cts.Stop("port_out", "scan_out"))
+        if pinned:
+            assert (slot.elements, slot.tail) == (["a", "b"], ["source", ("port_out", "scan_out")])
+        else:
+            assert (slot.elements, slot.tail) == (["a", "b", "source"], [("port_out", "scan_out")])
+
+
 def test_route_needs_a_scandef_unless_it_makes_no_edit(tmp_path, capsys):
     out = tmp_path / "out"
     assert cli.main(["route", "--config", str(CASES / "skewed.toml"), "--db", str(tmp_path / "x.odb"),
