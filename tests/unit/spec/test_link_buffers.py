@@ -892,8 +892,6 @@ def test_route_keeps_dont_touch_wires(route_block, routed):
     assert not faults, "\n".join(faults)
 
 
-@pytest.mark.xfail(strict=True, reason="a bare scan-out port whose net bears the port's name is moved to the "
-                   "string's net, and the netlist writer then gives the port's name to both nets (known issues)")
 def test_route_fixes_latch_and_port_links(route_block, routed, route_after):
     """Every link can take hold cells: the link into the lockup latch's data
     pin and the one into the bare scan-out port get cells on their sink side,
@@ -930,7 +928,9 @@ def test_route_fixes_latch_and_port_links(route_block, routed, route_after):
     assert not faults, "\n".join(faults)
 
     last = strings[route_case.PORT_SINK][0]
-    positions = h.pin_positions(routed / "result.odb", routed.parent / "positions")
+    folder = routed.parent / "positions"
+    folder.mkdir(exist_ok=True)
+    positions = h.pin_positions(routed / "result.odb", folder)
     port = positions[("PIN", "scan_out")]
     cell = positions[(last, "Y")]
     source = positions[("reg4", "QN")]
@@ -939,8 +939,6 @@ def test_route_fixes_latch_and_port_links(route_block, routed, route_after):
     assert near <= 3.0 and near < far, f"{last} is {near:.1f} um from scan_out, reg4 {far:.1f} um"
 
 
-@pytest.mark.xfail(strict=True, reason="a bare scan-out port whose net bears the port's name is moved to the "
-                   "string's net, and the netlist writer then gives the port's name to both nets (known issues)")
 def test_route_passing_links_and_checks(route_block, routed):
     """Links that meet the target get no cell, and the result passes check
     against its SCANDEF and check --structure against the input netlist."""
