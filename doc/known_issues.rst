@@ -163,13 +163,14 @@ Weaknesses
        on the reduced block). ``drt::check_drc`` finds 90 markers on the
        reduced block's final database where the flow's detailed route ended
        at 0, and a rerun of the whole die found 33; the cause is not known.
-   * - Bare scan-out port on a net named after it
-     - When a link ends at a scan-out port with no port buffer and the
-       port's net bears the port's name, ``cts`` and ``route`` move the port
-       onto the string's net, and OpenROAD's Verilog writer then gives the
-       port's name to both nets (a flop's QN and an ``assign``), so
-       ``check --structure`` fails. Two specification tests of this case are
-       expected failures. The packet buffer's scan-out ports have port
+   * - Bare scan-out port on a shared net named after it
+     - A link into a scan-out port with no port buffer, whose net bears the
+       port's name and also feeds other loads or is driven from a
+       dont-touch instance, takes no hold cells and is left failing
+       (``port net cannot be split``). Moving the port off that net would
+       give its name to two nets in OpenROAD's Verilog, and moving the other
+       loads with the driver would fail ``check --structure``, which
+       compares nets by name. The packet buffer's scan-out ports have port
        buffers and are not affected.
    * - Hold cells against dont-touch instances at ``cts``
      - Strings are placed 0.5 um from dont-touch instances, but the

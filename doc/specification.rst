@@ -424,6 +424,23 @@ Reordering at ``cts`` changes only the entry buffer's input net, and the
 sink of an exit buffer, which is then moved beside its new sink. A link
 buffer counts as a scan load and as added area.
 
+Bare scan-out ports
+-------------------
+
+A bare scan-out port is one without a port buffer, so that a link ends at
+the port itself. From ``cts`` on, a string before such a port drives the
+port's net, and the pin that drove that net is moved onto a new net into
+the first cell, as behind a link buffer, so that the port keeps its net.
+
+This needs a port net whose only load is the port and whose driver is not
+on a dont-touch instance. On any other port net the string starts on the
+port's net, and the port is moved onto the string's output net as any
+other sink is. A port whose net bears the port's own name never leaves that
+net, because OpenROAD's Verilog writer would then give that name to two
+nets. A link into such a port whose net cannot be split is left failing
+with the reason ``port net cannot be split``, and at ``cts`` the element
+that drives such a port stays last in its piece.
+
 Place stage
 -----------
 
@@ -620,9 +637,10 @@ reach``, ``added-area cap reached``, ``functional regression removed``,
 dont-touch and carries no link buffer, as in a database stitched by another
 tool), ``made failing by the reroute`` (a link with no cells of its own that
 was at or above the target before the ECO route and is below 0 after the
-last round), and at ``cts`` only ``within the estimation error, left to
-route``. ``sink is dont-touch`` is given only for a link into a dont-touch
-sink that carries no link buffer.
+last round), ``port net cannot be split`` (see Bare scan-out ports), and at
+``cts`` only ``within the estimation error, left to route``. ``sink is
+dont-touch`` is given only for a link into a dont-touch sink that carries no
+link buffer.
 
 The standard-cell area that the cap and the bar are taken from counts
 every instance with a signal pin, so SRAMs, filler, tap, end-cap and decap
@@ -661,8 +679,9 @@ element's scan output, or from the latch's output. The check fails when:
 - Every net of the base netlist reaches the same loads in the checked
   netlist, except that an SI pin, a latch data pin, a scan-out port or a
   link buffer's input may sit behind a string of prefixed cells that starts
-  on the same net, and a prefixed net may be driven through a string of
-  prefixed cells from its former driver.
+  on the same net, and a prefixed net, or a net whose only load is a
+  scan-out port, may be driven through a string of prefixed cells from its
+  former driver.
 - No instance of the base netlist is missing, except a tie cell that fed
   only scan-out ports. No instance of the checked netlist is new unless it
   has the prefix, and no base instance changed its master. Filler, tap and
@@ -802,10 +821,11 @@ Route stage
    margin and fast-corner hold slack, both with the SI pin's load replaced by
    the cell's. Ties go to the smaller area.
 3. Insert the cells on the sink side only, behind the link buffer where the
-   link has one, at the nearest legal sites away from nets whose functional
-   slack is within the margin and from dont-touch instances. A link buffer
-   is known by the names that the Synchronizers section gives, so that hold
-   cells are never taken for one.
+   link has one and in front of the net of a bare scan-out port (see Bare
+   scan-out ports), at the nearest legal sites away from nets whose
+   functional slack is within the margin and from dont-touch instances. A
+   link buffer is known by the names that the Synchronizers section gives,
+   so that hold cells are never taken for one.
 4. ECO route: incremental global route, the wires of the touched nets and of
    the nets whose pins sit beside new cells destroyed, dont-touch nets
    excepted, detailed route inside the window around them, fill.
@@ -843,8 +863,9 @@ setup margin is checked with takes the larger of rise and fall.
 The driver's change in delay is its steepest load slope in Liberty times the
 difference between the first cell's input capacitance and the SI pin's.
 A bare scan-out port counts as the largest SI pin capacitance of the block.
-Behind a link buffer the string drives the sink's net in place of the
-buffer and has a net of its own at its input, so it changes no other load.
+Behind a link buffer, and before a bare scan-out port that keeps its net,
+the string drives the sink's net in place of its former driver and has a
+net of its own at its input, so it changes no other load.
 
 A string is placed in one free stretch of a row, on the site grid, as near
 to its link buffer, or to its sink where the link has none, as it fits
