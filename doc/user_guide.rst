@@ -23,8 +23,8 @@ and the shared settings in ``flow/asap7.mk``. The specification
 Installation
 ------------
 
-This guide describes release 1.0.0. The package needs Python 3.11 or later
-and has no Python dependencies. It is installed from the checkout::
+This guide describes release 1.0 (package version 1.0.1). The package
+needs Python 3.11 or later and has no Python dependencies. It is installed from the checkout::
 
     python3 -m pip install -e .
 
@@ -642,6 +642,15 @@ Unfixed links
      - The link's driving net is dont-touch and carries no link buffer, as
        above.
      - As for ``sink is dont-touch``.
+   * - ``port net cannot be split``
+     - The link ends at a scan-out port with no port buffer, on a net that
+       bears the port's name and also feeds other loads, or is driven from
+       a dont-touch instance or from another port. Moving the port off
+       that net would give its name to two nets in OpenROAD's Verilog, and
+       moving the other loads with the driver would fail
+       ``check --structure``, which compares nets by name.
+     - Put a port buffer on the scan-out port, as the packet buffer does,
+       and rerun from stitching; or list the link.
    * - ``no-edit rerun``
      - ``route --no-edit`` only. Every link below the target.
      - Nothing. The run is a reference, not a fix.
@@ -1032,9 +1041,11 @@ Limits
 - Capture with the scan clock is not timed by the tool, the flow or
   sign-off. In shift mode the D pins of scan flops have no hold check.
 - A link that ends at a bare scan-out port whose net bears the port's name
-  makes ``check --structure`` fail after ``cts`` or ``route`` puts a cell on
-  it, because OpenROAD's Verilog writer gives the port's name to two nets.
-  A port buffer avoids it, as in the packet buffer.
+  takes its hold cells between the net's driver and the net, so the port
+  keeps its net. Where that net also feeds other loads, or its driver is
+  dont-touch or a port, the link is left failing with the reason
+  ``port net cannot be split``. A port buffer avoids both, as in the
+  packet buffer.
 - Hold cells at ``cts`` are legalized with the other cells locked, and a
   crowded row can pull one closer than 0.5 um to a dont-touch instance.
   Their delays are read from Liberty, so some links end slightly below

@@ -50,8 +50,13 @@ databases, and the sign-off, chain and wirelength reports.
 
 ## Release 1.0
 
-Release 1.0 (package version 1.0.0) is the tool on the packet buffer, the
-first of the two test blocks.
+Release 1.0 is the tool on the packet buffer, the first of the two test
+blocks. The release run (`runs/pktbuf-release.md`) was made with package
+version 1.0.0 at aff5f0a. Version 1.0.1 adds one fix: a link into a bare
+scan-out port on a net of the port's name takes its hold cells behind the
+net's driver, so the port keeps its net. Its cts and route stages, run
+again on the release run's own input databases, wrote change lists, a
+SCANDEF and a route result byte for byte those of the release run.
 
 It does:
 - stitch the scan chains of a placed, flat ASAP7 netlist at the stitching
@@ -98,7 +103,7 @@ earlier full-size runs are in `runs/pktbuf-baseline.md` and
 | packet buffer RTL and bench | built; bench, coverage and design checks pass in signoff |
 | packet buffer start and baseline | start 5 frozen; the baseline routes with 0 DRC and 0 overflow at 65.3% utilization; signoff fails on 4 hold misses (-35.2 ps, the stock stitcher's link on a synchronizer's dont-touch net), 16 slew pins and the crossings of two chains that end at synchronizer source registers |
 | user guide | written (`doc/user_guide.rst`) and followed on the reduced block in a fresh clone at 7385b6a |
-| release 1.0 | version 1.0.0; the release run is recorded in `runs/pktbuf-release.md` |
+| release 1.0 | the release run at version 1.0.0 recorded in `runs/pktbuf-release.md`; version 1.0.1 adds the bare scan-out port fix |
 | header parser, netlist drop | not done (second release) |
 
 Bars on the packet buffer, release run, the tool's flow against the

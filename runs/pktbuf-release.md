@@ -224,3 +224,20 @@ For the next run to compare byte for byte (SHA-256, first 16 digits):
 The placement picture of the route stage's result is
 `runs/pktbuf-release-tool.png`; the baseline's picture from this run is
 `runs/pktbuf-baseline.png` byte for byte.
+
+## Version 1.0.1 on the release run's databases
+
+After the release run, the bare scan-out port fix was merged (version
+1.0.1; `cts.py` and `route.py`). Its cts stage was run on the release run's
+`tool/4_1_cts_tree.odb` with the place stage's SCANDEF, and its route stage
+on `tool/6_final.odb` with the cts stage's SCANDEF, each with `scan.toml`
+and into a folder of its own:
+
+| Stage | Run time | Against the release run |
+|---|---|---|
+| cts | 55.7 s wall | `changes.tcl` and `scan.def` byte for byte the same |
+| route | 349.1 s | `changes.tcl` and `result.v` byte for byte the same |
+
+The packet buffer's scan-out ports all have port buffers, so the fix does
+not reach them, as this shows. The flow's later steps were not run again
+with 1.0.1.
