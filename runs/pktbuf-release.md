@@ -235,7 +235,7 @@ and into a folder of its own:
 
 | Stage | Run time | Against the release run |
 |---|---|---|
-| cts | 55.7 s wall | `changes.tcl` and `scan.def` byte for byte the same |
+| cts | 55.1 s (stage report) | `changes.tcl` and `scan.def` byte for byte the same |
 | route | 349.1 s | `changes.tcl` and `result.v` byte for byte the same |
 
 The packet buffer's scan-out ports all have port buffers, so the fix does
