@@ -194,3 +194,7 @@ time is an upper bound for an idle machine of this kind.
 
 The same detailed route took about 22 minutes in the first rehearsal on
 the earlier machine under load, so most of the gain is the machine's.
+
+A second rehearsal, in a fresh clone of 6aa33ce (version 1.0.1, with the
+bare scan-out port fix), passed in 765 s (12.8 minutes) on the idle
+machine.
