@@ -28,6 +28,12 @@ needs Python 3.11 or later and has no Python dependencies. It is installed from 
 
     python3 -m pip install -e .
 
+The full-size and reduced flows of the test blocks (``make pktbuf-all``,
+``make ci``) also run ``flow/stage.py``, which reads the ORFS variable list
+with PyYAML, and the unit tests need pytest. Both come with the extras::
+
+    python3 -m pip install -e '.[flow,test]'
+
 The flow's make targets call ``lulua-scan`` by name, so where the package
 is installed in a virtual environment, that environment must be active
 when they run. The stages and ``measure`` run OpenROAD, which must be on

@@ -14,7 +14,10 @@ import subprocess
 import sys
 import time
 
-import yaml
+try:
+    import yaml
+except ImportError:
+    sys.exit("stage: PyYAML is missing; install the flow's extra with python3 -m pip install -e '.[flow]'")
 
 # ORFS stages read by each flow stage
 STAGES = {

@@ -20,8 +20,12 @@ goes through OpenROAD sessions driven by the Tcl scripts in
 
 ## Install and test
 
-    python3 -m pip install -e .
+    python3 -m pip install -e '.[flow,test]'
     make ci
+
+The tool itself needs no Python package beyond the standard library
+(`python3 -m pip install -e .`). The flows of the test blocks need PyYAML
+(the `flow` extra) and the unit tests need pytest (the `test` extra).
 
 `make ci` is the test command that CI runs (`.ci/run`). It runs the unit
 tests beside the reduced packet buffer's flow, with the place stage at the
