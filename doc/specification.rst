@@ -59,7 +59,9 @@ Commands
      - Writes
    * - ``lulua-scan place``
      - ``--config``, ``--db``, optional ``--netlist``, optional
-       ``--scandef`` (an earlier order to keep), ``--out``
+       ``--scandef`` (an earlier order to keep) with optional
+       ``--earlier-netlist`` (the netlist it was stitched from, see
+       Netlist drop), ``--out``
      - the stage outputs
    * - ``lulua-scan cts``
      - ``--config``, ``--db``, ``--scandef`` (from ``place``), ``--out``
@@ -141,8 +143,13 @@ The following are bad input, each with its own message:
 - a sequential instance with no scan form that the configuration does not
   exclude
 - a scan element whose clock pin cannot be traced to a clock root
-- a SCANDEF whose elements are not scan elements of the netlist, or whose
-  chains do not start and stop on the configured ports
+- a SCANDEF whose elements are not scan elements of the netlist (of the
+  earlier netlist, where one is given), or whose chains do not start and
+  stop on the configured ports
+- a pattern of ``rules.synchronizer``, ``rules.dont_touch`` or
+  ``rules.exclude`` that matches no instance
+- on a netlist drop, an element matched to an earlier synchronizer stage
+  that is not a synchronizer stage now (see Netlist drop)
 - a change that breaks a dont-touch rule
 - a netlist given by ``--netlist`` that does not match the database
 
@@ -259,6 +266,14 @@ The block configuration is a TOML file. An unknown key is an error.
    * - ``place.seed``
      - integer
      - seed of every random choice (default 1)
+   * - ``place.keep_link_multiple``
+     - float
+     - on a netlist drop, an earlier link longer than this multiple of the
+       fresh order's median link in its group is not kept (default 3.0)
+   * - ``place.keep_wire_fraction``
+     - float
+     - on a netlist drop, the wire that a kept piece may add over the fresh
+       order's over the same elements, as a fraction (default 0.05)
    * - ``margins.shift_hold_uncertainty_ps``
      - float
      - hold uncertainty of the scan clock in the shift SDC (at most 10)
@@ -1039,13 +1054,160 @@ removes; it does not judge the bar.
 Netlist drop
 ------------
 
-On a netlist drop, ``place`` takes the earlier SCANDEF and keeps its order
-wherever it still holds. Elements are matched by instance name first. The
-earlier netlist may also be given, and the elements left over are then
-matched by their connections to already matched elements, ports and macros;
-an ambiguous match is treated as a new element. Links whose two ends are
-matched and that stay within one group are kept as ORDERED pieces, and the
-rest is ordered as usual. This matching by connection is not built yet.
+A netlist drop is a new revision of a block's netlist that the place stage
+stitches again. It keeps the earlier order wherever it still holds, so that
+pattern generation and the earlier timing closure of the chains carry over.
+
+Inputs
+~~~~~~
+
+``place`` takes the earlier SCANDEF (``--scandef``) and, as its own input,
+the earlier netlist (``--earlier-netlist``): the flat Verilog netlist at the
+stitching point from which the earlier chains were stitched, before any
+scan connection was made. The earlier netlist is read with the same Liberty
+and configuration as the new one, and its scan elements and clock groups are
+found by the same rules, without the configuration's patterns having to
+match in it. The earlier SCANDEF is checked against the earlier netlist: an
+element that is not a scan element of the earlier netlist, an element listed
+twice, or a chain that does not start and stop on the configured ports is
+bad input. Earlier elements whose names the new netlist lacks are listed in
+the report, not rejected. Without ``--earlier-netlist`` the new netlist
+serves as the earlier one, so every SCANDEF element must then be a scan
+element of it, as for a stage that is run again on the same netlist.
+``--earlier-netlist`` without ``--scandef`` is bad input.
+
+Matching
+~~~~~~~~
+
+Every element of the new netlist is matched to at most one element of the
+earlier one, and the other way round.
+
+1. By name: a new element whose instance name is an earlier element's is
+   matched to it.
+2. By connection: each element still unmatched is given its fan-in set and
+   its fan-out set. The fan-in set holds every object reached backwards from
+   the element's data pin through combinational instances (every input pin
+   of each) up to the first register stage: the output of a sequential
+   instance or a macro, or an input port. The fan-out set holds every
+   object reached forwards from the element's outputs through combinational
+   instances up to the first register stage: an input pin of a sequential
+   instance or a macro, or an output port. Both are traced through
+   functional pins only. SI and SE pins, clock pins, scan-in and scan-out
+   ports, the scan-enable, test-mode and scan-clock ports, constant drivers
+   and instances with the tool's prefix are never entered or collected. An
+   object is written as the earlier netlist's name of an element or macro
+   that is matched, as its own name for a port or for another sequential
+   instance whose name both netlists hold, with the pin name for a macro
+   or a port bus bit. An object that is none of these is counted as
+   unmatched and not named.
+3. An unmatched new element and an unmatched earlier element are
+   candidates when they have the same clock group, the same effective edge,
+   masters with the same Liberty ``ff`` function (``next_state``,
+   ``clocked_on``, ``clear`` and ``preset`` over the pins' roles) and the
+   same polarity, and equal fan-in and fan-out sets with equal counts of
+   unmatched objects. At least one of the two sets must name an object.
+   Candidates fall into classes of equal keys. A class of exactly one new
+   and one earlier element is matched. In a larger class, the index tuple
+   of each name (every bracketed number in it, in order, so that
+   ``g_egress[2].u_fifo.memory[3][17]`` gives ``(2, 3, 17)``) breaks the
+   tie: a new and an earlier element with the same tuple are matched when
+   no other member of the class on either side has that tuple. The rest of
+   the class stays unmatched in this round.
+4. Macros are matched as elements are, by name and then by connection,
+   but are never chain members. Steps 2 to 4 are repeated, with the sets
+   written again from the matches so far, until a round matches nothing,
+   so that a renamed unit is matched from its boundary inward.
+
+An element left unmatched is a new element and is ordered as any other.
+
+Kept links
+~~~~~~~~~~
+
+An earlier link runs from one SCANDEF element to the next in its chain,
+whatever latch or buffer lies between them. It is eligible to keep when both
+its ends are matched, both new elements are in one clock group, and neither
+end is a stage of a synchronizer segment of the new netlist. A link into or
+out of a segment is never kept, because a segment moves as one and its
+entry and exit links are made afresh.
+
+The place stage first orders every chain of the new netlist as if there
+were no earlier order (the fresh order). Two rules then cut eligible links,
+in this order:
+
+1. A link whose cost (see Place stage) is more than
+   ``place.keep_link_multiple`` times the median link cost of the fresh
+   order within the same clock group is cut (``longer than the fresh
+   order's links``).
+2. The remaining links join elements into pieces. The fresh wire of a
+   piece ``e1 … ek`` is the sum of the fresh order's link costs into
+   ``e2 … ek``, and its kept wire the sum of the costs of its own links. A
+   piece whose kept wire is more than ``1 + place.keep_wire_fraction``
+   times its fresh wire is cut at its costliest link (the first on a tie),
+   and both parts are judged again (``more wire than the fresh order``).
+   A piece of one element is a free element.
+
+Each piece of two or more elements is an ORDERED piece. It moves as one,
+keeps its direction and is written under ``+ ORDERED`` in the SCANDEF. The
+chains are then cut, partitioned and ordered as usual around the pieces. A
+piece is cut again where a chain's share of its group needs it (``chain
+balance``), at the head size nearest the share. Every cut is listed in the
+report with its two elements and its reason. The reasons for links that
+were not eligible are ``end not matched``, ``end no longer a scan
+element``, ``clock groups differ`` and ``synchronizer segment boundary``.
+
+``cts`` reorders only FLOATING elements and never changes an ORDERED
+piece, a kept one or a segment. A kept link that is predicted to fail hold
+gets hold cells, as a link inside a segment does.
+
+Configuration patterns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every setting that names instances is renamed with the drop. A pattern of
+``rules.synchronizer``, ``rules.dont_touch`` or ``rules.exclude`` that
+matches no instance of a stage's input database is bad input, at every
+stage and not only on a drop, because a renamed unit would otherwise turn
+its synchronizer stages into free elements with no segment and no link
+buffer (``configuration pattern matches no instance``).
+
+An earlier synchronizer segment is an ORDERED list of the earlier SCANDEF of
+two or more elements that forms a stage chain in the earlier netlist (each
+element's output drives the next one's data pin, directly or through at most
+four buffers and inverters) and whose first element's data pin is driven
+from outside its clock group (another group's register, a port or a
+constant). A new element matched to a stage of such a segment that is not a
+synchronizer stage of the new netlist, while it still drives the next
+matched stage's data pin as a stage does, stops the stage (``matched to an
+earlier synchronizer stage but is not one``): the configuration then misses
+a renamed synchronizer. An element matched so whose chain to the next stage
+is gone is not an error, and its links are simply not kept.
+
+Report
+~~~~~~
+
+The place report on a drop adds the key ``drop``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``matched_by_name``, ``matched_by_connection``
+     - counts of new elements matched each way, and the connection rounds
+   * - ``new_elements``
+     - count and names of the new elements left unmatched
+   * - ``earlier_unmatched``
+     - names of earlier elements matched to nothing
+   * - ``earlier_links``, ``eligible_links``, ``kept_links``
+     - counts of the earlier SCANDEF's links, of those eligible to keep and
+       of those kept in the final order
+   * - ``cuts``
+     - every earlier link not kept: its two earlier elements and the reason
+   * - ``pieces``
+     - count of ORDERED pieces kept and their bits
+   * - ``kept_wire_um``, ``fresh_wire_um``
+     - the kept pieces' wire and the fresh order's wire over the same
+       elements, by group and in all, and the total estimated scan wire of
+       the fresh order and of the final one
 
 Changes from the plan
 ---------------------
@@ -1064,6 +1226,18 @@ The following differ from the architecture as first planned:
   own database already holds the edits of ``place`` and ``cts`` and would
   hide their cost. The rerun on the tool's database is kept to isolate the
   route stage.
+- On a netlist drop, the plan compared a kept piece's wire with the fresh
+  order's over the same elements without saying how a scattered set is
+  measured. The fresh wire of a piece is the sum of the fresh order's links
+  into its elements after the first, which counts one link for each of the
+  piece's own links.
+- An earlier synchronizer segment is recognized from the earlier SCANDEF
+  and netlist by structure (a stage chain whose first stage's data comes
+  from outside its group), because the configuration's patterns are renamed
+  with the drop and need not match the earlier names. A stage chain inside
+  one group, such as a shift register kept in an ORDERED piece, is not one.
+- A configuration pattern that matches nothing is bad input at every
+  stage, not only on a drop.
 - The place stage may connect the unconnected SI pin of a dont-touch
   element, since that connection is the stitching and no stage can stitch
   the element otherwise.
