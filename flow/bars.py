@@ -85,6 +85,48 @@ def missed_ps(item):
     return float(match.group(1)) * 1000.0 if match else 0.0
 
 
+def endpoint_slacks(path):
+    """Setup and hold slack in ps of every endpoint in an endpoint report;
+    None where the corner has no setup figure or the endpoint is unconstrained."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise Missing(f"{path}: {error}")
+
+    def value(word):
+        if word == "-":
+            return None
+        number = float(word)
+        return None if abs(number) >= 1e20 else number
+
+    slacks = {}
+    for line in text.splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.rsplit(" ", 2)
+        try:
+            slacks[words[0]] = (value(words[1]), value(words[2]))
+        except (IndexError, ValueError):
+            raise Missing(f"{path}: unparsed line {line[:80]}")
+    if not slacks:
+        raise Missing(f"{path}: no endpoints")
+    return slacks
+
+
+def new_violators(tool, reference, index):
+    """Endpoints below zero in the tool's result that are at or above zero,
+    or absent, in the reference, worst first."""
+    found = []
+    for pin, slacks in tool.items():
+        slack = slacks[index]
+        if slack is None or slack >= 0:
+            continue
+        other = reference.get(pin, (None, None))[index]
+        if other is None or other >= 0:
+            found.append((slack, pin, other))
+    return sorted(found)
+
+
 def verdict(met):
     return "met" if met else "NOT MET"
 
@@ -93,13 +135,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True, help="the block's build folder (build/pktbuf)")
     parser.add_argument("--signoff", help="folder of the sign-off runs (default: the build folder's parent)")
+    parser.add_argument("--nickname", default="pktbuf", help="the flow's design nickname")
+    parser.add_argument("--signoff-prefix", default="signoff-",
+                        help="folder names of the sign-off runs before base, reference and tool-route")
+    parser.add_argument("--corners", default="SS,FF,TT", help="corners of the endpoint reports")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     build = Path(args.build)
     signoff_root = Path(args.signoff) if args.signoff else build.parent
-    results = build / "results/asap7/pktbuf"
-    logs = build / "logs/asap7/pktbuf"
+    results = build / "results/asap7" / args.nickname
+    logs = build / "logs/asap7" / args.nickname
+    corners = args.corners.split(",")
     reports = logs / "baseline"
     lines = []
     failed = []
@@ -108,8 +155,8 @@ def main():
         stages = {name: read_json(results / f"tool/{name}_stage/report.json") for name in ("place", "cts", "route")}
         noedit_tool = read_json(results / "tool/noedit_stage/report.json")
         measures = {name: read_json(build / f"measure-{name}.json") for name in ("baseline", "reference", "tool-route")}
-        signoff = {name: read_json(signoff_root / folder / "report.json") for name, folder in (
-            ("baseline", "signoff-base"), ("reference", "signoff-reference"), ("tool-route", "signoff-tool-route"))}
+        signoff = {name: read_json(signoff_root / f"{args.signoff_prefix}{folder}" / "report.json") for name, folder in (
+            ("baseline", "base"), ("reference", "reference"), ("tool-route", "tool-route"))}
         finals = {name: read_json(logs / f"{name}/6_report.json") for name in ("baseline", "tool")}
         check = read_json(build / "checks/check.json")
         structure = read_json(build / "checks/structure.json")
@@ -118,6 +165,8 @@ def main():
         hold = {name: scan_hold(reports / f"scan_report_{name}.log") for name in ("baseline", "reference", "tool-route")}
         setup = {name: clock_setup(reports / f"clock_report_{name}.log") for name in ("reference", "tool-route")}
         overflows = {name: overflow(logs / f"{name}/5_1_grt.log") for name in ("baseline", "tool")}
+        endpoints = {(name, corner): endpoint_slacks(build / f"endpoints-{name}-{corner}.txt")
+                     for name in ("reference", "tool-route") for corner in corners}
         stamps = {path.stem: read_json(path)["seconds"] for path in sorted((build / "stamps").glob("*.json"))}
     except Missing as error:
         print(f"bars: {error}", file=sys.stderr)
@@ -243,6 +292,19 @@ def main():
         lines.append(f"| {bar} | {tool} | {reference} | {verdict(met)} |")
         if not met:
             failed.append(bar)
+    lines.append("")
+
+    # endpoints made worse
+    lines += ["## Functional endpoints failing in the tool's result and passing in the reference", "",
+              "| Check | Endpoint | Tool ps | Reference ps |", "|---|---|---|---|"]
+    listed = 0
+    for check, corner, index in [("setup", "SS", 0)] + [("hold", corner, 1) for corner in corners]:
+        for slack, pin, other in new_violators(endpoints[("tool-route", corner)], endpoints[("reference", corner)], index):
+            reference_text = f"{other:+.1f}" if other is not None else "no such endpoint"
+            lines.append(f"| {check} {corner} | {pin} | {slack:+.1f} | {reference_text} |")
+            listed += 1
+    if not listed:
+        lines.append("| every check | none | | |")
     lines.append("")
 
     # sign-off verdicts

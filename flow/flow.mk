@@ -184,6 +184,7 @@ pktbuf-freeze:
 	$(PYTHON) $(LULUA_FLOW)/freeze.py write runs/pktbuf-freeze.sha256 $(PKTBUF_FROZEN)
 
 SIGNOFF_ONLY ?= timing,routing
+ENDPOINT_CORNERS ?= SS FF TT
 
 # figures of a finished database: sign-off timing and routing, chains, scan
 # hold, a placement picture; $(1) block, $(2) sign-off variant, $(3) sign-off
@@ -200,6 +201,13 @@ $(1)-report-$(2):
 	$$($(1)_ORFS) FLOW_VARIANT=baseline run RUN_SCRIPT=$$(LULUA_FLOW)/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(2) \
 	  CLOCK_REPORT_ODB=$(6) CLOCK_REPORT_SIGNOFF=$$(abspath $(3)) \
 	  CLOCK_REPORT_SDC="$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_func.sdc) $(5)"
+	for corner in $$(ENDPOINT_CORNERS); do \
+	  $$($(1)_ORFS) FLOW_VARIANT=baseline run RUN_SCRIPT=$$(LULUA_FLOW)/endpoint_report.tcl \
+	    RUN_LOG_NAME_STEM=endpoint_report_$(2)_$$$$corner ENDPOINT_REPORT_ODB=$(6) \
+	    ENDPOINT_REPORT_SIGNOFF=$$(abspath $(3)) ENDPOINT_REPORT_CORNER=$$$$corner \
+	    ENDPOINT_REPORT_OUT=$$($(1)_BUILD)/endpoints-$(2)-$$$$corner.txt \
+	    ENDPOINT_REPORT_SDC="$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_func.sdc) $(5)" || exit 1; \
+	done
 	openroad -python -exit $$(LULUA_FLOW)/placement_png.py $(6) $$($(1)_BUILD)/$(2).png 400
 	lulua-scan measure --config $$(PKTBUF_DIR)/scan.toml --db $(6) \
 	  $(4) --json $$($(1)_BUILD)/measure-$(2).json
