@@ -147,7 +147,7 @@ endif
 	$$(call orfs_vars,$(1),tool)
 	$$(STAGE) --stamp $$($(1)_STAMPS)/tool-stitch.json --vars $$($(1)_VARS)/tool/vars.sh --vars-stage place \
 	  --input $$($(1)_STAMPS)/start-gp_skip_io.json --value "$$(STITCH_COMMAND)" \
-	  $$(addprefix --input ,$$(TOOL_PLACE_INPUTS)) \
+	  $$(addprefix --input ,$$(TOOL_PLACE_INPUTS) $$($(1)_PLACE_INPUTS)) \
 	  --output $$($(1)_RESULTS)/tool/3_1_place_gp_skip_io.odb \
 	  -- sh -c '$$(LULUA_FLOW)/seed_variant.sh $$($(1)_RESULTS) tool && \
 	     $$(if $$($(1)_TOOL_SDC),cat $$($(1)_TOOL_SDC) >> $$($(1)_RESULTS)/tool/2_floorplan.sdc &&) \
@@ -185,143 +185,173 @@ pktbuf-freeze:
 
 SIGNOFF_ONLY ?= timing,routing
 ENDPOINT_CORNERS ?= SS FF TT
+RELEASE_SIGNOFF ?= timing,routing,placement,structure,crossings,equiv
 
 # figures of a finished database: sign-off timing and routing, chains, scan
-# hold, a placement picture; $(1) block, $(2) sign-off variant, $(3) sign-off
-# folder, $(4) measure arguments, $(5) functional SDC beyond the block's,
-# $(6) database
+# hold, functional endpoints, a placement picture; $(1) block, $(2) sign-off
+# variant, $(3) measure arguments, $(4) functional SDC beyond the block's,
+# $(5) database
 define report_steps
 .PHONY: $(1)-report-$(2)
 $(1)-report-$(2):
-	rm -rf $(3)
-	signoff run signoff/pktbuf.toml -D variant=$(2) --only $$(SIGNOFF_ONLY) --out $(3) | tee $(3).log
+	rm -rf $($(1)_SIGNOFF_DIR)$(subst baseline,base,$(2))
+	signoff run $($(1)_SIGNOFF) -D variant=$(2) --only $$(SIGNOFF_ONLY) --out $($(1)_SIGNOFF_DIR)$(subst baseline,base,$(2)) \
+	  | tee $($(1)_SIGNOFF_DIR)$(subst baseline,base,$(2)).log
 	$$($(1)_ORFS) FLOW_VARIANT=baseline run RUN_SCRIPT=$$(LULUA_FLOW)/scan_report.tcl RUN_LOG_NAME_STEM=scan_report_$(2) \
-	  SCAN_REPORT_ODB=$(6) SCAN_REPORT_SDC=$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_shift.sdc) \
-	  SCAN_REPORT_SIGNOFF=$$(abspath $(3))
+	  SCAN_REPORT_ODB=$(5) SCAN_REPORT_SDC=$(abspath $($(1)_SHIFT_SDC)) \
+	  SCAN_REPORT_SIGNOFF=$(abspath $($(1)_SIGNOFF_DIR)$(subst baseline,base,$(2)))
 	$$($(1)_ORFS) FLOW_VARIANT=baseline run RUN_SCRIPT=$$(LULUA_FLOW)/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(2) \
-	  CLOCK_REPORT_ODB=$(6) CLOCK_REPORT_SIGNOFF=$$(abspath $(3)) \
-	  CLOCK_REPORT_SDC="$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_func.sdc) $(5)"
+	  CLOCK_REPORT_ODB=$(5) CLOCK_REPORT_SIGNOFF=$(abspath $($(1)_SIGNOFF_DIR)$(subst baseline,base,$(2))) \
+	  CLOCK_REPORT_SDC="$(abspath $($(1)_FUNC_SDC)) $(4)"
 	for corner in $$(ENDPOINT_CORNERS); do \
 	  $$($(1)_ORFS) FLOW_VARIANT=baseline run RUN_SCRIPT=$$(LULUA_FLOW)/endpoint_report.tcl \
-	    RUN_LOG_NAME_STEM=endpoint_report_$(2)_$$$$corner ENDPOINT_REPORT_ODB=$(6) \
-	    ENDPOINT_REPORT_SIGNOFF=$$(abspath $(3)) ENDPOINT_REPORT_CORNER=$$$$corner \
+	    RUN_LOG_NAME_STEM=endpoint_report_$(2)_$$$$corner ENDPOINT_REPORT_ODB=$(5) \
+	    ENDPOINT_REPORT_SIGNOFF=$(abspath $($(1)_SIGNOFF_DIR)$(subst baseline,base,$(2))) ENDPOINT_REPORT_CORNER=$$$$corner \
 	    ENDPOINT_REPORT_OUT=$$($(1)_BUILD)/endpoints-$(2)-$$$$corner.txt \
-	    ENDPOINT_REPORT_SDC="$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_func.sdc) $(5)" || exit 1; \
+	    ENDPOINT_REPORT_SDC="$(abspath $($(1)_FUNC_SDC)) $(4)" || exit 1; \
 	done
-	openroad -python -exit $$(LULUA_FLOW)/placement_png.py $(6) $$($(1)_BUILD)/$(2).png 400
-	lulua-scan measure --config $$(PKTBUF_DIR)/scan.toml --db $(6) \
-	  $(4) --json $$($(1)_BUILD)/measure-$(2).json
+	openroad -python -exit $$(LULUA_FLOW)/placement_png.py $(5) $$($(1)_BUILD)/$(2).png 400
+	lulua-scan measure --config $($(1)_SCAN_CONFIG) --db $(5) $(3) --json $$($(1)_BUILD)/measure-$(2).json
 endef
 
-PKTBUF_CROSSINGS = $(abspath $(PKTBUF_DIR)/sdc/pktbuf_scan_crossings.sdc)
-$(eval $(call report_steps,pktbuf,baseline,build/signoff-base,,,$(pktbuf_RESULTS)/baseline/6_final.odb))
-$(eval $(call report_steps,pktbuf,tool,build/signoff-tool,--scandef $(pktbuf_RESULTS)/tool/cts_stage/scan.def,\
-  $(PKTBUF_CROSSINGS),$(pktbuf_RESULTS)/tool/6_final.odb))
-$(eval $(call report_steps,pktbuf,tool-route,build/signoff-tool-route,\
-  --scandef $(pktbuf_RESULTS)/tool/route_stage/scan.def,$(PKTBUF_CROSSINGS),$(pktbuf_RESULTS)/tool/route_stage/result.odb))
-$(eval $(call report_steps,pktbuf,reference,build/signoff-reference,,,$(pktbuf_RESULTS)/baseline/noedit_stage/result.odb))
-
-# the tool's flow with its place and cts stages
-PKTBUF_STITCH ?= lulua-scan place --config $(PKTBUF_DIR)/scan.toml
-PKTBUF_CTS ?= lulua-scan cts --config $(PKTBUF_DIR)/scan.toml --scandef $(pktbuf_RESULTS)/tool/place_stage/scan.def
-.PHONY: pktbuf-tool-flow
-pktbuf-tool-flow:
-	$(MAKE) --no-print-directory pktbuf-tool STITCH_COMMAND="$(PKTBUF_STITCH)" CTS_COMMAND="$(PKTBUF_CTS)"
-
-# The route stage on the tool's routed database, and the no-edit reruns:
-# on the baseline's database, the reference of the bars, and on the tool's,
-# which isolates the route stage.
-PKTBUF_TOOL = $(pktbuf_RESULTS)/tool
-PKTBUF_BASE = $(pktbuf_RESULTS)/baseline
-PKTBUF_CONFIG = $(PKTBUF_DIR)/scan.toml
-.PHONY: pktbuf-route pktbuf-noedit pktbuf-noedit-baseline pktbuf-noedit-tool
-pktbuf-noedit: pktbuf-noedit-baseline pktbuf-noedit-tool
-
-pktbuf-route:
-	$(STAGE) --stamp $(pktbuf_STAMPS)/tool-route-stage.json --input $(pktbuf_STAMPS)/tool-final.json \
-	  $(addprefix --input ,$(TOOL_INPUTS)) --output $(PKTBUF_TOOL)/route_stage/result.odb \
-	  -- sh -c 'rm -rf $(PKTBUF_TOOL)/route_stage && lulua-scan route --config $(PKTBUF_CONFIG) \
-	     --db $(PKTBUF_TOOL)/6_final.odb --scandef $(PKTBUF_TOOL)/cts_stage/scan.def --out $(PKTBUF_TOOL)/route_stage'
-
-pktbuf-noedit-baseline:
-	$(STAGE) --stamp $(pktbuf_STAMPS)/baseline-noedit.json --input $(pktbuf_STAMPS)/baseline-final.json \
-	  $(addprefix --input ,$(TOOL_INPUTS)) --output $(PKTBUF_BASE)/noedit_stage/result.odb \
-	  -- sh -c 'rm -rf $(PKTBUF_BASE)/noedit_stage && lulua-scan route --no-edit --config $(PKTBUF_CONFIG) \
-	     --db $(PKTBUF_BASE)/6_final.odb --out $(PKTBUF_BASE)/noedit_stage'
-
-pktbuf-noedit-tool:
-	$(STAGE) --stamp $(pktbuf_STAMPS)/tool-noedit.json --input $(pktbuf_STAMPS)/tool-final.json \
-	  $(addprefix --input ,$(TOOL_INPUTS)) --output $(PKTBUF_TOOL)/noedit_stage/result.odb \
-	  -- sh -c 'rm -rf $(PKTBUF_TOOL)/noedit_stage && lulua-scan route --no-edit --config $(PKTBUF_CONFIG) \
-	     --db $(PKTBUF_TOOL)/6_final.odb --scandef $(PKTBUF_TOOL)/cts_stage/scan.def --out $(PKTBUF_TOOL)/noedit_stage'
-
-# Checks of the route stage's result: check, check --structure against the
-# stage's input netlist, shiftsim in its default mode and over the whole
-# netlist (about an hour a load at full size).
-PKTBUF_ROUTED = $(PKTBUF_TOOL)/route_stage
-.PHONY: pktbuf-checks-tool pktbuf-shiftsim-full
-pktbuf-checks-tool:
-	$(STAGE) --stamp $(pktbuf_STAMPS)/tool-checks.json --input $(pktbuf_STAMPS)/tool-route-stage.json \
-	  $(addprefix --input ,$(TOOL_INPUTS)) --output $(pktbuf_BUILD)/checks/shiftsim.log \
-	  -- sh -c 'rm -rf $(pktbuf_BUILD)/checks && mkdir -p $(pktbuf_BUILD)/checks && \
-	     lulua-scan check --config $(PKTBUF_CONFIG) --netlist $(PKTBUF_ROUTED)/result.v \
-	       --scandef $(PKTBUF_ROUTED)/scan.def --json $(pktbuf_BUILD)/checks/check.json && \
-	     lulua-scan check --structure --config $(PKTBUF_CONFIG) --netlist $(PKTBUF_ROUTED)/result.v \
-	       --base $(PKTBUF_TOOL)/6_final.v --json $(pktbuf_BUILD)/checks/structure.json && \
-	     lulua-scan shiftsim --config $(PKTBUF_CONFIG) --netlist $(PKTBUF_ROUTED)/result.v \
-	       --scandef $(PKTBUF_ROUTED)/scan.def --out $(pktbuf_BUILD)/checks/shiftsim \
-	       > $(pktbuf_BUILD)/checks/shiftsim.log'
-
-pktbuf-shiftsim-full:
-	$(STAGE) --stamp $(pktbuf_STAMPS)/tool-shiftsim-full.json --input $(pktbuf_STAMPS)/tool-route-stage.json \
-	  $(addprefix --input ,$(TOOL_INPUTS)) --output $(pktbuf_BUILD)/shiftsim-full.log \
-	  -- sh -c 'rm -rf $(pktbuf_BUILD)/shiftsim-full && \
-	     lulua-scan shiftsim --full --config $(PKTBUF_CONFIG) --netlist $(PKTBUF_ROUTED)/result.v \
-	       --scandef $(PKTBUF_ROUTED)/scan.def --out $(pktbuf_BUILD)/shiftsim-full \
-	       > $(pktbuf_BUILD)/shiftsim-full.log'
-
-# A report once for each database and set of sign-off checks; $(1) report
-# name, $(2) stamp of the database's stage
-PKTBUF_RELEASE_SIGNOFF ?= timing,routing,placement,structure,crossings,equiv
+# A report once for each database and set of sign-off checks; $(1) block,
+# $(2) report name, $(3) stamp of the database's stage
 define stamped_report
-	$(STAGE) --stamp $(pktbuf_STAMPS)/report-$(1).json --input $(pktbuf_STAMPS)/$(2).json \
-	  --value "$(PKTBUF_RELEASE_SIGNOFF)" $(addprefix --input ,$(wildcard signoff/pktbuf*.toml) $(TOOL_INPUTS)) \
-	  --output $(pktbuf_BUILD)/measure-$(1).json \
-	  -- $(MAKE) --no-print-directory pktbuf-report-$(1) SIGNOFF_ONLY=$(PKTBUF_RELEASE_SIGNOFF)
+	$(STAGE) --stamp $($(1)_STAMPS)/report-$(2).json --input $($(1)_STAMPS)/$(3).json \
+	  --value "$(RELEASE_SIGNOFF)" $(addprefix --input ,$($(1)_SIGNOFF_FILES) $(TOOL_INPUTS)) \
+	  --output $($(1)_BUILD)/measure-$(2).json \
+	  -- $(MAKE) --no-print-directory $(1)-report-$(2) SIGNOFF_ONLY=$(RELEASE_SIGNOFF)
 endef
 
-# Every full-size result from committed files. The baseline's branch and the
-# tool's branch run side by side as shell jobs (a -j would reach the flow's
-# own make); each stage is stamped, so a stopped run resumes where it was.
-# The branches must not make the start again: both would rewrite its
-# variable dump at once, and a half-written dump reads as a changed stage.
-.PHONY: pktbuf-all pktbuf-all-baseline pktbuf-all-tool
-pktbuf-all:
-	$(MAKE) --no-print-directory pktbuf-start
-	mkdir -p $(pktbuf_BUILD)/all
-	$(MAKE) --no-print-directory pktbuf-all-baseline START_DONE=1 > $(pktbuf_BUILD)/all/baseline.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory pktbuf-all-tool START_DONE=1 > $(pktbuf_BUILD)/all/tool.log 2>&1; tool=$$?; \
-	wait $$base; base=$$?; \
-	echo "pktbuf-all: baseline branch exit $$base, tool branch exit $$tool"; \
-	[ $$base -eq 0 ] && [ $$tool -eq 0 ]
-	$(PYTHON) $(LULUA_FLOW)/bars.py --build $(pktbuf_BUILD) --out $(pktbuf_BUILD)/bars.md
-	@echo "pktbuf-all: bar table in $(pktbuf_BUILD)/bars.md"
+# The crossings group's worst setup paths of a database; $(1) block,
+# $(2) variant, $(3) functional SDC beyond the block's, $(4) database
+define trace_steps
+.PHONY: $(1)-trace-$(2)
+$(1)-trace-$(2):
+	$$($(1)_ORFS) FLOW_VARIANT=baseline run RUN_SCRIPT=$$(LULUA_FLOW)/path_trace.tcl RUN_LOG_NAME_STEM=path_trace_$(2) \
+	  PATH_TRACE_ODB=$(4) PATH_TRACE_SIGNOFF=$(abspath $($(1)_SIGNOFF_DIR)$(2)) PATH_TRACE_GROUP="path delay" \
+	  PATH_TRACE_COUNT=40 PATH_TRACE_OUT=$$($(1)_BUILD)/trace-$(2) PATH_TRACE_SDC="$(abspath $($(1)_FUNC_SDC)) $(3)"
+endef
 
-pktbuf-all-baseline: pktbuf-baseline
-	$(MAKE) --no-print-directory pktbuf-noedit-baseline
-	$(call stamped_report,baseline,baseline-final)
-	$(call stamped_report,reference,baseline-noedit)
+# Every full-size result of a block from committed files: the tool's flow
+# with its place and cts stages, the route stage, the no-edit reruns (on the
+# baseline's database, the reference of the bars, and on the tool's, which
+# isolates the route stage), the checks of the route stage's result, shiftsim
+# over the whole netlist, the sign-off reports and the bar table. The
+# baseline's branch and the tool's run side by side as shell jobs (a -j
+# would reach the flow's own make); each stage is stamped, so a stopped run
+# resumes where it was. The branches must not make the start again: both
+# would rewrite its variable dump at once, and a half-written dump reads as a
+# changed stage. A block sets $(1)_SCAN_CONFIG, $(1)_SIGNOFF, $(1)_SIGNOFF_DIR,
+# $(1)_SIGNOFF_FILES, $(1)_FUNC_SDC, $(1)_SHIFT_SDC and optionally $(1)_PLACE_ARGS,
+# $(1)_PLACE_INPUTS and $(1)_TOOL_NEEDS.
+define block_runs
+$(1)_TOOL = $($(1)_RESULTS)/tool
+$(1)_BASE = $($(1)_RESULTS)/baseline
+$(1)_ROUTED = $($(1)_RESULTS)/tool/route_stage
+$(1)_CROSSINGS = $(if $($(1)_TOOL_SDC),$(abspath $($(1)_TOOL_SDC)))
 
-pktbuf-all-tool:
-	$(MAKE) --no-print-directory pktbuf-tool-flow
-	$(MAKE) --no-print-directory pktbuf-route
-	$(MAKE) --no-print-directory pktbuf-shiftsim-full > $(pktbuf_BUILD)/all/shiftsim-full-make.log 2>&1 & full=$$!; \
-	$(MAKE) --no-print-directory pktbuf-noedit-tool && \
-	$(MAKE) --no-print-directory pktbuf-checks-tool && \
-	$(MAKE) --no-print-directory pktbuf-report-stamped-tool-route; done=$$?; \
-	wait $$full; full=$$?; cat $(pktbuf_BUILD)/all/shiftsim-full-make.log; \
-	[ $$done -eq 0 ] && [ $$full -eq 0 ]
+$(eval $(call report_steps,$(1),baseline,,,$($(1)_RESULTS)/baseline/6_final.odb))
+$(eval $(call report_steps,$(1),tool,--scandef $($(1)_RESULTS)/tool/cts_stage/scan.def,\
+  $(if $($(1)_TOOL_SDC),$(abspath $($(1)_TOOL_SDC))),$($(1)_RESULTS)/tool/6_final.odb))
+$(eval $(call report_steps,$(1),tool-route,--scandef $($(1)_RESULTS)/tool/route_stage/scan.def,\
+  $(if $($(1)_TOOL_SDC),$(abspath $($(1)_TOOL_SDC))),$($(1)_RESULTS)/tool/route_stage/result.odb))
+$(eval $(call report_steps,$(1),reference,,,$($(1)_RESULTS)/baseline/noedit_stage/result.odb))
+$(eval $(call trace_steps,$(1),tool-route,$(if $($(1)_TOOL_SDC),$(abspath $($(1)_TOOL_SDC))),\
+  $($(1)_RESULTS)/tool/route_stage/result.odb))
+$(eval $(call trace_steps,$(1),reference,,$($(1)_RESULTS)/baseline/noedit_stage/result.odb))
 
-.PHONY: pktbuf-report-stamped-tool-route
-pktbuf-report-stamped-tool-route:
-	$(call stamped_report,tool-route,tool-route-stage)
+.PHONY: $(1)-tool-flow $(1)-route $(1)-noedit $(1)-noedit-baseline $(1)-noedit-tool
+$(1)-tool-flow:
+	$$(MAKE) --no-print-directory $(1)-tool \
+	  STITCH_COMMAND="$(strip lulua-scan place --config $($(1)_SCAN_CONFIG) $($(1)_PLACE_ARGS))" \
+	  CTS_COMMAND="lulua-scan cts --config $($(1)_SCAN_CONFIG) --scandef $($(1)_RESULTS)/tool/place_stage/scan.def"
+
+$(1)-noedit: $(1)-noedit-baseline $(1)-noedit-tool
+
+$(1)-route:
+	$$(STAGE) --stamp $($(1)_STAMPS)/tool-route-stage.json --input $($(1)_STAMPS)/tool-final.json \
+	  $$(addprefix --input ,$$(TOOL_INPUTS)) --output $$($(1)_TOOL)/route_stage/result.odb \
+	  -- sh -c 'rm -rf $$($(1)_TOOL)/route_stage && lulua-scan route --config $($(1)_SCAN_CONFIG) \
+	     --db $$($(1)_TOOL)/6_final.odb --scandef $$($(1)_TOOL)/cts_stage/scan.def --out $$($(1)_TOOL)/route_stage'
+
+$(1)-noedit-baseline:
+	$$(STAGE) --stamp $($(1)_STAMPS)/baseline-noedit.json --input $($(1)_STAMPS)/baseline-final.json \
+	  $$(addprefix --input ,$$(TOOL_INPUTS)) --output $$($(1)_BASE)/noedit_stage/result.odb \
+	  -- sh -c 'rm -rf $$($(1)_BASE)/noedit_stage && lulua-scan route --no-edit --config $($(1)_SCAN_CONFIG) \
+	     --db $$($(1)_BASE)/6_final.odb --out $$($(1)_BASE)/noedit_stage'
+
+$(1)-noedit-tool:
+	$$(STAGE) --stamp $($(1)_STAMPS)/tool-noedit.json --input $($(1)_STAMPS)/tool-final.json \
+	  $$(addprefix --input ,$$(TOOL_INPUTS)) --output $$($(1)_TOOL)/noedit_stage/result.odb \
+	  -- sh -c 'rm -rf $$($(1)_TOOL)/noedit_stage && lulua-scan route --no-edit --config $($(1)_SCAN_CONFIG) \
+	     --db $$($(1)_TOOL)/6_final.odb --scandef $$($(1)_TOOL)/cts_stage/scan.def --out $$($(1)_TOOL)/noedit_stage'
+
+# check, check --structure against the stage's input netlist, shiftsim in its
+# default mode and over the whole netlist (about an hour a load at full size)
+.PHONY: $(1)-checks-tool $(1)-shiftsim-full
+$(1)-checks-tool:
+	$$(STAGE) --stamp $($(1)_STAMPS)/tool-checks.json --input $($(1)_STAMPS)/tool-route-stage.json \
+	  $$(addprefix --input ,$$(TOOL_INPUTS)) --output $($(1)_BUILD)/checks/shiftsim.log \
+	  -- sh -c 'rm -rf $($(1)_BUILD)/checks && mkdir -p $($(1)_BUILD)/checks && \
+	     lulua-scan check --config $($(1)_SCAN_CONFIG) --netlist $$($(1)_ROUTED)/result.v \
+	       --scandef $$($(1)_ROUTED)/scan.def --json $($(1)_BUILD)/checks/check.json && \
+	     lulua-scan check --structure --config $($(1)_SCAN_CONFIG) --netlist $$($(1)_ROUTED)/result.v \
+	       --base $$($(1)_TOOL)/6_final.v --json $($(1)_BUILD)/checks/structure.json && \
+	     lulua-scan shiftsim --config $($(1)_SCAN_CONFIG) --netlist $$($(1)_ROUTED)/result.v \
+	       --scandef $$($(1)_ROUTED)/scan.def --out $($(1)_BUILD)/checks/shiftsim \
+	       > $($(1)_BUILD)/checks/shiftsim.log'
+
+$(1)-shiftsim-full:
+	$$(STAGE) --stamp $($(1)_STAMPS)/tool-shiftsim-full.json --input $($(1)_STAMPS)/tool-route-stage.json \
+	  $$(addprefix --input ,$$(TOOL_INPUTS)) --output $($(1)_BUILD)/shiftsim-full.log \
+	  -- sh -c 'rm -rf $($(1)_BUILD)/shiftsim-full && \
+	     lulua-scan shiftsim --full --config $($(1)_SCAN_CONFIG) --netlist $$($(1)_ROUTED)/result.v \
+	       --scandef $$($(1)_ROUTED)/scan.def --out $($(1)_BUILD)/shiftsim-full \
+	       > $($(1)_BUILD)/shiftsim-full.log'
+
+.PHONY: $(1)-all $(1)-all-baseline $(1)-all-tool $(1)-report-stamped-tool-route $(1)-trace-crossings
+$(1)-all:
+	$$(MAKE) --no-print-directory $(1)-start
+	mkdir -p $($(1)_BUILD)/all
+	$$(MAKE) --no-print-directory $(1)-all-baseline START_DONE=1 > $($(1)_BUILD)/all/baseline.log 2>&1 & base=$$$$!; \
+	$$(MAKE) --no-print-directory $(1)-all-tool START_DONE=1 > $($(1)_BUILD)/all/tool.log 2>&1; tool=$$$$?; \
+	wait $$$$base; base=$$$$?; \
+	echo "$(1)-all: baseline branch exit $$$$base, tool branch exit $$$$tool"; \
+	[ $$$$base -eq 0 ] && [ $$$$tool -eq 0 ]
+	$$(PYTHON) $$(LULUA_FLOW)/bars.py --build $($(1)_BUILD) --nickname $($(1)_NICKNAME) \
+	  --signoff-prefix $(notdir $($(1)_SIGNOFF_DIR)) --signoff $(dir $(abspath $($(1)_SIGNOFF_DIR))) \
+	  --out $($(1)_BUILD)/bars.md
+	@echo "$(1)-all: bar table in $($(1)_BUILD)/bars.md"
+
+$(1)-all-baseline: $(1)-baseline
+	$$(MAKE) --no-print-directory $(1)-noedit-baseline
+	$$(call stamped_report,$(1),baseline,baseline-final)
+	$$(call stamped_report,$(1),reference,baseline-noedit)
+
+$(1)-all-tool: $($(1)_TOOL_NEEDS)
+	$$(MAKE) --no-print-directory $(1)-tool-flow
+	$$(MAKE) --no-print-directory $(1)-route
+	$$(MAKE) --no-print-directory $(1)-shiftsim-full > $($(1)_BUILD)/all/shiftsim-full-make.log 2>&1 & full=$$$$!; \
+	$$(MAKE) --no-print-directory $(1)-noedit-tool && \
+	$$(MAKE) --no-print-directory $(1)-checks-tool && \
+	$$(MAKE) --no-print-directory $(1)-report-stamped-tool-route; done=$$$$?; \
+	wait $$$$full; full=$$$$?; cat $($(1)_BUILD)/all/shiftsim-full-make.log; \
+	[ $$$$done -eq 0 ] && [ $$$$full -eq 0 ]
+
+$(1)-report-stamped-tool-route:
+	$$(call stamped_report,$(1),tool-route,tool-route-stage)
+
+$(1)-trace-crossings: $(1)-trace-tool-route $(1)-trace-reference
+	$$(PYTHON) $$(LULUA_FLOW)/path_trace.py --tool $($(1)_BUILD)/trace-tool-route \
+	  --reference $($(1)_BUILD)/trace-reference --out $($(1)_BUILD)/crossings-trace.md
+endef
+
+pktbuf_NICKNAME = pktbuf
+pktbuf_SCAN_CONFIG = $(PKTBUF_DIR)/scan.toml
+pktbuf_SIGNOFF = signoff/pktbuf.toml
+pktbuf_SIGNOFF_FILES = $(filter-out signoff/pktbuf-drop%,$(wildcard signoff/pktbuf*.toml))
+pktbuf_SIGNOFF_DIR = build/signoff-
+pktbuf_FUNC_SDC = $(PKTBUF_DIR)/sdc/pktbuf_func.sdc
+pktbuf_SHIFT_SDC = $(PKTBUF_DIR)/sdc/pktbuf_shift.sdc
+$(eval $(call block_runs,pktbuf))
