@@ -1126,9 +1126,10 @@ Kept links
 An earlier link runs from one SCANDEF element to the next in its chain,
 whatever latch or buffer lies between them. It is eligible to keep when both
 its ends are matched, both new elements are in one clock group, and neither
-end is a stage of a synchronizer segment of the new netlist. A link into or
-out of a segment is never kept, because a segment moves as one and its
-entry and exit links are made afresh.
+end is a stage of a synchronizer segment of the new netlist or matched to a
+stage of an earlier synchronizer segment (see Configuration patterns). A
+link into or out of a segment is never kept, because a segment moves as one
+and its entry and exit links are made afresh.
 
 The place stage first orders every chain of the new netlist as if there
 were no earlier order (the fresh order). Two rules then cut eligible links,
@@ -1179,7 +1180,8 @@ synchronizer stage of the new netlist, while it still drives the next
 matched stage's data pin as a stage does, stops the stage (``matched to an
 earlier synchronizer stage but is not one``): the configuration then misses
 a renamed synchronizer. An element matched so whose chain to the next stage
-is gone is not an error, and its links are simply not kept.
+is gone is not an error. It is ordered as a free element, and no link into
+or out of it is kept (``synchronizer segment boundary``).
 
 Report
 ~~~~~~

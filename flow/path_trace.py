@@ -107,7 +107,7 @@ def clock_scan_loads(path, loads, prefix):
     return sorted(set(found))
 
 
-def section(name, prefix, other_prefix, tool_prefix, count, lines):
+def section(name, prefix, other_prefix, tool_prefix, count, lines, all_loads=False):
     checks = [check for check in read_paths(prefix) if not is_latch(check["source_path"][-1].get("cell"))][:count]
     loads = read_nets(prefix)
     places = read_locations(prefix)
@@ -138,9 +138,33 @@ def section(name, prefix, other_prefix, tool_prefix, count, lines):
             marker = " (tool cell)" if tool_cell else ""
             details.append(f"| {pin}{marker} | {cell} | {net} | {delay:.1f} | {arrival:.1f} | {moved} | "
                            f"{'; '.join(items)} |")
+        near = nearby(check, places, tool_prefix)
+        details.append("")
+        details.append(f"Tool cells within {NEAR_UM:.0f} um of the startpoint or endpoint: "
+                       + (", ".join(near) if near else "none"))
+        if all_loads:
+            for point in check["source_path"]:
+                net = point.get("net", "")
+                if net and point["pin"].endswith(("/Y", "/QN", "/Q", "/CON", "/SN")):
+                    items = [f"{instance}/{pin} ({master})" for instance, master, pin, direction in loads.get(net, [])
+                             if direction == "in"]
+                    details.append(f"Loads of {net}: " + ", ".join(items))
         details.append("")
     lines.append("")
     return details
+
+
+NEAR_UM = 5.0
+
+
+def nearby(check, places, prefix):
+    ends = [check["source_path"][0].get("instance", ""), check["source_path"][-1].get("instance", "")]
+    points = [places[name] for name in ends if name in places]
+    found = []
+    for name, (x, y) in places.items():
+        if name.startswith(prefix) and any(abs(x - px) + abs(y - py) <= NEAR_UM for px, py in points):
+            found.append(name)
+    return sorted(found)
 
 
 def main():
@@ -149,12 +173,13 @@ def main():
     parser.add_argument("--reference", required=True, help="prefix of the reference's trace files")
     parser.add_argument("--prefix", default="lulua_", help="name prefix of the tool's cells")
     parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--all-loads", action="store_true", help="list every load of each net on the data path")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     lines = []
     try:
-        details = section("Tool result", args.tool, args.reference, args.prefix, args.count, lines)
-        details += section("Reference", args.reference, args.tool, args.prefix, args.count, lines)
+        details = section("Tool result", args.tool, args.reference, args.prefix, args.count, lines, args.all_loads)
+        details += section("Reference", args.reference, args.tool, args.prefix, args.count, lines, args.all_loads)
     except (Missing, OSError, ValueError, KeyError) as error:
         print(f"path_trace: {error}", file=sys.stderr)
         return 1
