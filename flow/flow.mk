@@ -183,6 +183,27 @@ PKTBUF_FROZEN = $(PKTBUF_DIR)/rtl $(PKTBUF_DIR)/rtl_files.txt $(PKTBUF_DIR)/sdc 
 pktbuf-freeze:
 	$(PYTHON) $(LULUA_FLOW)/freeze.py write runs/pktbuf-freeze.sha256 $(PKTBUF_FROZEN)
 
+# The netlist drop: a new revision of the RTL with the constraints, pins,
+# macro placement and settings of start 5, full size and reduced.
+PKTBUF_DROP_DIR = tests/cases/pktbuf_drop
+PKTBUF_DROP_RTL = $(shell cat $(PKTBUF_DROP_DIR)/rtl_files.txt 2>/dev/null)
+PKTBUF_DROP_CORES ?= 8
+pktbuf_drop_TOOL_SDC = $(PKTBUF_DIR)/sdc/pktbuf_scan_crossings.sdc
+pktbuf_drop_reduced_TOOL_SDC = $(PKTBUF_DIR)/sdc/pktbuf_scan_crossings.sdc
+
+$(eval $(call flow_block,pktbuf_drop,$(PKTBUF_DROP_DIR)/flow/config.mk,build/pktbuf_drop,$(PKTBUF_DROP_CORES),pktbuf_drop,\
+  $(PKTBUF_DROP_RTL),$(PKTBUF_SDC),$(PKTBUF_DIR)/flow/pins.tcl $(PKTBUF_DIR)/flow/macros.tcl,runs/pktbuf-drop-freeze.sha256))
+$(eval $(call flow_block,pktbuf_drop_reduced,$(PKTBUF_DROP_DIR)/flow/config_reduced.mk,build/pktbuf_drop_reduced,$(REDUCED_CORES),\
+  pktbuf_drop_reduced,$(PKTBUF_DROP_RTL) $(PKTBUF_DROP_DIR)/params_reduced.txt,$(PKTBUF_SDC),$(PKTBUF_DIR)/flow/pins.tcl $(PKTBUF_DIR)/flow/macros.tcl,))
+
+# frozen: the drop's own folder and every start 5 file that it uses
+PKTBUF_DROP_FROZEN = $(PKTBUF_DROP_DIR) $(filter $(PKTBUF_DIR)/%,$(PKTBUF_DROP_RTL)) $(PKTBUF_DIR)/sdc \
+  $(PKTBUF_DIR)/flow/pins.tcl $(PKTBUF_DIR)/flow/macros.tcl flow
+
+.PHONY: pktbuf-drop-freeze
+pktbuf-drop-freeze:
+	$(PYTHON) $(LULUA_FLOW)/freeze.py write runs/pktbuf-drop-freeze.sha256 $(PKTBUF_DROP_FROZEN)
+
 SIGNOFF_ONLY ?= timing,routing
 
 # figures of a finished database: sign-off timing and routing, chains, scan
