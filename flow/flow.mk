@@ -376,3 +376,37 @@ pktbuf_SIGNOFF_DIR = build/signoff-
 pktbuf_FUNC_SDC = $(PKTBUF_DIR)/sdc/pktbuf_func.sdc
 pktbuf_SHIFT_SDC = $(PKTBUF_DIR)/sdc/pktbuf_shift.sdc
 $(eval $(call block_runs,pktbuf))
+
+# The drop's tool branch starts from the order of the packet buffer's own
+# full-size run: the route stage's SCANDEF, and the netlist at the stitching
+# point that it was stitched from.
+pktbuf_drop_NICKNAME = pktbuf_drop
+pktbuf_drop_SCAN_CONFIG = $(PKTBUF_DROP_DIR)/scan.toml
+pktbuf_drop_SIGNOFF = signoff/pktbuf-drop.toml
+pktbuf_drop_SIGNOFF_FILES = $(wildcard signoff/pktbuf-drop*.toml)
+pktbuf_drop_SIGNOFF_DIR = build/signoff-drop-
+pktbuf_drop_FUNC_SDC = $(PKTBUF_DIR)/sdc/pktbuf_func.sdc
+pktbuf_drop_SHIFT_SDC = $(PKTBUF_DIR)/sdc/pktbuf_shift.sdc
+PKTBUF_EARLIER_SCANDEF = $(pktbuf_RESULTS)/tool/route_stage/scan.def
+PKTBUF_EARLIER_NETLIST = $(pktbuf_BUILD)/start.v
+pktbuf_drop_PLACE_ARGS = --scandef $(PKTBUF_EARLIER_SCANDEF) --earlier-netlist $(PKTBUF_EARLIER_NETLIST)
+pktbuf_drop_PLACE_INPUTS = $(PKTBUF_EARLIER_SCANDEF) $(PKTBUF_EARLIER_NETLIST)
+pktbuf_drop_TOOL_NEEDS = pktbuf-earlier
+$(eval $(call block_runs,pktbuf_drop))
+
+.PHONY: pktbuf-earlier pktbuf-drop-all
+# A drop run started beside pktbuf-all waits for its route stage, at most
+# EARLIER_WAIT minutes.
+EARLIER_WAIT ?= 240
+pktbuf-earlier:
+	@for minute in $$(seq 0 $(EARLIER_WAIT)); do \
+	  [ -f $(pktbuf_STAMPS)/tool-route-stage.json ] && [ -f $(PKTBUF_EARLIER_SCANDEF) ] && exit 0; \
+	  [ $$minute -eq 0 ] && echo "pktbuf-earlier: waiting for $(PKTBUF_EARLIER_SCANDEF) (make pktbuf-all)"; \
+	  [ $$minute -lt $(EARLIER_WAIT) ] && sleep 60; \
+	done; echo "pktbuf-earlier: $(PKTBUF_EARLIER_SCANDEF) is missing; run make pktbuf-all first"; exit 1
+	$(STAGE) --stamp $(pktbuf_STAMPS)/start-netlist.json --input $(pktbuf_STAMPS)/start-gp_skip_io.json \
+	  --output $(PKTBUF_EARLIER_NETLIST) \
+	  -- sh -c 'echo "read_db $(pktbuf_START); write_verilog $(PKTBUF_EARLIER_NETLIST)" > $(pktbuf_BUILD)/start_netlist.tcl && \
+	     openroad -no_init -no_splash -exit $(pktbuf_BUILD)/start_netlist.tcl > $(pktbuf_BUILD)/start_netlist.log'
+
+pktbuf-drop-all: pktbuf_drop-all
