@@ -37,6 +37,8 @@ class Config:
     detour_weight: float = 1.0
     neighbours: int = 10
     seed: int = 1
+    keep_link_multiple: float = 3.0
+    keep_wire_fraction: float = 0.05
     shift_hold_uncertainty_ps: float | None = None
     hold_target_ps: float | None = None
     setup_margin_ps: float | None = None
@@ -63,6 +65,15 @@ class Config:
         if not files:
             raise InputError(self.path, f"{key} names no file")
         return files
+
+    def patterns(self):
+        """(key, pattern) of every setting that names instances."""
+        for pattern in self.synchronizer:
+            yield "rules.synchronizer", pattern
+        for pattern in self.dont_touch:
+            yield "rules.dont_touch", pattern
+        for rule in self.exclude:
+            yield "rules.exclude", rule.pattern
 
     def exclusion(self, instance):
         for rule in self.exclude:
@@ -92,6 +103,8 @@ _KEYS = {
     "place.detour_weight": ("detour_weight", float, False),
     "place.neighbours": ("neighbours", int, False),
     "place.seed": ("seed", int, False),
+    "place.keep_link_multiple": ("keep_link_multiple", float, False),
+    "place.keep_wire_fraction": ("keep_wire_fraction", float, False),
     "margins.shift_hold_uncertainty_ps": ("shift_hold_uncertainty_ps", float, False),
     "margins.hold_target_ps": ("hold_target_ps", float, False),
     "margins.setup_margin_ps": ("setup_margin_ps", float, False),
@@ -204,6 +217,10 @@ def load(path):
         raise InputError(path, "place.neighbours must be at least 1")
     if config.detour_weight < 0:
         raise InputError(path, "place.detour_weight must not be negative")
+    if config.keep_link_multiple <= 0:
+        raise InputError(path, "place.keep_link_multiple must be above 0")
+    if config.keep_wire_fraction < 0:
+        raise InputError(path, "place.keep_wire_fraction must not be negative")
     if config.shift_hold_uncertainty_ps is not None and not 0 <= config.shift_hold_uncertainty_ps <= 10:
         raise InputError(path, "margins.shift_hold_uncertainty_ps must be between 0 and 10")
     if not 0 < config.added_area_fraction <= 1:

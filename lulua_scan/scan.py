@@ -1,7 +1,7 @@
 import itertools
 from dataclasses import dataclass, field
 
-from .config import matches_any
+from .config import matches_any, pattern_regex
 from .errors import InputError
 from .netlist import PORT
 
@@ -231,9 +231,26 @@ def _flip(edge):
     return "fall" if edge == "rise" else "rise"
 
 
-def find_scan_design(netlist, library, config):
+def check_patterns(netlist, config):
+    """Every instance pattern of the configuration must match an instance,
+    because a pattern left behind by a rename would silently turn
+    synchronizer stages into free elements."""
+    names = list(netlist.instances)
+    for key, pattern in config.patterns():
+        regex = pattern_regex(pattern)
+        if not any(regex.fullmatch(name) for name in names):
+            raise InputError(f"{key} pattern {pattern}", "configuration pattern matches no instance")
+
+
+def find_scan_design(netlist, library, config, earlier=False):
+    """The scan elements, clock groups and segments of a netlist. An earlier
+    netlist of a drop takes none of the configuration's instance patterns,
+    which name the new netlist's instances, and a sequential instance there
+    that cannot shift is simply no element."""
     ensure_connected(netlist, library)
-    dont_touch = dont_touch_set(netlist, config)
+    if not earlier:
+        check_patterns(netlist, config)
+    dont_touch = set() if earlier else dont_touch_set(netlist, config)
     elements = {}
     excluded = []
     roots = {}
@@ -247,23 +264,29 @@ def find_scan_design(netlist, library, config):
             continue
         if cell.kind not in ("flop", "sequential"):
             continue
-        rule = config.exclusion(name)
+        rule = None if earlier else config.exclusion(name)
         scan = cell.flop.scan if cell.flop else None
         if rule is not None:
             excluded.append(Excluded(name, instance.master, rule.reason))
             continue
         if scan is None:
+            if earlier:
+                continue
             reason = "an asynchronous set or clear" if cell.flop and cell.flop.has_async else "no scan form"
             raise InputError(name, f"sequential instance with {reason} is not excluded by rules.exclude")
 
         clock_net = instance.pins.get(cell.flop.clock_pin)
         if clock_net is None:
+            if earlier:
+                continue
             raise InputError(name, "clock pin is not connected, so it cannot be traced to a clock root")
         trace = trace_clock(netlist, library, clock_net)
         if trace.root_net not in roots:
             roots[trace.root_net] = classify_root(netlist, library, trace, config.scan_clock, config.test_mode)
         root = roots[trace.root_net]
         if root.kind == "other":
+            if earlier:
+                continue
             raise InputError(name, f"clock root {trace.root_net} is neither a clock mux nor the scan clock port")
         effective = cell.flop.edge if trace.inversions % 2 == 0 else _flip(cell.flop.edge)
         elements[name] = ScanElement(
@@ -272,7 +295,7 @@ def find_scan_design(netlist, library, config):
             output_pin=scan.output_pin, polarity=scan.polarity, edge=cell.flop.edge,
             effective_edge=effective, group="", root_net=trace.root_net, leaf_net=clock_net,
             leaf_polarity=trace.inversions % 2, dont_touch=name in dont_touch,
-            synchronizer=matches_any(config.synchronizer, name), location=instance.center(),
+            synchronizer=not earlier and matches_any(config.synchronizer, name), location=instance.center(),
         )
 
     groups = _name_groups(elements, roots)
@@ -300,7 +323,7 @@ def _name_groups(elements, roots):
     return groups
 
 
-def _data_loads(netlist, library, net_name, depth=4):
+def data_loads(netlist, library, net_name, depth=4):
     """(instance, pin) loads of a net, looking through buffers and inverters,
     because a QN-only kit puts an inverter between two stages."""
     loads = []
@@ -312,7 +335,7 @@ def _data_loads(netlist, library, net_name, depth=4):
         if depth > 0 and cell is not None and cell.kind in ("buffer", "inverter") and pin == cell.input_pin:
             output = netlist.instances[instance].pins.get(cell.output_pin)
             if output is not None:
-                loads.extend(_data_loads(netlist, library, output, depth - 1))
+                loads.extend(data_loads(netlist, library, output, depth - 1))
     return loads
 
 
@@ -327,7 +350,7 @@ def find_segments(netlist, library, elements):
         output_net = netlist.instances[name].pins.get(element.output_pin)
         if output_net is None:
             continue
-        for instance, pin in _data_loads(netlist, library, output_net):
+        for instance, pin in data_loads(netlist, library, output_net):
             if instance in stages and instance != name and pin == elements[instance].data_pin:
                 if name in following or instance in preceding:
                     raise InputError(name, "synchronizer stages do not form a single chain")
