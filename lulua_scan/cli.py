@@ -27,6 +27,7 @@ def build_parser():
 
     place = commands.add_parser("place", help="assign, order and stitch the scan chains")
     _stage_arguments(place, scandef_required=False)
+    place.add_argument("--earlier-netlist", help="the netlist that the --scandef order was stitched from")
 
     cts = commands.add_parser("cts", help="reorder against clock arrival and relatch")
     _stage_arguments(cts, scandef_required=True)

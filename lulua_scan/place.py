@@ -7,6 +7,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from . import changes as change_model
+from . import drop as drop_model
 from . import report as report_writer
 from . import scandef as scandef_model
 from .config import load as load_config
@@ -323,6 +324,7 @@ class PlaceResult:
     changes: object
     scandef: object
     timings: dict
+    drop: dict | None = None
 
 
 # ordering
@@ -753,10 +755,9 @@ def _closest_pair(sources, sinks, avoid_source):
 
 # earlier order
 
-def earlier_chains(scandef, design, netlist, config):
+def earlier_chains(scandef, design, config, netlist_name="netlist"):
     """The chains of an earlier SCANDEF, checked against the configured ports
-    and the scan elements. Instances that no longer exist are left to the
-    caller, because a netlist drop renames some of them."""
+    and against the scan elements of the netlist that it was stitched from."""
     chains = {}
     seen = set()
     for name, pieces in scandef.chains().items():
@@ -773,90 +774,30 @@ def earlier_chains(scandef, design, netlist, config):
                 if entry.instance in seen:
                     raise InputError(entry.instance, "SCANDEF lists the element twice")
                 seen.add(entry.instance)
-                if entry.instance in netlist.instances and entry.instance not in design.elements:
-                    raise InputError(entry.instance, "SCANDEF element is not a scan element of the netlist")
+                if entry.instance not in design.elements:
+                    raise InputError(entry.instance, f"SCANDEF element is not a scan element of the {netlist_name}")
         chains[index] = pieces
     return chains
 
 
-def build_units(design, points, earlier_pieces, earlier_chain):
-    """Units of every group. With an earlier order, each stretch of it whose
-    links join matched elements of one group becomes one kept unit."""
-    elements = design.elements
-    atoms = {}
-    atom_parts = {}
-    for segment in design.segments:
-        key = ("segment", segment.index)
-        atom_parts[key] = Part(list(segment.stages), segment.index, False)
-        for stage in segment.stages:
-            atoms[stage] = key
-    for name in sorted(elements):
-        if name not in atoms:
-            atoms[name] = ("element", name)
-            atom_parts[atoms[name]] = Part([name])
-
-    composites = []
-    used = set()
-
-    def close(current):
-        if len(current) > 1:
-            composites.append(list(current))
-        current.clear()
-
-    for index in sorted(earlier_pieces or {}):
-        current = []
-        previous = None
-        for piece in earlier_pieces[index]:
-            for entry in piece.entries:
-                instance = entry.instance
-                if instance not in elements:
-                    close(current)
-                    previous = None
-                    continue
-                earlier_chain[instance] = index
-                key = atoms[instance]
-                if previous is not None and atoms[previous[0]] == key:
-                    previous = (instance, piece.partition)
-                    continue
-                part = atom_parts[key]
-                linked = (
-                    previous is not None and current
-                    and previous[1] == piece.partition
-                    and elements[previous[0]].group == elements[instance].group
-                    and atom_parts[atoms[previous[0]]].members[-1] == previous[0]
-                    and part.members[0] == instance
-                    and key not in used
-                )
-                if not linked:
-                    close(current)
-                if key in used or part.members[0] != instance:
-                    previous = None
-                    continue
-                current.append(key)
-                used.add(key)
-                previous = (instance, piece.partition)
-        close(current)
-
+def build_units(design, points, pieces=()):
+    """Units of every group: each synchronizer segment, each piece kept
+    from an earlier order, and every other element on its own."""
     units_by_group = {name: [] for name in design.groups}
-    for keys in composites:
-        parts = []
-        for key in keys:
-            part = atom_parts[key]
-            if part.segment is None and parts and parts[-1].segment is None:
-                parts[-1].members.extend(part.members)
-            elif part.segment is None:
-                parts.append(Part(list(part.members), None, True))
-            else:
-                parts.append(part)
-        group = elements[parts[0].members[0]].group
-        units_by_group[group].append(Unit(parts, group, points))
-    in_composite = {key for keys in composites for key in keys}
-    for key in sorted(atom_parts, key=lambda item: atom_parts[item].members[0]):
-        if key in in_composite:
-            continue
-        part = atom_parts[key]
-        group = elements[part.members[0]].group
-        units_by_group[group].append(Unit([part], group, points))
+    placed = set()
+    for segment in design.segments:
+        units_by_group[segment.group].append(Unit([Part(list(segment.stages), segment.index)], segment.group, points))
+        placed.update(segment.stages)
+    for members in pieces:
+        group = design.elements[members[0]].group
+        units_by_group[group].append(Unit([Part(list(members), None, True)], group, points))
+        placed.update(members)
+    for name in sorted(design.elements):
+        if name not in placed:
+            group = design.elements[name].group
+            units_by_group[group].append(Unit([Part([name])], group, points))
+    for units in units_by_group.values():
+        units.sort(key=lambda unit: unit.members[0])
     return units_by_group
 
 
@@ -965,26 +906,10 @@ def _traces_to_port(netlist, library, net_name, port):
     return False
 
 
-def place(netlist, library, config, earlier=None, clock=time.perf_counter):
-    timings = {}
-    started = clock()
-    netlist.connect_terminals(library)
-    _check_inputs(netlist, library, config)
-    design = find_scan_design(netlist, library, config)
-    elements = design.elements
-    if not elements:
-        raise InputError(config.top, "design has no scan elements")
-    timings["scan_elements_s"] = clock() - started
-
-    geometry = Geometry(netlist.blockages, config.detour_weight)
-    rng = random.Random(config.seed)
-
-    points = {name: _pin_point(netlist, name) for name in elements}
-    earlier_chain = {}
-    earlier_pieces = earlier_chains(earlier, design, netlist, config) if earlier is not None else None
-    units_by_group = build_units(design, points, earlier_pieces, earlier_chain)
-
-    # group order and cut
+def order_chains(netlist, config, design, geometry, units_by_group, earlier_chain, rng):
+    """Cut the group sequence into chains, split each group among its chains,
+    give the chains their ports and order every sub-path. earlier_chain maps
+    an element to the port of the earlier chain that held it."""
     group_order = design.group_order()
     group_sizes = [sum(unit.bits for unit in units_by_group[name]) for name in group_order]
     chain_count = len(config.scan_in)
@@ -1005,7 +930,6 @@ def place(netlist, library, config, earlier=None, clock=time.perf_counter):
             regions[chain][group] = units
             if units:
                 previous_centroid[chain] = _centroid(units)
-    timings["partition_s"] = clock() - started
 
     # chains to port pairs
     # a chain that holds most of an earlier chain's elements keeps its ports
@@ -1065,9 +989,153 @@ def place(netlist, library, config, earlier=None, clock=time.perf_counter):
         for subpath in chain.subpaths:
             for unit in subpath.units:
                 chain.elements.extend(unit.members)
+    return chains
+
+
+def order_wire(netlist, chains, points, geometry):
+    """Estimated scan wire of an order, from each scan-in port through its
+    elements to the scan-out port."""
+    total = 0.0
+    for chain in chains:
+        stops = [_port_point(netlist, chain.scan_in)] + [points[name] for name in chain.elements]
+        stops.append(_port_point(netlist, chain.scan_out))
+        total += sum(geometry.cost(first, second) for first, second in zip(stops, stops[1:]))
+    return total
+
+
+class DropPlan:
+    """What the place stage keeps of an earlier order: the matching, the
+    earlier links with the reason for each one not kept, and the pieces."""
+
+    def __init__(self, netlist, library, config, design, earlier, earlier_netlist):
+        new = drop_model.Side(netlist, library, design, config)
+        if earlier_netlist is None:
+            side = new
+            netlist_name = "netlist"
+        else:
+            side = drop_model.Side(earlier_netlist, library,
+                                   find_scan_design(earlier_netlist, library, config, earlier=True), config)
+            netlist_name = "earlier netlist"
+        self.chains = earlier_chains(earlier, side.design, config, netlist_name)
+        self.matching = drop_model.match(new, side)
+        drop_model.check_synchronizers(drop_model.earlier_segments(self.chains, side), self.matching, new)
+        self.links = drop_model.earlier_links(self.chains, self.matching, new)
+        self.eligible = sum(1 for link in self.links if link.reason is None)
+        self.design = design
+        self.pieces = []
+
+        # the port of the earlier chain that held each matched element
+        port_of = {entry.instance: index for index, pieces in self.chains.items()
+                   for piece in pieces for entry in piece.entries}
+        self.earlier_chain = {name: port_of[earlier_name] for name, earlier_name in self.matching.elements.items()
+                              if earlier_name in port_of}
+
+    def cut(self, netlist, config, fresh, points, geometry):
+        """Cut the eligible links against the fresh order."""
+        elements = self.design.elements
+        self.fresh_cost = {}
+        group_costs = {}
+        for chain in fresh:
+            previous = None
+            for name in chain.elements:
+                point = points[previous] if previous is not None else _port_point(netlist, chain.scan_in)
+                self.fresh_cost[name] = geometry.cost(point, points[name])
+                if previous is not None and elements[previous].group == elements[name].group:
+                    group_costs.setdefault(elements[name].group, []).append(self.fresh_cost[name])
+                previous = name
+        medians = {group: drop_model.median(costs) for group, costs in group_costs.items()}
+        self.fresh_wire = order_wire(netlist, fresh, points, geometry)
+        self.pieces = drop_model.cut_links(
+            self.links, lambda first, second: geometry.cost(points[first], points[second]), self.fresh_cost,
+            medians, lambda name: elements[name].group, config.keep_link_multiple, config.keep_wire_fraction)
+
+    def settle(self, netlist, chains, points, geometry):
+        """Links of the pieces that the split among chains cut, and the
+        report of the drop."""
+        kept = []
+        pairs = set()
+        for chain in chains:
+            for subpath in chain.subpaths:
+                for unit in subpath.units:
+                    for part in unit.parts:
+                        if part.kept and len(part.members) > 1:
+                            kept.append(part.members)
+                            pairs.update(zip(part.members, part.members[1:]))
+        for link in self.links:
+            if link.reason is None and (link.new_source, link.new_sink) not in pairs:
+                link.reason = drop_model.BALANCE
+
+        elements = self.design.elements
+        kept_wire = {}
+        fresh_wire = {}
+        for members in kept:
+            group = elements[members[0]].group
+            own = sum(geometry.cost(points[first], points[second]) for first, second in zip(members, members[1:]))
+            kept_wire[group] = kept_wire.get(group, 0.0) + own
+            fresh_wire[group] = fresh_wire.get(group, 0.0) + sum(self.fresh_cost[name] for name in members[1:])
+
+        matching = self.matching
+        matched = set(matching.elements.values())
+        listed = [entry.instance for pieces in self.chains.values() for piece in pieces for entry in piece.entries]
+        new_elements = sorted(name for name in elements if name not in matching.elements)
+        return {
+            "matched_by_name": matching.by_name,
+            "matched_by_connection": matching.by_connection,
+            "connection_rounds": list(matching.rounds),
+            "macros_matched_by_name": matching.macros_by_name,
+            "macros_matched_by_connection": matching.macros_by_connection,
+            "renamed": sorted([earlier, name] for name, earlier in matching.elements.items() if name != earlier),
+            "new_elements": {"count": len(new_elements), "names": new_elements},
+            "earlier_unmatched": sorted(name for name in listed if name not in matched),
+            "earlier_links": len(self.links),
+            "eligible_links": self.eligible,
+            "kept_links": sum(1 for link in self.links if link.reason is None),
+            "cuts": [{"source": link.source, "sink": link.sink, "reason": link.reason}
+                     for link in self.links if link.reason is not None],
+            "pieces": {"count": len(kept), "bits": sorted((len(members) for members in kept), reverse=True)},
+            "kept_wire_um": {"by_group": {group: round(value, 3) for group, value in sorted(kept_wire.items())},
+                             "all": round(sum(kept_wire.values()), 3),
+                             "order": round(order_wire(netlist, chains, points, geometry), 3)},
+            "fresh_wire_um": {"by_group": {group: round(value, 3) for group, value in sorted(fresh_wire.items())},
+                              "all": round(sum(fresh_wire.values()), 3),
+                              "order": round(self.fresh_wire, 3)},
+        }
+
+
+def place(netlist, library, config, earlier=None, earlier_netlist=None, clock=time.perf_counter):
+    """Stitch the scan chains. earlier is an earlier SCANDEF whose order is
+    kept where it still holds, and earlier_netlist the netlist that it was
+    stitched from, when that is not this one."""
+    timings = {}
+    started = clock()
+    netlist.connect_terminals(library)
+    _check_inputs(netlist, library, config)
+    design = find_scan_design(netlist, library, config)
+    elements = design.elements
+    if not elements:
+        raise InputError(config.top, "design has no scan elements")
+    timings["scan_elements_s"] = clock() - started
+
+    geometry = Geometry(netlist.blockages, config.detour_weight)
+    points = {name: _pin_point(netlist, name) for name in elements}
+
+    # the earlier order: matching, then the fresh order that its links are judged by
+    plan = None
+    if earlier is not None:
+        plan = DropPlan(netlist, library, config, design, earlier, earlier_netlist)
+        timings["matching_s"] = clock() - started
+        fresh = order_chains(netlist, config, design, geometry, build_units(design, points), {},
+                             random.Random(config.seed))
+        plan.cut(netlist, config, fresh, points, geometry)
+        timings["fresh_order_s"] = clock() - started
+
+    units_by_group = build_units(design, points, plan.pieces if plan else ())
+    chains = order_chains(netlist, config, design, geometry, units_by_group, plan.earlier_chain if plan else {},
+                          random.Random(config.seed))
     timings["ordering_s"] = clock() - started
 
     result = _stitch(netlist, library, config, design, chains, geometry)
+    result.drop = plan.settle(netlist, chains, points, geometry) if plan else None
     result.timings = timings
     return result
 
@@ -1452,10 +1520,17 @@ def run(args):
         inputs.extend(libraries[corner].sources)
 
     earlier = None
+    earlier_netlist = None
+    if args.earlier_netlist and not args.scandef:
+        raise InputError(args.earlier_netlist, "--earlier-netlist is given without the --scandef stitched from it")
     if args.scandef:
         earlier = scandef_model.read(args.scandef)
         inputs.append(args.scandef)
-    result = place(netlist, library, config, earlier)
+    if args.earlier_netlist:
+        from .verilog import read_verilog
+        earlier_netlist = read_verilog([args.earlier_netlist], library, netlist.top)
+        inputs.append(args.earlier_netlist)
+    result = place(netlist, library, config, earlier, earlier_netlist)
 
     changes_path = out / "changes.tcl"
     change_model.write_tcl(result.changes, changes_path, netlist)

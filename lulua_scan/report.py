@@ -61,7 +61,7 @@ def place_report(config, netlist, library, result, inputs, runtime):
     excluded = [{"name": item.name, "master": item.master, "reason": item.reason}
                 for item in result.design.excluded]
     counts = result.changes.counts()
-    return {
+    report = {
         "stage": "place",
         "top": config.top,
         "runtime_s": round(runtime, 3),
@@ -76,6 +76,45 @@ def place_report(config, netlist, library, result, inputs, runtime):
             "added_area_um2": round(result.changes.added_area(library), 5),
         },
     }
+    if result.drop is not None:
+        report["drop"] = result.drop
+    return report
+
+
+def _drop_lines(drop):
+    lines = ["Netlist drop"]
+    rounds = ", ".join(str(count) for count in drop["connection_rounds"]) or "none"
+    lines.append(f"  elements matched by name {drop['matched_by_name']}, by connection {drop['matched_by_connection']}"
+                 f" (rounds: {rounds})")
+    lines.append(f"  macros matched by name {drop['macros_matched_by_name']},"
+                 f" by connection {drop['macros_matched_by_connection']}")
+    lines.append(f"  new elements {drop['new_elements']['count']}")
+    for name in drop["new_elements"]["names"]:
+        lines.append(f"    {name}")
+    lines.append(f"  earlier elements matched to nothing {len(drop['earlier_unmatched'])}")
+    for name in drop["earlier_unmatched"]:
+        lines.append(f"    {name}")
+    lines.append(f"  renamed (earlier -> new) {len(drop['renamed'])}")
+    for earlier, name in drop["renamed"]:
+        lines.append(f"    {earlier} -> {name}")
+    lines.append(f"  earlier links {drop['earlier_links']}, eligible {drop['eligible_links']},"
+                 f" kept {drop['kept_links']}")
+    pieces = drop["pieces"]
+    lines.append(f"  ordered pieces kept {pieces['count']}, {sum(pieces['bits'])} bits")
+    kept, fresh = drop["kept_wire_um"], drop["fresh_wire_um"]
+    lines.append(f"  {'group':<20} {'kept wire um':>14} {'fresh wire um':>14}")
+    for group in sorted(set(kept["by_group"]) | set(fresh["by_group"])):
+        lines.append(f"  {group:<20} {kept['by_group'].get(group, 0.0):>14.1f} {fresh['by_group'].get(group, 0.0):>14.1f}")
+    lines.append(f"  {'all':<20} {kept['all']:>14.1f} {fresh['all']:>14.1f}")
+    lines.append(f"  estimated scan wire of the final order {kept['order']:.1f} um, of the fresh order {fresh['order']:.1f} um")
+    reasons = {}
+    for cut in drop["cuts"]:
+        reasons[cut["reason"]] = reasons.get(cut["reason"], 0) + 1
+    lines.append("  cuts: " + (", ".join(f"{count} {reason}" for reason, count in sorted(reasons.items())) or "none"))
+    for cut in drop["cuts"]:
+        lines.append(f"    {cut['source']} -> {cut['sink']}: {cut['reason']}")
+    lines.append("")
+    return lines
 
 
 def format_text(report):
@@ -123,6 +162,9 @@ def format_text(report):
     for item in report["excluded"]:
         lines.append(f"  {item['name']} ({item['master']}): {item['reason']}")
     lines.append("")
+
+    if report.get("drop") is not None:
+        lines.extend(_drop_lines(report["drop"]))
 
     lines.append("Changes")
     for kind, count in report["changes"]["counts"].items():
