@@ -208,30 +208,28 @@ class Matching:
     macros_by_connection: int = 0
     rounds: list = field(default_factory=list)
 
-    def earlier_of(self, name):
-        return self.elements.get(name)
-
 
 def match(new, earlier):
     """Match the elements and macros of the new side to those of the earlier
     one, first by name and then in rounds by their connections."""
     elements = {name: name for name in new.design.elements if name in earlier.design.elements}
-    macros = {name: name for name in new.macros if earlier.macros.get(name) == new.macros[name]}
+    macros = {name: name for name in new.macros if name in earlier.macros}
     result = Matching(elements, macros, len(elements), 0, len(macros), 0)
     while True:
         found = _connection_round(new, earlier, elements, macros)
         if not found:
             break
-        count = 0
+        counts = {"elements": 0, "macros": 0}
         for kind, new_name, earlier_name in found:
             if kind == "element":
                 elements[new_name] = earlier_name
-                count += 1
+                counts["elements"] += 1
             else:
                 macros[new_name] = earlier_name
-                result.macros_by_connection += 1
-        result.by_connection += count
-        result.rounds.append(count)
+                counts["macros"] += 1
+        result.by_connection += counts["elements"]
+        result.macros_by_connection += counts["macros"]
+        result.rounds.append(counts)
     return result
 
 

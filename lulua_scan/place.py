@@ -1081,7 +1081,7 @@ class DropPlan:
         return {
             "matched_by_name": matching.by_name,
             "matched_by_connection": matching.by_connection,
-            "connection_rounds": list(matching.rounds),
+            "connection_rounds": [dict(counts) for counts in matching.rounds],
             "macros_matched_by_name": matching.macros_by_name,
             "macros_matched_by_connection": matching.macros_by_connection,
             "renamed": sorted([earlier, name] for name, earlier in matching.elements.items() if name != earlier),

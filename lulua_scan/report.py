@@ -83,7 +83,8 @@ def place_report(config, netlist, library, result, inputs, runtime):
 
 def _drop_lines(drop):
     lines = ["Netlist drop"]
-    rounds = ", ".join(str(count) for count in drop["connection_rounds"]) or "none"
+    rounds = ", ".join(f"{counts['elements']} and {counts['macros']} macros"
+                       for counts in drop["connection_rounds"]) or "none"
     lines.append(f"  elements matched by name {drop['matched_by_name']}, by connection {drop['matched_by_connection']}"
                  f" (rounds: {rounds})")
     lines.append(f"  macros matched by name {drop['macros_matched_by_name']},"
