@@ -1067,14 +1067,18 @@ stitching point from which the earlier chains were stitched, before any
 scan connection was made. The earlier netlist is read with the same Liberty
 and configuration as the new one, and its scan elements and clock groups are
 found by the same rules, without the configuration's patterns having to
-match in it. The earlier SCANDEF is checked against the earlier netlist: an
-element that is not a scan element of the earlier netlist, an element listed
-twice, or a chain that does not start and stop on the configured ports is
-bad input. Earlier elements whose names the new netlist lacks are listed in
-the report, not rejected. Without ``--earlier-netlist`` the new netlist
-serves as the earlier one, so every SCANDEF element must then be a scan
-element of it, as for a stage that is run again on the same netlist.
-``--earlier-netlist`` without ``--scandef`` is bad input.
+match in it. The patterns are not applied there at all, because they name
+the new netlist's instances: every instance of the earlier netlist whose
+master has a scan form and whose clock pin traces to a clock root is an
+earlier element, and any other sequential instance is none. The earlier
+SCANDEF is checked against the earlier netlist: an element that is not a
+scan element of the earlier netlist, an element listed twice, or a chain
+that does not start and stop on the configured ports is bad input. Earlier
+elements whose names the new netlist lacks are listed in the report, not
+rejected. Without ``--earlier-netlist`` the new netlist serves as the
+earlier one, so every SCANDEF element must then be a scan element of it, as
+for a stage that is run again on the same netlist. ``--earlier-netlist``
+without ``--scandef`` is bad input.
 
 Matching
 ~~~~~~~~
@@ -1114,9 +1118,13 @@ earlier one, and the other way round.
    no other member of the class on either side has that tuple. The rest of
    the class stays unmatched in this round.
 4. Macros are matched as elements are, by name and then by connection,
-   but are never chain members. Steps 2 to 4 are repeated, with the sets
-   written again from the matches so far, until a round matches nothing,
-   so that a renamed unit is matched from its boundary inward.
+   but are never chain members. A macro's fan-in set is traced from all its
+   input pins but the clock, and its fan-out set from all its outputs. Two
+   macros are candidates when they have the same master and equal sets, in
+   place of the clock group and function of an element. Steps 2 to 4 are
+   repeated, with the sets written again from the matches so far, until a
+   round matches nothing, so that a renamed unit is matched from its
+   boundary inward.
 
 An element left unmatched is a new element and is ordered as any other.
 
@@ -1140,7 +1148,11 @@ in this order:
    order's links``).
 2. The remaining links join elements into pieces. The fresh wire of a
    piece ``e1 … ek`` is the sum of the fresh order's link costs into
-   ``e2 … ek``, and its kept wire the sum of the costs of its own links. A
+   ``e2 … ek``, and its kept wire the sum of the costs of its own links. The
+   fresh order's link into an element runs from the element before it in
+   its chain, across a latch where there is one, or from the scan-in port
+   for the chain's first element. The median of rule 1 is taken over the
+   fresh order's links between two elements of the group. A
    piece whose kept wire is more than ``1 + place.keep_wire_fraction``
    times its fresh wire is cut at its costliest link (the first on a tie),
    and both parts are judged again (``more wire than the fresh order``).
@@ -1178,7 +1190,9 @@ constant). A new element matched to a stage of such a segment that is not a
 synchronizer stage of the new netlist, while it still drives the next
 matched stage's data pin as a stage does, stops the stage (``matched to an
 earlier synchronizer stage but is not one``): the configuration then misses
-a renamed synchronizer. An element matched so whose chain to the next stage
+a renamed synchronizer. The last stage has no next one, so it is judged by
+the stage before it and stops the stage when that stage's output still
+drives its data pin. An element matched so whose chain to the next stage
 is gone is not an error, and its links are simply not kept.
 
 Report
@@ -1192,7 +1206,15 @@ The place report on a drop adds the key ``drop``:
    * - Key
      - Content
    * - ``matched_by_name``, ``matched_by_connection``
-     - counts of new elements matched each way, and the connection rounds
+     - counts of new elements matched each way
+   * - ``connection_rounds``
+     - for each connection round, the elements and macros that it matched
+       (``elements``, ``macros``)
+   * - ``macros_matched_by_name``, ``macros_matched_by_connection``
+     - counts of macros matched each way
+   * - ``renamed``
+     - every pair of an earlier name and the new name matched to it by
+       connection
    * - ``new_elements``
      - count and names of the new elements left unmatched
    * - ``earlier_unmatched``
@@ -1202,12 +1224,15 @@ The place report on a drop adds the key ``drop``:
        of those kept in the final order
    * - ``cuts``
      - every earlier link not kept: its two earlier elements and the reason
+       (``source``, ``sink``, ``reason``)
    * - ``pieces``
-     - count of ORDERED pieces kept and their bits
+     - count of ORDERED pieces kept and their bits (``count``, ``bits``)
    * - ``kept_wire_um``, ``fresh_wire_um``
      - the kept pieces' wire and the fresh order's wire over the same
-       elements, by group and in all, and the total estimated scan wire of
-       the fresh order and of the final one
+       elements, by group and in all (``by_group``, ``all``), and under
+       ``order`` the total estimated scan wire of the final order and of
+       the fresh one, each summed from the scan-in ports through the
+       elements to the scan-out ports
 
 Changes from the plan
 ---------------------
