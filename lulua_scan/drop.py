@@ -185,7 +185,7 @@ def ff_function(library, master):
     function = parse_function(flop.next_state)
     order = [scan.enable_pin, scan.scan_in_pin, scan.data_pin]
     order += sorted(name for name in function.variables if name not in order)
-    shape = [flop.edge, len(order), function.table(order)]
+    shape = [flop.edge, function.table(order)]
     group = library.group(master)
     ff = (group.first("ff") or group.first("ff_bank")) if group is not None else None
     for attribute in ("clear", "preset"):

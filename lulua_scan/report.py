@@ -83,7 +83,7 @@ def place_report(config, netlist, library, result, inputs, runtime):
 
 def _drop_lines(drop):
     lines = ["Netlist drop"]
-    rounds = ", ".join(f"{counts['elements']} and {counts['macros']} macros"
+    rounds = ", ".join(str(counts["elements"]) + (f" and {counts['macros']} macros" if counts["macros"] else "")
                        for counts in drop["connection_rounds"]) or "none"
     lines.append(f"  elements matched by name {drop['matched_by_name']}, by connection {drop['matched_by_connection']}"
                  f" (rounds: {rounds})")
@@ -105,9 +105,11 @@ def _drop_lines(drop):
     kept, fresh = drop["kept_wire_um"], drop["fresh_wire_um"]
     lines.append(f"  {'group':<20} {'kept wire um':>14} {'fresh wire um':>14}")
     for group in sorted(set(kept["by_group"]) | set(fresh["by_group"])):
-        lines.append(f"  {group:<20} {kept['by_group'].get(group, 0.0):>14.1f} {fresh['by_group'].get(group, 0.0):>14.1f}")
+        kept_group, fresh_group = kept["by_group"].get(group, 0.0), fresh["by_group"].get(group, 0.0)
+        lines.append(f"  {group:<20} {kept_group:>14.1f} {fresh_group:>14.1f}")
     lines.append(f"  {'all':<20} {kept['all']:>14.1f} {fresh['all']:>14.1f}")
-    lines.append(f"  estimated scan wire of the final order {kept['order']:.1f} um, of the fresh order {fresh['order']:.1f} um")
+    lines.append(f"  estimated scan wire of the final order {kept['order']:.1f} um,"
+                 f" of the fresh order {fresh['order']:.1f} um")
     reasons = {}
     for cut in drop["cuts"]:
         reasons[cut["reason"]] = reasons.get(cut["reason"], 0) + 1

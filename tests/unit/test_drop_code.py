@@ -228,7 +228,8 @@ def test_ties_are_broken_on_the_whole_index_tuple(tmp_path, library, config):
     assert matching.by_connection == 8
     for entry in range(4):
         for bit in range(2):
-            assert matching.elements[stored(f"u_fifo.slots[{entry}][{bit}]")] == stored(f"u_fifo.memory[{entry}][{bit}]")
+            earlier_name = stored(f"u_fifo.memory[{entry}][{bit}]")
+            assert matching.elements[stored(f"u_fifo.slots[{entry}][{bit}]")] == earlier_name
 
 
 def test_an_ambiguous_class_stays_new(tmp_path, library, config):
@@ -448,7 +449,7 @@ def test_a_piece_longer_than_a_chain_share_is_cut_for_balance(tmp_path, library,
         assert " ".join(piece) in " ".join(names)
 
 
-def test_place_on_a_renamed_netlist_keeps_the_earlier_order(tmp_path, library, config, capsys):
+def test_place_on_a_renamed_netlist_keeps_the_earlier_order(tmp_path, library, config):
     old_names = [f"u_old.q_{index}" for index in range(8)]
     new_names = [f"u_new.q_{index}" for index in range(8)]
     row_netlist(tmp_path / "old.v", library, old_names)
@@ -517,7 +518,8 @@ def test_check_takes_the_pattern_rule_too(tmp_path, capsys):
     code = cli.main(["check", "--config", str(config), "--netlist", str(checks / "three_chains.v"),
                      "--scandef", str(checks / "three_chains.scandef")])
     err = capsys.readouterr().err
-    assert code == 2 and err == "lulua-scan: error: rules.synchronizer pattern u_cdc_*: configuration pattern matches no instance\n"
+    assert code == 2
+    assert err == "lulua-scan: error: rules.synchronizer pattern u_cdc_*: configuration pattern matches no instance\n"
 
 
 def test_the_earlier_netlist_needs_no_pattern_to_match(tmp_path, library):
@@ -548,9 +550,19 @@ def test_the_report_text_lists_the_drop(tmp_path, capsys):
 
 # cts on kept pieces
 
-def test_cts_keeps_ordered_pieces_and_fixes_a_kept_link(tmp_path, monkeypatch):
+def facts_netlist(netlist, folder):
+    """A changed netlist as the design facts of a database that holds it."""
     sys.path.insert(0, str(Path(__file__).resolve().parent / "cts"))
-    from cts_cases import facts_of, small_config_text, synthetic_timing
+    from cts_cases import facts_of
+
+    path = folder / "stitched.json"
+    path.write_text(json.dumps(facts_of(netlist)))
+    return from_design_json(path)
+
+
+def test_cts_keeps_ordered_pieces_and_fixes_a_kept_link(tmp_path):
+    sys.path.insert(0, str(Path(__file__).resolve().parent / "cts"))
+    from cts_cases import small_config_text, synthetic_timing
 
     path = tmp_path / "small_cts.toml"
     path.write_text(small_config_text("added_area_fraction = 1.0\n"))
@@ -569,8 +581,8 @@ def test_cts_keeps_ordered_pieces_and_fixes_a_kept_link(tmp_path, monkeypatch):
     # core_q[2] sits behind a clock gate, 60 ps late, so the kept link into it fails hold
     timing = synthetic_timing(stitched, libraries["slow"], small, tmp_path / "scan.def",
                               {"core_leaf": 100.0, "core_gated": 160.0, "eg_clk": 100.0, "eg_clk_n": 100.0})
-    result = cts.reorder(from_design_json_data(facts_of(stitched), tmp_path), libraries["slow"], libraries["fast"],
-                         small, scandef_model.read(tmp_path / "scan.def"), timing)
+    result = cts.reorder(facts_netlist(stitched, tmp_path), libraries["slow"], libraries["fast"], small,
+                         scandef_model.read(tmp_path / "scan.def"), timing)
     assert [[entry.instance for entry in piece.ordered] for piece in result.scandef.pieces if piece.ordered] == ordered
     link = next(record for record in result.links if record.sink.name == "core_q[2]")
     assert link.source.name == "core_q[3]" and link.state == "fixed" and link.hold_cells
@@ -578,12 +590,6 @@ def test_cts_keeps_ordered_pieces_and_fixes_a_kept_link(tmp_path, monkeypatch):
     # a latch after a kept piece keeps its source, so it is not made again
     assert result.latches and all(latch.replaces is None for latch in result.latches)
     assert {latch.source for latch in result.latches} <= {piece[-1] for piece in ordered}
-
-
-def from_design_json_data(data, folder):
-    path = folder / "stitched.json"
-    path.write_text(json.dumps(data))
-    return from_design_json(path)
 
 
 def test_cts_moves_and_swaps_only_free_elements(tmp_path, library, config):
