@@ -6,7 +6,7 @@ CI_CORES ?= 10
 REDUCED = build/pktbuf_reduced/results/asap7/pktbuf_reduced
 ROUTE_STAGE = $(CI_BUILD)/route
 
-.PHONY: test ci ci-start ci-tool ci-faults ci-checks ci-route ci-route-stage ci-route-checks
+.PHONY: test ci ci-start ci-tool ci-faults ci-checks ci-route ci-route-stage ci-route-checks ci-drop
 
 test:
 	$(PYTHON) -m pytest -q tests/unit
@@ -28,9 +28,11 @@ ci:
 	wait $$unit; tests=$$?; cat $(CI_BUILD)/test.log; \
 	[ $$flow -eq 0 ] && [ $$planted -eq 0 ] && [ $$tests -eq 0 ]
 	$(MAKE) --no-print-directory ci-checks > $(CI_BUILD)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory ci-drop > $(CI_BUILD)/drop.log 2>&1 & drop=$$!; \
 	$(MAKE) --no-print-directory ci-route; route=$$?; \
 	wait $$checks; flow=$$?; cat $(CI_BUILD)/checks.log; \
-	[ $$route -eq 0 ] && [ $$flow -eq 0 ]
+	wait $$drop; dropped=$$?; cat $(CI_BUILD)/drop.log; \
+	[ $$route -eq 0 ] && [ $$flow -eq 0 ] && [ $$dropped -eq 0 ]
 
 ci-start:
 	$(MAKE) --no-print-directory pktbuf_reduced-start REDUCED_CORES=$(CI_CORES)
@@ -85,5 +87,18 @@ ci-route-checks:
 	[ $$shiftsim -eq 0 ] || failed=1; \
 	for name in check structure measure shiftsim; do echo "== route $$name"; cat $(CI_BUILD)/route_$$name.log; done; \
 	exit $$failed
+
+# a netlist drop of the reduced block through the place stage, keeping the
+# order of this run's own cts stage, then check on its result
+DROP_CONFIG = tests/cases/pktbuf_drop/scan.toml
+REDUCED_DROP = build/pktbuf_drop_reduced/results/asap7/pktbuf_drop_reduced
+ci-drop:
+	$(MAKE) --no-print-directory pktbuf_drop_reduced-start REDUCED_CORES=4
+	rm -rf $(CI_BUILD)/drop
+	$(LULUA) place --config $(DROP_CONFIG) --db $(REDUCED_DROP)/start/3_1_place_gp_skip_io.odb \
+	  --scandef $(REDUCED)/tool/cts_stage/scan.def --earlier-netlist $(CI_BUILD)/start.v --out $(CI_BUILD)/drop
+	$(LULUA) check --config $(DROP_CONFIG) --netlist $(CI_BUILD)/drop/result.v \
+	  --scandef $(CI_BUILD)/drop/scan.def --json $(CI_BUILD)/drop_check.json
+	$(PYTHON) tests/ci_drop.py $(CI_BUILD)/drop/report.json
 
 -include flow/flow.mk
