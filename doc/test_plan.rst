@@ -36,6 +36,21 @@ that needs OpenROAD or a simulator fails when the tool is missing.
        synchronizer block, where hold cells must go behind each buffer's
        output with every dont-touch wire kept, and ``route --no-edit``
        without a SCANDEF must list no links
+   * - ``tests/unit/test_drop_spec.py``
+     - The netlist drop's promises, written from the specification alone on
+       small drops that ``tests/cases/drop/drop_cases.py`` writes at run
+       time: a renamed element whose scan successor keeps its name, matched
+       by connection from an unstitched and from an already stitched earlier
+       netlist (R37), kept links cut by both rules against the fresh order
+       with both settings, and the kept and fresh wire in the report (R38),
+       configuration patterns that match nothing at ``place`` and ``cts``,
+       and earlier synchronizer stages that are no longer configured or no
+       longer chained (R39), removed registers listed and the earlier
+       SCANDEF checked against the earlier netlist (R40), a renamed
+       two-dimensional array in two generate banks matched by its index
+       tuples (R41), the report's drop section, ORDERED pieces in the
+       SCANDEF, and ``cts`` leaving a kept piece as it is while it reorders
+       free elements. Most of them fail until the netlist drop is built
    * - ``tests/unit/core``
      - Liberty classification of the kit's cells, configuration validation,
        SCANDEF, change lists, the place algorithm and its link buffers
