@@ -5,7 +5,9 @@ The plan was worked through on concrete cases before any design work. Each
 row gives the failing case, its severity, the fix now in the specification or
 the reason for none, and the test or run that covers it with its result. The
 change of R23 was worked through the same way, against the requirements and
-the specification alone, and R24 to R36 are what that found.
+the specification alone, and R24 to R36 are what that found. R37 to R41
+come from the same review of the second release's plan (the netlist drop
+and the header parser).
 
 A unit test is named by file and function, and its result is that of the
 whole unit-test suite on the revision that last changed this table. A run is
@@ -266,7 +268,9 @@ so, and a serious case is then also listed in the known issues.
      - ``place`` may also read the earlier netlist and match the remaining
        elements by their connections to matched elements, ports and macros.
        An ambiguous match is a new element.
-     - not covered, because the netlist-drop run is not built (known issues)
+     - ``tests/unit/test_drop_spec.py::test_r37_renamed_element_matched_by_connection``
+       and ``tests/unit/test_drop_code.py::test_a_renamed_unit_is_matched_from_its_boundary_inward``,
+       passed; the full-size drop run (drop run record)
    * - R23
      - Found on the full-size run with the place stage. A synchronizer
        segment links one stage's QN to the next stage's SI over the net
@@ -409,4 +413,71 @@ so, and a serious case is then also listed in the known issues.
        pins of tool-added buffers that the new netlist lacks.
      - minor
      - On a drop, piece ends that name prefixed instances are ignored.
-     - not covered, because the netlist-drop run is not built
+     - ``tests/unit/test_drop_spec.py::test_drop_report_counts_and_cuts``,
+       whose earlier SCANDEF joins two pieces at a lockup latch that the
+       earlier netlist lacks, passed
+   * - R37
+     - Release 2. A chain ran ``u_ing/hdr_reg[5]`` into ``u_core/cnt_reg[0]``
+       and the drop renames ``u_ing``. Matched by connection against a
+       stitched earlier netlist, the old fan-out of ``hdr_reg[5]`` holds
+       ``cnt_reg[0]`` through its SI pin and the new one does not, so the pair
+       never matches, and both its links are lost, as is every chain's last
+       element.
+     - serious
+     - The earlier netlist is the one at the stitching point, and both sets
+       are traced through functional pins only, never through SI pins,
+       scan-out ports or prefixed cells.
+     - ``tests/unit/test_drop_spec.py::test_r37_renamed_element_matched_by_connection``,
+       ``::test_r37_stitched_earlier_netlist_matches_alike`` and
+       ``tests/unit/test_drop_code.py::test_scan_connections_of_a_stitched_earlier_netlist_are_not_traced``,
+       passed
+   * - R38
+     - Release 2. A long-link cut relative to the median of the kept links
+       scales with the kept links themselves. The drop is placed afresh and
+       every flop moves away from its old neighbours, so the median grows,
+       almost no link is cut, and the kept wire ends near three times a
+       fresh order's, which fails the wirelength bar and cannot be recovered
+       at ``cts`` inside ORDERED pieces.
+     - serious
+     - Every group is first ordered afresh at the drop's placement. Kept
+       links are cut against that order's median, and a piece is kept only
+       while its wire stays within ``place.keep_wire_fraction`` (5%) of the
+       fresh order's over the same elements.
+     - ``tests/unit/test_drop_spec.py::test_r38_long_link_cut_against_fresh_order``,
+       ``::test_r38_piece_with_more_wire_cut_at_costliest_link`` and
+       ``::test_r38_report_gives_kept_and_fresh_wire``, passed; the
+       full-size drop run's wirelength bar (drop run record)
+   * - R39
+     - Release 2. Settings name instances. If the drop renames the unit that
+       holds the synchronizers, the synchronizer pattern matches nothing,
+       the stages become free elements with no segment and no link buffer,
+       and the run passes with dont-touch broken. A renamed SRAM unit breaks
+       the frozen macro placement.
+     - serious
+     - Every setting that names instances is renamed with the drop. A
+       configuration pattern that matches no instance is bad input at every
+       stage, and an element matched to an earlier synchronizer stage that
+       is not one now stops the stage.
+     - ``tests/unit/test_drop_spec.py::test_r39_pattern_matching_nothing_is_bad_input``,
+       ``::test_r39_pattern_matching_nothing_stops_cts`` and
+       ``::test_r39_matched_earlier_stage_that_is_not_one_stops_place``,
+       passed; the drop's start with every synchronizer a segment (drop run
+       record)
+   * - R40
+     - Release 2. Release 1.0 rejects a SCANDEF whose elements are not in
+       the netlist, so every drop stops before any matching.
+     - minor
+     - The earlier netlist is an input of its own, the earlier SCANDEF is
+       checked against it, and names that the new netlist lacks are listed
+       in the report.
+     - ``tests/unit/test_drop_spec.py::test_r40_removed_flops_listed_not_rejected``
+       and ``::test_r40_scandef_checked_against_earlier_netlist``, passed
+   * - R41
+     - Release 2. A renamed register array ``mem_reg[7:0][31:0]`` gives bit
+       j of all eight entries identical matched sets. A tie-break on the bit
+       index alone leaves 256 flops ambiguous, and they become new elements.
+     - minor
+     - Ties are broken on the whole index tuple of the name.
+     - ``tests/unit/test_drop_spec.py::test_r41_array_matched_by_whole_index_tuple``
+       and ``tests/unit/test_drop_code.py::test_ties_are_broken_on_the_whole_index_tuple``,
+       passed

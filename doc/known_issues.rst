@@ -13,15 +13,6 @@ Not built yet
 
    * - Item
      - Reason
-   * - Matching renamed elements by their connections on a netlist drop
-       (R22)
-     - Needed for the second release. Elements are matched by name only,
-       and names of an earlier SCANDEF that no longer exist are dropped
-       without being listed in the report. The specification tests of the
-       netlist drop (``tests/unit/test_drop_spec.py``) fail for this reason:
-       31 of 43, every one that needs ``--earlier-netlist``, the drop
-       section of the report, the cuts against the fresh order or the
-       check of configuration patterns.
    * - Header parser test block
      - Needed for the second release.
 

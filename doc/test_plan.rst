@@ -50,7 +50,7 @@ that needs OpenROAD or a simulator fails when the tool is missing.
        two-dimensional array in two generate banks matched by its index
        tuples (R41), the report's drop section, ORDERED pieces in the
        SCANDEF, and ``cts`` leaving a kept piece as it is while it reorders
-       free elements. Most of them fail until the netlist drop is built
+       free elements
    * - ``tests/unit/core``
      - Liberty classification of the kit's cells, configuration validation,
        SCANDEF, change lists, the place algorithm and its link buffers

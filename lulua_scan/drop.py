@@ -411,10 +411,11 @@ class EarlierLink:
     reason: str | None = None
 
 
-def earlier_links(chains, matching, new):
+def earlier_links(chains, matching, new, segments=()):
     """Every link of the earlier SCANDEF, with the reason why it cannot be
     kept where one applies."""
     new_of = {earlier: name for name, earlier in matching.elements.items()}
+    earlier_stages = {name for stages in segments for name in stages}
     elements = new.design.elements
     links = []
     for index in sorted(chains):
@@ -428,7 +429,8 @@ def earlier_links(chains, matching, new):
             if link.reason is None and elements[link.new_source].group != elements[link.new_sink].group:
                 link.reason = GROUPS_DIFFER
             if link.reason is None and (elements[link.new_source].segment is not None
-                                        or elements[link.new_sink].segment is not None):
+                                        or elements[link.new_sink].segment is not None
+                                        or source in earlier_stages or sink in earlier_stages):
                 link.reason = SEGMENT_BOUNDARY
             links.append(link)
     return links

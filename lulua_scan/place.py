@@ -1018,8 +1018,9 @@ class DropPlan:
             netlist_name = "earlier netlist"
         self.chains = earlier_chains(earlier, side.design, config, netlist_name)
         self.matching = drop_model.match(new, side)
-        drop_model.check_synchronizers(drop_model.earlier_segments(self.chains, side), self.matching, new)
-        self.links = drop_model.earlier_links(self.chains, self.matching, new)
+        segments = drop_model.earlier_segments(self.chains, side)
+        drop_model.check_synchronizers(segments, self.matching, new)
+        self.links = drop_model.earlier_links(self.chains, self.matching, new, segments)
         self.eligible = sum(1 for link in self.links if link.reason is None)
         self.design = design
         self.pieces = []
