@@ -200,6 +200,64 @@ through a lockup latch is timed as a single-cycle functional path, and the
 SI pin behind the latch shows as the worst functional setup endpoint of
 the report.
 
+Netlist drop
+~~~~~~~~~~~~
+
+A netlist drop is a new revision of the block's netlist, stitched again at
+the same point of the flow. The place stage keeps the earlier order where
+it still holds, so pattern generation and the earlier closure of the
+chains carry over. It needs two files of the earlier run:
+
+- the earlier SCANDEF (``--scandef``), normally the route stage's, which
+  holds the final order;
+- the earlier netlist at the stitching point (``--earlier-netlist``), the
+  Verilog written from the database that the earlier place stage read,
+  before any scan connection was made.
+
+Flops are matched by name first and then by their functional connections
+to flops, macros and ports already matched, so that a renamed unit or
+register bank is found again. Links between matched flops of one clock
+group are kept as ORDERED pieces unless they would cost wire against a
+fresh order of the drop (``place.keep_link_multiple`` and
+``place.keep_wire_fraction``). The report's ``drop`` section lists what
+was matched and how, new flops, earlier flops that match nothing, and
+every earlier link that was not kept with its reason. Every setting that
+names instances must be renamed with the drop: a configuration pattern
+that matches nothing stops every stage, and so does a flop matched to an
+earlier synchronizer stage that the configuration no longer marks. The
+cts stage reorders only the flops outside the kept pieces.
+
+The reduced drop of the packet buffer shows the steps, after the worked
+example below has run the reduced start and the tool's flow. The drop has
+its own ORFS configuration and block configuration
+(``tests/cases/pktbuf_drop/``), with the renamed patterns::
+
+    make pktbuf_drop_reduced-start REDUCED_CORES=4
+    R=build/pktbuf_reduced/results/asap7/pktbuf_reduced
+    D=build/pktbuf_drop_reduced/results/asap7/pktbuf_drop_reduced
+    echo "read_db $R/start/3_1_place_gp_skip_io.odb; write_verilog build/start.v" > build/start.tcl
+    openroad -no_init -no_splash -exit build/start.tcl
+    lulua-scan place --config tests/cases/pktbuf_drop/scan.toml \
+      --db $D/start/3_1_place_gp_skip_io.odb \
+      --scandef $R/tool/cts_stage/scan.def --earlier-netlist build/start.v --out build/drop
+    lulua-scan check --config tests/cases/pktbuf_drop/scan.toml \
+      --netlist build/drop/result.v --scandef build/drop/scan.def
+
+The place stage's ``report.txt`` then holds a ``Netlist drop`` part. On
+the reduced drop, with the earlier order of a reduced tool flow, it began
+as follows (the trial of these steps recorded in the CI run record)::
+
+    Netlist drop
+      elements matched by name 1035, by connection 365 (rounds: 341, 22, 2)
+      macros matched by name 2, by connection 0
+      new elements 117
+
+From there the drop goes through the same flow as any block: the cts
+stage with the place stage's SCANDEF, the stock steps and the route
+stage. ``make pktbuf-drop-all`` does all of it at full size, with the
+drop's own baseline and reference, and takes the earlier files from the
+build folder of ``make pktbuf-all``.
+
 Stage inputs and outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -219,13 +277,17 @@ Stage inputs and outputs
      - tree database
      - routed, filled database
    * - ``--scandef``
-     - optional, an earlier order to keep
+     - optional, an earlier order to keep (see Netlist drop)
      - required, from ``place``
      - required, from ``cts``, except with ``--no-edit``
    * - ``--netlist``
      - optional
      - optional
      - optional
+   * - ``--earlier-netlist``
+     - optional, with ``--scandef``
+     -
+     -
    * - Liberty of ``slow`` and ``fast``
      - read
      - read
@@ -1041,9 +1103,14 @@ Limits
   corners differ only in their Liberty.
 - Cells are classified from the slow corner's Liberty. The other corners
   are only checked to exist and to parse.
-- On a netlist drop, ``place --scandef`` keeps the earlier order by
-  instance name only. Renamed elements are ordered as new, and names that
-  no longer exist are dropped without being listed.
+- On a netlist drop, flops that synthesis names by number (a bare
+  ``_123_``) change names between synthesis runs. They match by
+  connection only where their sets are unique, and two unrelated flops
+  that happen to share a number would be matched by name.
+- The drop keeps only links that pass the cuts against the fresh order.
+  Where the drop's placement moves most flops away from their earlier
+  neighbours, as the packet buffer's drop does, most of the earlier order
+  is cut and the report says so.
 - Capture with the scan clock is not timed by the tool, the flow or
   sign-off. In shift mode the D pins of scan flops have no hold check.
 - A link that ends at a bare scan-out port whose net bears the port's name

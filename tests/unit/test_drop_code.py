@@ -277,6 +277,20 @@ def test_a_renamed_macro_is_matched_and_never_a_chain_member(tmp_path, library, 
     assert matching.rounds == [{"elements": 1, "macros": 1}]
 
 
+def test_a_renamed_flop_behind_a_macro_kept_by_name_is_matched_through_its_pin(tmp_path, library, config):
+    def cells(unit):
+        return [flop("u_ctl.address", "din", "address"), sram("u_banks.u_ram", "address", "rd"),
+                flop(f"{unit}.data", "rd3", "data_q"), gate("INVx1", "out", A="data_q", Y="dout")]
+
+    ports = (["din", "we", "ce", "wd"], ["dout"])
+    new = side(read(tmp_path, "new", cells("u_capture"), *ports), library, config)
+    earlier = side(read(tmp_path, "old", cells("u_read"), *ports), library, config, earlier=True)
+    matching = drop.match(new, earlier)
+    assert matching.macros == {"u_banks.u_ram": "u_banks.u_ram"}
+    assert matching.elements["u_capture.data"] == "u_read.data"
+    assert matching.rounds == [{"elements": 1, "macros": 0}]
+
+
 # earlier synchronizers
 
 def synchronized(names, chained=True, source="launch_q"):
