@@ -241,7 +241,7 @@ def main():
                      tool_clocks[clock] >= ref_clocks[clock]))
     rows.append(("4a. functional setup, slow corner, crossings group", f"{tool_crossings:+.1f} ps",
                  f"{ref_crossings:+.1f} ps", tool_crossings >= ref_crossings))
-    for corner in ("SS", "FF"):
+    for corner in ("SS", "TT", "FF"):
         tool_item = signoff_item(signoff["tool-route"], "slack", f"hold/func/{corner}")
         ref_item = signoff_item(signoff["reference"], "slack", f"hold/func/{corner}")
         tool_slack, ref_slack = slack_ps(tool_item), slack_ps(ref_item)

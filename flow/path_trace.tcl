@@ -30,7 +30,7 @@ if { [info exists ::env(PATH_TRACE_TO)] && $::env(PATH_TRACE_TO) != "" } {
   }
   lappend selection -to $pins
 } else {
-  lappend selection -path_group $::env(PATH_TRACE_GROUP)
+  lappend selection -path_group [list $::env(PATH_TRACE_GROUP)]
 }
 
 report_checks {*}$selection -format json -fields {capacitance slew fanout input_pin net} > $out.json
