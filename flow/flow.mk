@@ -250,7 +250,7 @@ define trace_steps
 .PHONY: $(1)-trace-$(2)
 $(1)-trace-$(2):
 	$$($(1)_ORFS) FLOW_VARIANT=baseline run RUN_SCRIPT=$$(LULUA_FLOW)/path_trace.tcl RUN_LOG_NAME_STEM=path_trace_$(2) \
-	  PATH_TRACE_ODB=$(4) PATH_TRACE_SIGNOFF=$(abspath $($(1)_SIGNOFF_DIR)$(2)) PATH_TRACE_GROUP="path delay" \
+	  PATH_TRACE_ODB=$(strip $(4)) PATH_TRACE_SIGNOFF=$(abspath $($(1)_SIGNOFF_DIR)$(2)) PATH_TRACE_GROUP="path delay" \
 	  PATH_TRACE_CORNER=SS PATH_TRACE_DELAY=max PATH_TRACE_COUNT=40 PATH_TRACE_OUT=$$($(1)_BUILD)/trace-$(2) PATH_TRACE_SDC="$(abspath $($(1)_FUNC_SDC)) $(3)"
 endef
 

@@ -41,7 +41,7 @@ def read_locations(prefix):
         words = split_tcl(line)
         if len(words) != 3:
             raise Missing(f"{prefix}.locations.txt: unparsed line {line[:80]}")
-        places[words[0]] = (float(words[1]), float(words[2]))
+        places[words[0].replace("\\", "")] = (float(words[1]), float(words[2]))
     return places
 
 
@@ -80,7 +80,7 @@ def describe(check, loads, places, other_places, prefix):
         arrival = point["arrival"] * 1e12
         delay = arrival - previous if previous is not None else 0.0
         previous = arrival
-        instance = point.get("instance", "")
+        instance = point.get("instance", "").replace("\\", "")
         moved = ""
         if instance and instance in places and instance in other_places:
             (x0, y0), (x1, y1) = places[instance], other_places[instance]
