@@ -88,7 +88,7 @@ def describe(check, loads, places, other_places, prefix):
         elif instance:
             moved = "not in the other layout"
         net = point.get("net", "")
-        beside = scan_loads(net, loads, prefix) if net and point["pin"].endswith(("/Y", "/QN", "/Q", "/CON", "/SN")) else []
+        beside = scan_loads(net, loads, prefix) if net and point["pin"].endswith(OUTPUT_PINS) else []
         tool_cell = instance.startswith(prefix)
         rows.append((point["pin"], point.get("cell", ""), net, delay, arrival, moved, tool_cell, beside))
     return rows
@@ -114,8 +114,8 @@ def section(name, prefix, other_prefix, tool_prefix, count, lines, all_loads=Fal
     other_places = read_locations(other_prefix)
     lines += [f"## {name}", ""]
     lines += ["| # | Endpoint | Startpoint | Launch, capture | Slack ps | Launch clock ps | Capture clock ps | "
-              "Tool cells on path | Scan loads beside | Largest move um |",
-              "|---|---|---|---|---|---|---|---|---|---|"]
+              "Cells, cell ps, wire ps | Tool cells on path | Scan loads beside | Largest move um |",
+              "|---|---|---|---|---|---|---|---|---|---|---|"]
     details = []
     for number, check in enumerate(checks, 1):
         rows = describe(check, loads, places, other_places, tool_prefix)
@@ -124,11 +124,14 @@ def section(name, prefix, other_prefix, tool_prefix, count, lines, all_loads=Fal
         beside += clock_scan_loads(check.get("source_clock_path", []), loads, tool_prefix)
         beside += clock_scan_loads(check.get("target_clock_path", []), loads, tool_prefix)
         moves = [float(row[5]) for row in rows if row[5] and row[5][0].isdigit()]
+        outputs = [row for row in rows[1:] if row[0].endswith(OUTPUT_PINS)]
+        cell_delay = sum(row[3] for row in outputs)
+        wire_delay = sum(row[3] for row in rows[1:]) - cell_delay
         lines.append(
             f"| {number} | {check['endpoint']} | {check['startpoint']} | "
             f"{check.get('source_clock', '-')}, {check.get('target_clock', '-')} | {check['slack'] * 1e12:+.1f} | "
             f"{clock_arrival(check.get('source_clock_path', [])):.1f} | {clock_arrival(check.get('target_clock_path', [])):.1f} | "
-            f"{len(on_path)} | {len(beside)} | {max(moves) if moves else 0.0:.1f} |")
+            f"{len(outputs)}, {cell_delay:.1f}, {wire_delay:.1f} | {len(on_path)} | {len(beside)} | {max(moves) if moves else 0.0:.1f} |")
         details += [f"### {name} {number}: {check['endpoint']}", "",
                     f"crpr {check.get('crpr', 0.0) * 1e12:.1f} ps, margin {check.get('margin', 0.0) * 1e12:.1f} ps, "
                     f"required {check['required_time'] * 1e12:.1f} ps, arrival {check['data_arrival_time'] * 1e12:.1f} ps", "",
@@ -145,7 +148,7 @@ def section(name, prefix, other_prefix, tool_prefix, count, lines, all_loads=Fal
         if all_loads:
             for point in check["source_path"]:
                 net = point.get("net", "")
-                if net and point["pin"].endswith(("/Y", "/QN", "/Q", "/CON", "/SN")):
+                if net and point["pin"].endswith(OUTPUT_PINS):
                     items = [f"{instance}/{pin} ({master})" for instance, master, pin, direction in loads.get(net, [])
                              if direction == "in"]
                     details.append(f"Loads of {net}: " + ", ".join(items))
@@ -155,6 +158,7 @@ def section(name, prefix, other_prefix, tool_prefix, count, lines, all_loads=Fal
 
 
 NEAR_UM = 5.0
+OUTPUT_PINS = ("/Y", "/QN", "/Q", "/CON", "/SN")
 
 
 def nearby(check, places, prefix):
