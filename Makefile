@@ -1,9 +1,11 @@
 PYTHON ?= python3
 LULUA ?= lulua-scan
-SCAN_CONFIG = tests/cases/pktbuf/scan.toml
-CI_BUILD = build/ci
+# the block whose reduced configuration CI runs
+CI_BLOCK ?= pktbuf
+SCAN_CONFIG = tests/cases/$(CI_BLOCK)/scan.toml
+CI_BUILD ?= build/ci
 CI_CORES ?= 10
-REDUCED = build/pktbuf_reduced/results/asap7/pktbuf_reduced
+REDUCED = build/$(CI_BLOCK)_reduced/results/asap7/$(CI_BLOCK)_reduced
 ROUTE_STAGE = $(CI_BUILD)/route
 
 .PHONY: test ci ci-start ci-tool ci-faults ci-checks ci-route ci-route-stage ci-route-checks
@@ -33,13 +35,13 @@ ci:
 	[ $$route -eq 0 ] && [ $$flow -eq 0 ]
 
 ci-start:
-	$(MAKE) --no-print-directory pktbuf_reduced-start REDUCED_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory $(CI_BLOCK)_reduced-start REDUCED_CORES=$(CI_CORES)
 	mkdir -p $(CI_BUILD)
 	echo "read_db $(REDUCED)/start/3_1_place_gp_skip_io.odb; write_verilog $(CI_BUILD)/start.v" > $(CI_BUILD)/start_netlist.tcl
 	openroad -no_init -no_splash -exit $(CI_BUILD)/start_netlist.tcl > $(CI_BUILD)/start_netlist.log
 
 ci-tool:
-	$(MAKE) --no-print-directory pktbuf_reduced-tool REDUCED_CORES=$(CI_CORES) \
+	$(MAKE) --no-print-directory $(CI_BLOCK)_reduced-tool REDUCED_CORES=$(CI_CORES) \
 	  STITCH_COMMAND="$(LULUA) place --config $(SCAN_CONFIG)" \
 	  CTS_COMMAND="$(LULUA) cts --config $(SCAN_CONFIG) --scandef $(REDUCED)/tool/place_stage/scan.def"
 

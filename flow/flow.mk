@@ -8,7 +8,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_A
 
 STITCH_COMMAND ?=
 CTS_COMMAND ?=
-TOOL_INPUTS ?= $(shell find lulua_scan tests/cases/pktbuf/scan.toml -type f \( -name '*.py' -o -name '*.tcl' -o -name '*.toml' \) 2>/dev/null | sort)
+# the block configuration that the tool's stages read; a block's tool targets set their own
+TOOL_CONFIG ?= tests/cases/pktbuf/scan.toml
+TOOL_INPUTS ?= $(shell find lulua_scan $(TOOL_CONFIG) -type f \( -name '*.py' -o -name '*.tcl' -o -name '*.toml' \) 2>/dev/null | sort)
 
 # Each of the tool's flow stages is redone only when a file that it runs
 # changes, so that work on a later stage keeps the hours of flow before it.
@@ -176,6 +178,17 @@ TRIAL_CORES ?= 4
 $(eval $(call flow_block,trial,$(TRIAL_CONFIG),$(TRIAL_BUILD),$(TRIAL_CORES),$(TRIAL_NICKNAME),$(TRIAL_RTL),$(TRIAL_SDC),$(TRIAL_FLOORPLAN),))
 endif
 
+PARSER_DIR = tests/cases/parser
+PARSER_RTL = $(shell cat $(PARSER_DIR)/rtl_files.txt 2>/dev/null)
+PARSER_SDC = $(addprefix $(PARSER_DIR)/sdc/parser_,flow.sdc func.sdc)
+PARSER_CORES ?= 8
+
+$(eval $(call flow_block,parser,$(PARSER_DIR)/flow/config.mk,build/parser,$(PARSER_CORES),parser,\
+  $(PARSER_RTL),$(PARSER_SDC),$(PARSER_DIR)/flow/pins.tcl,runs/parser-freeze.sha256))
+$(eval $(call flow_block,parser_reduced,$(PARSER_DIR)/flow/config_reduced.mk,build/parser_reduced,$(REDUCED_CORES),\
+  parser_reduced,$(PARSER_RTL) $(PARSER_DIR)/params_reduced.txt,$(PARSER_SDC),$(PARSER_DIR)/flow/pins.tcl,))
+parser-tool parser_reduced-tool: TOOL_CONFIG = $(PARSER_DIR)/scan.toml
+
 # frozen sources and settings of the full-size block
 PKTBUF_FROZEN = $(PKTBUF_DIR)/rtl $(PKTBUF_DIR)/rtl_files.txt $(PKTBUF_DIR)/sdc $(PKTBUF_DIR)/flow flow
 
@@ -183,25 +196,33 @@ PKTBUF_FROZEN = $(PKTBUF_DIR)/rtl $(PKTBUF_DIR)/rtl_files.txt $(PKTBUF_DIR)/sdc 
 pktbuf-freeze:
 	$(PYTHON) $(LULUA_FLOW)/freeze.py write runs/pktbuf-freeze.sha256 $(PKTBUF_FROZEN)
 
+# the packet buffer's shared modules are frozen with the parser too
+PARSER_FROZEN = $(PARSER_DIR)/rtl $(filter-out $(PARSER_DIR)/rtl/%,$(PARSER_RTL)) $(PARSER_DIR)/rtl_files.txt \
+  $(PARSER_DIR)/sdc $(PARSER_DIR)/flow flow
+
+.PHONY: parser-freeze
+parser-freeze:
+	$(PYTHON) $(LULUA_FLOW)/freeze.py write runs/parser-freeze.sha256 $(PARSER_FROZEN)
+
 SIGNOFF_ONLY ?= timing,routing
 
 # figures of a finished database: sign-off timing and routing, chains, scan
-# hold, a placement picture; $(1) block, $(2) sign-off variant, $(3) sign-off
-# folder, $(4) measure arguments, $(5) functional SDC beyond the block's,
-# $(6) database
+# hold, a placement picture; $(1) block, whose files are named after it under
+# tests/cases/$(1) and signoff, $(2) sign-off variant, $(3) sign-off folder,
+# $(4) measure arguments, $(5) functional SDC beyond the block's, $(6) database
 define report_steps
 .PHONY: $(1)-report-$(2)
 $(1)-report-$(2):
 	rm -rf $(3)
-	signoff run signoff/pktbuf.toml -D variant=$(2) --only $$(SIGNOFF_ONLY) --out $(3) | tee $(3).log
+	signoff run signoff/$(1).toml -D variant=$(2) --only $$(SIGNOFF_ONLY) --out $(3) | tee $(3).log
 	$$($(1)_ORFS) FLOW_VARIANT=baseline run RUN_SCRIPT=$$(LULUA_FLOW)/scan_report.tcl RUN_LOG_NAME_STEM=scan_report_$(2) \
-	  SCAN_REPORT_ODB=$(6) SCAN_REPORT_SDC=$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_shift.sdc) \
+	  SCAN_REPORT_ODB=$(6) SCAN_REPORT_SDC=$$(abspath tests/cases/$(1)/sdc/$(1)_shift.sdc) \
 	  SCAN_REPORT_SIGNOFF=$$(abspath $(3))
 	$$($(1)_ORFS) FLOW_VARIANT=baseline run RUN_SCRIPT=$$(LULUA_FLOW)/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(2) \
 	  CLOCK_REPORT_ODB=$(6) CLOCK_REPORT_SIGNOFF=$$(abspath $(3)) \
-	  CLOCK_REPORT_SDC="$$(abspath $$(PKTBUF_DIR)/sdc/pktbuf_func.sdc) $(5)"
+	  CLOCK_REPORT_SDC="$$(abspath tests/cases/$(1)/sdc/$(1)_func.sdc) $(5)"
 	openroad -python -exit $$(LULUA_FLOW)/placement_png.py $(6) $$($(1)_BUILD)/$(2).png 400
-	lulua-scan measure --config $$(PKTBUF_DIR)/scan.toml --db $(6) \
+	lulua-scan measure --config tests/cases/$(1)/scan.toml --db $(6) \
 	  $(4) --json $$($(1)_BUILD)/measure-$(2).json
 endef
 
@@ -212,6 +233,7 @@ $(eval $(call report_steps,pktbuf,tool,build/signoff-tool,--scandef $(pktbuf_RES
 $(eval $(call report_steps,pktbuf,tool-route,build/signoff-tool-route,\
   --scandef $(pktbuf_RESULTS)/tool/route_stage/scan.def,$(PKTBUF_CROSSINGS),$(pktbuf_RESULTS)/tool/route_stage/result.odb))
 $(eval $(call report_steps,pktbuf,reference,build/signoff-reference,,,$(pktbuf_RESULTS)/baseline/noedit_stage/result.odb))
+$(eval $(call report_steps,parser,baseline,build/parser-signoff-base,,,$(parser_RESULTS)/baseline/6_final.odb))
 
 # the tool's flow with its place and cts stages
 PKTBUF_STITCH ?= lulua-scan place --config $(PKTBUF_DIR)/scan.toml
