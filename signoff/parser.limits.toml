@@ -7,13 +7,13 @@ max_delay_ns = 4.0
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 1.0
+period_ns = 1.15
 uncertainty_ns = [0.01, 0.02]
 modes = ["func"]
 
 [[timing.clock]]
 name = "clk_line"
-period_ns = 0.7
+period_ns = 0.75
 uncertainty_ns = [0.01, 0.02]
 modes = ["func"]
 

@@ -1,8 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_line -period 700 [get_ports clk_line]
+set core_period 1150
+set line_period 750
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_line -period $line_period [get_ports clk_line]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -25,8 +27,14 @@ set_load 3 [all_outputs]
 # Every crossing passes a two-stage synchronizer or a Gray-coded FIFO whose
 # words are qualified by synchronized pointers. The bound keeps a Gray word's
 # skew under the shorter period of the two clocks.
-set_max_delay -ignore_clock_latency 700 -from [get_clocks clk_line] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 700 -from [get_clocks clk_core] -to [get_clocks clk_line]
+set shorter_period [expr {min($core_period, $line_period)}]
+set_max_delay -ignore_clock_latency $shorter_period -from [get_clocks clk_line] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $shorter_period -from [get_clocks clk_core] -to [get_clocks clk_line]
+# A FIFO word is written at least two cycles of the read clock before the
+# synchronized pointer shows it, so its paths into the read side are bound by
+# one period of the read clock.
+set_max_delay -ignore_clock_latency $core_period -from [get_cells u_in_fifo.memory*] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $line_period -from [get_cells u_desc_fifo.memory*] -to [get_clocks clk_line]
 # crossings have no hold relation
 set_false_path -hold -from [get_clocks clk_line] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_line]
@@ -34,21 +42,21 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_line]
 # resets
 # each reset is asynchronous to its clock and enters a synchronizer; the bound
 # is one period of that clock
-set_max_delay -ignore_clock_latency 700 -from [get_ports rst_line_n]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $line_period -from [get_ports rst_line_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 # asynchronous inputs have no hold relation
 set_false_path -hold -from [get_ports {rst_line_n rst_core_n}]
 
-# line interface in, clk_line
+# line interface in, clk_line: 40% of the period outside, 5% at least
 set outside [at_mean_arrival clk_line]
 set line_inputs [get_ports {in_valid in_data* in_last in_empty* desc_ready}]
-set_input_delay {*}$outside -max 280 $line_inputs
-set_input_delay {*}$outside -min 35 $line_inputs
-set_output_delay {*}$outside -max 280 [get_ports in_ready]
+set_input_delay {*}$outside -max [expr {0.4 * $line_period}] $line_inputs
+set_input_delay {*}$outside -min [expr {floor(0.05 * $line_period)}] $line_inputs
+set_output_delay {*}$outside -max [expr {0.4 * $line_period}] [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
-# descriptor interface out, clk_line
-set_output_delay {*}$outside -max 210 [get_ports desc_*]
+# descriptor interface out, clk_line: 30% of the period outside
+set_output_delay {*}$outside -max [expr {0.3 * $line_period}] [get_ports desc_*]
 set_output_delay {*}$outside -min 0 [get_ports desc_*]
 
 # scan ports
@@ -57,7 +65,7 @@ set_output_delay {*}$outside -min 0 [get_ports desc_*]
 # 30% out); a path into or out of the other domain is then a crossing with
 # its bound. The shift SDC times them against scan_clk.
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 400 [get_ports scan_in*]
-set_input_delay {*}$outside -min 50 [get_ports scan_in*]
-set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min [expr {floor(0.05 * $core_period)}] [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {0.3 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
