@@ -26,6 +26,11 @@ module parser_capture
 );
 
   logic [WORD_BITS-1:0]   header_word [HEADER_WORDS];
+  logic                   word_valid;
+  logic [WORD_BITS-1:0]   word_data;
+  logic                   word_last;
+  logic [EMPTY_BITS-1:0]  word_empty;
+  logic                   word_take;
   logic                   in_packet;
   logic [COUNT_BITS-1:0]  word_count;
   logic                   first;
@@ -34,15 +39,36 @@ module parser_capture
   logic [LENGTH_BITS-1:0] length_base;
   logic                   oversize_base;
 
-  // a finished frame holds the buffer until the next stage takes it
-  assign fifo_pop = fifo_valid && (!frame_valid || frame_take);
-  assign first    = !in_packet;
+  // Each word is registered as it leaves the FIFO, so that the paths from the
+  // FIFO's storage end at a register. A finished frame holds the buffer until
+  // the next stage takes it.
+  assign word_take = word_valid && (!frame_valid || frame_take);
+  assign fifo_pop  = fifo_valid && (!word_valid || word_take);
+  assign first     = !in_packet;
+
+  always_ff @(posedge clk) begin
+    if (reset || !fifo_active) begin
+      word_valid <= 1'b0;
+    end else if (fifo_pop) begin
+      word_valid <= 1'b1;
+    end else if (word_take) begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      word_data  <= fifo_data;
+      word_last  <= fifo_last;
+      word_empty <= fifo_empty;
+    end
+  end
 
   // bytes after the end of the frame read as zero
   always_comb begin
-    masked = fifo_data;
+    masked = word_data;
     for (int lane = 0; lane < WORD_BYTES; lane++) begin
-      if (fifo_last && lane >= WORD_BYTES - int'(fifo_empty)) begin
+      if (word_last && lane >= WORD_BYTES - int'(word_empty)) begin
         masked[8 * (WORD_BYTES - 1 - lane) +: 8] = 8'h00;
       end
     end
@@ -51,20 +77,20 @@ module parser_capture
   assign length_base   = first ? '0 : frame_length;
   assign oversize_base = first ? 1'b0 : frame_oversize;
   assign length_sum    = {1'b0, length_base} + (LENGTH_BITS + 1)'(WORD_BYTES)
-                       - (fifo_last ? (LENGTH_BITS + 1)'(fifo_empty) : '0);
+                       - (word_last ? (LENGTH_BITS + 1)'(word_empty) : '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       in_packet   <= 1'b0;
       frame_valid <= 1'b0;
     end else begin
-      if (fifo_pop) begin
-        in_packet <= !fifo_last;
-      end else if (!fifo_active) begin
-        // a flush drops the partial frame, a finished one stays
+      if (!fifo_active) begin
+        // a flush drops the partial frame and its registered word, a finished frame stays
         in_packet <= 1'b0;
+      end else if (word_take) begin
+        in_packet <= !word_last;
       end
-      if (fifo_pop && fifo_last) begin
+      if (word_take && word_last) begin
         frame_valid <= 1'b1;
       end else if (frame_take) begin
         frame_valid <= 1'b0;
@@ -74,7 +100,7 @@ module parser_capture
 
   // the count stops past the buffer, the length saturates
   always_ff @(posedge clk) begin
-    if (fifo_pop) begin
+    if (word_take) begin
       if (first) begin
         word_count <= COUNT_BITS'(1);
       end else if (word_count != COUNT_BITS'(HEADER_WORDS)) begin
@@ -93,7 +119,7 @@ module parser_capture
   // the first word of a frame clears the rest of the buffer
   for (genvar w = 0; w < HEADER_WORDS; w++) begin : g_word
     always_ff @(posedge clk) begin
-      if (fifo_pop) begin
+      if (word_take) begin
         if (first) begin
           header_word[w] <= (w == 0) ? masked : '0;
         end else if (word_count == COUNT_BITS'(w)) begin

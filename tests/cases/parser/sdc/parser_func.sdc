@@ -30,11 +30,6 @@ set_load 3 [all_outputs]
 set shorter_period [expr {min($core_period, $line_period)}]
 set_max_delay -ignore_clock_latency $shorter_period -from [get_clocks clk_line] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $shorter_period -from [get_clocks clk_core] -to [get_clocks clk_line]
-# A FIFO word is written at least two cycles of the read clock before the
-# synchronized pointer shows it, so its paths into the read side are bound by
-# one period of the read clock.
-set_max_delay -ignore_clock_latency $core_period -from [get_cells u_in_fifo.memory*] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency $line_period -from [get_cells u_desc_fifo.memory*] -to [get_clocks clk_line]
 # crossings have no hold relation
 set_false_path -hold -from [get_clocks clk_line] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_line]

@@ -796,19 +796,20 @@ module parser_tb;
   // window stays open a while longer; a held sink leaves a descriptor on
   // offer when a reset starts
   task automatic pulse_reset(int kind, int cycles, int linger, bit hold_sink);
+    if (hold_sink) begin
+      stalled = 1'b1;
+      repeat (50) @(negedge line_side);
+    end
     if (kind == 1) begin
       @(negedge line_side);
       start_window();
       line_reset_hold = 1'b1;
       repeat (cycles) @(negedge line_side);
       line_reset_hold = 1'b0;
+      if (hold_sink) stalled = 1'b0;
       repeat (linger + 1) @(negedge line_side);
       open_windows--;
     end else begin
-      if (hold_sink) begin
-        stalled = 1'b1;
-        repeat (50) @(negedge line_side);
-      end
       @(negedge core_side);
       start_window();
       rst_core_n = 1'b0;
