@@ -179,6 +179,9 @@ module parser_tb;
   bit          pull_now      = 1'b0;
   bit          stalled       = 1'b0;
   int          stall_length  = 0;
+  int          oversize_hold = 0;
+  int          oversize_count = 0;
+  bit          oversize_now  = 1'b0;
   int          quiet_cycles  = 0;
 
   // reset bookkeeping
@@ -524,7 +527,7 @@ module parser_tb;
       net   = net_t'((index / (2 * TAGS)) % NET_KINDS);
       seg   = seg_t'((index / (2 * TAGS * NET_KINDS)) % SEG_KINDS);
       if (index % 2 == 1) error = error_t'(random_range(1, OVERSIZE - 1));
-    end else if (oversize_test && (index == 40 || index == 140)) begin
+    end else if (oversize_now) begin
       error = OVERSIZE;
     end else if (chance(error_rate)) begin
       error = error_t'(random_range(1, OVERSIZE - 1));
@@ -551,6 +554,16 @@ module parser_tb;
     automatic seg_t   seg;
     automatic error_t error;
     automatic int     payload;
+    // An oversize frame is sent once the sink has been held long enough that
+    // five descriptors wait, which fills the descriptor FIFO and the output
+    // register, so that the frame waits for a credit after its last word.
+    if (oversize_test && oversize_count < 2 && id >= 40 + 100 * oversize_count) begin
+      stalled = 1'b1;
+      if (expected.size() >= 5) begin
+        oversize_now = 1'b1;
+        oversize_count++;
+      end
+    end
     choose(id, tags, net, seg, error);
     payload = short_test ? random_range(0, 8) : random_range(0, max_payload);
     build_frame(id, tags, net, seg, error, payload);
@@ -559,6 +572,8 @@ module parser_tb;
       while (frame.size() > random_range(1, WORD_BYTES)) void'(frame.pop_back());
     end
     described[id] = describe();
+    if (oversize_now) oversize_hold = -1;
+    oversize_now = 1'b0;
     fate[id]      = UNSENT;
     send_bytes    = frame;
     send_id       = id;
@@ -717,6 +732,7 @@ module parser_tb;
         dropped++;
         send_id = -1;
       end else if (in_last) begin
+        if (oversize_hold < 0) oversize_hold = 30;
         fate[send_id] = (send_may || open_windows > 0) ? MAY : MUST;
         expected.push_back(send_id);
         completed++;
@@ -768,6 +784,10 @@ module parser_tb;
     desc_ready   = pull_now || (!stalled && chance(out_rate));
     offer_ready  = desc_ready;
     stall_length = desc_ready ? 0 : stall_length + 1;
+    if (oversize_hold > 0) begin
+      oversize_hold--;
+      if (oversize_hold == 0) stalled = 1'b0;
+    end
     push_now    = 1'b0;
     pull_now    = 1'b0;
     sending_done    = next_id >= packets && send_id < 0;
