@@ -18,7 +18,8 @@ Data path
 The line port writes the words of a frame into the line FIFO
 (``u_in_fifo``), each with its last-word flag and its count of empty bytes.
 On the core side the frame buffer (``u_capture``) takes one word a cycle
-out of the FIFO. It stores the first 96 bytes of the frame and counts its
+out of the FIFO into a register, so that the paths from the FIFO's storage
+end at a register, and from there into the buffer. It stores the first 96 bytes of the frame and counts its
 length in bytes. The first word of a frame clears the rest of the buffer,
 and the bytes after the end of the frame read as zero.
 
@@ -332,7 +333,8 @@ line FIFO storage               544     8 words × (64 data + last + 3 empty)
 descriptor FIFO storage         1,904   4 descriptors × 476 bits
 FIFO pointers, handshakes       80      44 for the line FIFO and 36 for the descriptor FIFO,
                                         synchronizers included
-frame buffer                    749     96 bytes less 5 that nothing reads, length, count, flags
+frame buffer                    818     the word register (69), 96 bytes less 5 that nothing reads,
+                                        length, count, flags
 L2 stage                        714     74-byte L3 window less 5 bytes, MAC addresses, tags, type,
                                         length, valid
 L3 stage                        587     IP addresses, 60 bits of the L4 window, 76 bits of header
@@ -340,7 +342,7 @@ L3 stage                        587     IP addresses, 60 bits of the L4 window, 
 L4 stage                        514     the descriptor fields and the lengths for the L4 checks
 descriptor and output register  954     2 × (476 + valid)
 line port, reset synchronizers  6       2 in the port, 2 × 2 reset registers
-total                           6,052
+total                           6,121
 ==============================  ======  ==============================================================
 
 The cell counts below are from the flow's synthesis (``make parser-start``
@@ -352,11 +354,14 @@ cells.
 =============  ======  =========  ========================
 Configuration  Cells   Registers  Standard cell area (µm²)
 =============  ======  =========  ========================
-full           27,759  6,052      3,736
+full           27,808  6,121      3,762
 reduced        10,925  2,829      1,530
 =============  ======  =========  ========================
 
-Registers are 21.8 % of the cells in the full configuration. The layout
+Registers are 22.0 % of the cells in the full configuration. The full
+configuration's figures are those of the start (``runs/parser-start.md``),
+and the reduced one's are from before the word register was added, which
+adds 36 registers there. The layout
 flow adds buffers, tie cells and the clock tree, and changes the count
 accordingly.
 
