@@ -9,8 +9,8 @@ export VERILOG_FILES = $(addprefix $(LULUA_ROOT)/,$(shell cat $(PARSER_CASE)/rtl
 export SDC_FILE = $(PARSER_CASE)/sdc/parser_flow.sdc
 
 # floorplan
-export DIE_AREA ?= 0 0 86 86
-export CORE_AREA ?= 2.16 2.16 83.84 83.70
+export DIE_AREA ?= 0 0 87 87
+export CORE_AREA ?= 2.16 2.16 84.84 84.78
 export SCAN_PINS_TCL = $(PARSER_CASE)/flow/pins.tcl
 
 # placement

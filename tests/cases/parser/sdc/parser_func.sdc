@@ -51,16 +51,17 @@ set_output_delay {*}$outside -max [expr {0.4 * $line_period}] [get_ports in_read
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
 # descriptor interface out, clk_line: 30% of the period outside
-set_output_delay {*}$outside -max [expr {0.3 * $line_period}] [get_ports desc_*]
-set_output_delay {*}$outside -min 0 [get_ports desc_*]
+set desc_outputs [get_ports desc_* -filter "direction == output"]
+set_output_delay {*}$outside -max [expr {0.3 * $line_period}] $desc_outputs
+set_output_delay {*}$outside -min 0 $desc_outputs
 
 # scan ports
 # They carry no functional data, but a chain may start or end in either
-# domain, so they get clk_core's port budget (5% and 40% of its period in,
-# 30% out); a path into or out of the other domain is then a crossing with
-# its bound. The shift SDC times them against scan_clk.
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports scan_in*]
-set_input_delay {*}$outside -min [expr {floor(0.05 * $core_period)}] [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {0.3 * $core_period}] [get_ports scan_out*]
+# domain. They get clk_line's port budget (5% and 40% of its period in, 30%
+# out), so that a path into or out of clk_core is a crossing that fits its
+# bound of the shorter period. With clk_core's budget, a chain that starts
+# in clk_line could not meet it. The shift SDC times them against scan_clk.
+set_input_delay {*}$outside -max [expr {0.4 * $line_period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min [expr {floor(0.05 * $line_period)}] [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {0.3 * $line_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -38,6 +38,6 @@ set outside [at_mean_arrival scan_clk]
 set shift_inputs [get_ports {scan_in* in_valid in_data* in_last in_empty* desc_ready}]
 set_input_delay {*}$outside -max 1600 $shift_inputs
 set_input_delay {*}$outside -min 200 $shift_inputs
-set shift_outputs [get_ports {scan_out* in_ready desc_*}]
+set shift_outputs [get_ports {scan_out* in_ready desc_*} -filter "direction == output"]
 set_output_delay {*}$outside -max 1600 $shift_outputs
 set_output_delay {*}$outside -min 0 $shift_outputs
