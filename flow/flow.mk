@@ -8,7 +8,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_A
 
 STITCH_COMMAND ?=
 CTS_COMMAND ?=
-TOOL_INPUTS ?= $(shell find lulua_scan tests/cases/pktbuf/scan.toml -type f \( -name '*.py' -o -name '*.tcl' -o -name '*.toml' \) 2>/dev/null | sort)
+# the block configuration that the tool's stages read; a block's tool targets set their own
+TOOL_CONFIG ?= tests/cases/pktbuf/scan.toml
+TOOL_INPUTS ?= $(shell find lulua_scan $(TOOL_CONFIG) -type f \( -name '*.py' -o -name '*.tcl' -o -name '*.toml' \) 2>/dev/null | sort)
 
 # Each of the tool's flow stages is redone only when a file that it runs
 # changes, so that work on a later stage keeps the hours of flow before it.
@@ -183,6 +185,25 @@ PKTBUF_FROZEN = $(PKTBUF_DIR)/rtl $(PKTBUF_DIR)/rtl_files.txt $(PKTBUF_DIR)/sdc 
 pktbuf-freeze:
 	$(PYTHON) $(LULUA_FLOW)/freeze.py write runs/pktbuf-freeze.sha256 $(PKTBUF_FROZEN)
 
+PARSER_DIR = tests/cases/parser
+PARSER_RTL = $(shell cat $(PARSER_DIR)/rtl_files.txt 2>/dev/null)
+PARSER_SDC = $(addprefix $(PARSER_DIR)/sdc/parser_,flow.sdc func.sdc)
+PARSER_CORES ?= 8
+
+$(eval $(call flow_block,parser,$(PARSER_DIR)/flow/config.mk,build/parser,$(PARSER_CORES),parser,\
+  $(PARSER_RTL),$(PARSER_SDC),$(PARSER_DIR)/flow/pins.tcl,runs/parser-freeze.sha256))
+$(eval $(call flow_block,parser_reduced,$(PARSER_DIR)/flow/config_reduced.mk,build/parser_reduced,$(REDUCED_CORES),\
+  parser_reduced,$(PARSER_RTL) $(PARSER_DIR)/params_reduced.txt,$(PARSER_SDC),$(PARSER_DIR)/flow/pins.tcl,))
+parser-tool parser_reduced-tool: TOOL_CONFIG = $(PARSER_DIR)/scan.toml
+
+# the packet buffer's shared modules are frozen with the parser too
+PARSER_FROZEN = $(PARSER_DIR)/rtl $(filter-out $(PARSER_DIR)/rtl/%,$(PARSER_RTL)) $(PARSER_DIR)/rtl_files.txt \
+  $(PARSER_DIR)/sdc $(PARSER_DIR)/flow flow
+
+.PHONY: parser-freeze
+parser-freeze:
+	$(PYTHON) $(LULUA_FLOW)/freeze.py write runs/parser-freeze.sha256 $(PARSER_FROZEN)
+
 # The netlist drop: a new revision of the RTL with the constraints, pins,
 # macro placement and settings of start 5, full size and reduced.
 PKTBUF_DROP_DIR = tests/cases/pktbuf_drop
@@ -271,6 +292,8 @@ $(1)_TOOL = $($(1)_RESULTS)/tool
 $(1)_BASE = $($(1)_RESULTS)/baseline
 $(1)_ROUTED = $($(1)_RESULTS)/tool/route_stage
 $(1)_CROSSINGS = $(if $($(1)_TOOL_SDC),$(abspath $($(1)_TOOL_SDC)))
+$(1)-tool $(1)-route $(1)-noedit-baseline $(1)-noedit-tool $(1)-checks-tool $(1)-shiftsim-full \
+  $(1)-report-stamped-tool-route $(1)-all-baseline: TOOL_CONFIG = $($(1)_SCAN_CONFIG)
 
 $(eval $(call report_steps,$(1),baseline,,,$($(1)_RESULTS)/baseline/6_final.odb))
 $(eval $(call report_steps,$(1),tool,--scandef $($(1)_RESULTS)/tool/cts_stage/scan.def,\
@@ -410,3 +433,12 @@ pktbuf-earlier:
 	     openroad -no_init -no_splash -exit $(pktbuf_BUILD)/start_netlist.tcl > $(pktbuf_BUILD)/start_netlist.log'
 
 pktbuf-drop-all: pktbuf_drop-all
+
+parser_NICKNAME = parser
+parser_SCAN_CONFIG = $(PARSER_DIR)/scan.toml
+parser_SIGNOFF = signoff/parser.toml
+parser_SIGNOFF_FILES = $(wildcard signoff/parser*.toml)
+parser_SIGNOFF_DIR = build/parser-signoff-
+parser_FUNC_SDC = $(PARSER_DIR)/sdc/parser_func.sdc
+parser_SHIFT_SDC = $(PARSER_DIR)/sdc/parser_shift.sdc
+$(eval $(call block_runs,parser))
