@@ -41,29 +41,52 @@ Open targets
        corner (worst 0.335 ns). Routing, clocks, constrained, exceptions,
        sdc, corners and parasitics pass.
    * - Functional setup of the crossings group against the reference
-     - Release run (``runs/pktbuf-release.md``): the set_max_delay paths
-       between the clocks end at +99.8 ps in the tool's flow against
-       +104.7 ps in the reference, 4.9 ps worse (run 5: +102.3 ps, 2.4 ps
-       worse). Every clock's own group is better than the reference's
-       (clk_core +102.1 against +87.0 ps, clk_in +152.9 against +110.7,
-       clk_eg +97.6 against +71.7), both crossings groups have no failing
-       endpoint and stay above the 55 ps setup margin, and the route stage
-       made no functional endpoint worse than the no-edit rerun on the
-       tool's own database. The difference comes from the tool's flow
-       before ``route``: the stitched netlist is placed, repaired and routed
-       differently from the baseline's, and the stock repair does not work
-       a group with 100 ps of slack. The reference is the baseline's own
-       layout, so a group that no repair works differs by the chance of
-       placement and routing, which the review (R10) puts at 20 to 45 ps of
-       setup on this kit. No attempt to close it has been made.
+     - Release run (``runs/pktbuf-release.md``), and the same to the digit
+       in its repeat at 9489e4d: the set_max_delay paths between the clocks
+       end at +99.8 ps in the tool's flow against +104.7 ps in the
+       reference, 4.9 ps worse (run 5: +102.3 ps). Every clock's own group
+       is better than the reference's. The trace of the group's 20 worst
+       paths in both results (``runs/pktbuf-crossings-trace.md``) finds no
+       tool cell, lockup latch clock pin or changed scan load on or beside
+       them. They start at the ingress FIFO words and run 19 cells deep
+       through the writer, the arbiter and a reader in both results, the
+       cells moved 35 to 155 um between the layouts, and the tool's paths
+       carry 9 ps more cell delay with more RVT cells. All of them sit
+       above the flow's 85 ps setup repair margin, so no repair works them
+       in either variant. No attempt to close the group has been made yet.
+       The next one is a route-stage step that keeps every functional path
+       group at or above the reference's figure by swapping cells on its
+       worst paths to a faster flavor of the same footprint.
+   * - New functional hold misses at the fast corner
+     - Release run and its repeat: three endpoints fail hold in the tool's
+       result and pass in the reference (``flow/bars.py`` now lists such
+       endpoints for setup at SS and hold at every corner). Their
+       arithmetic is in ``runs/pktbuf-crossings-trace.md``.
+       ``g_ingress[2].u_fifo.u_sync_read.q[3]`` D, -5.1 ps against
+       +21.0 ps: the two synchronizer stages sit 3.3 um apart but on clock
+       leaves that share only the root, so 18.2 ps less common-path
+       pessimism is removed and the launch is 9.4 ps earlier. The net into
+       the D pin lies between two stages and is dont-touch, so nothing may
+       buffer it. No tool cell is on either clock path. SRAM pins
+       ``u_banks.g_bank[3].u_ram/wd_in[9]`` (-1.8 ps against +16.6) and
+       ``g_bank[2].u_ram/wd_in[23]`` (-0.7 against +27.8): the stock
+       repair after the tree put no hold buffer or one on these paths
+       where it put three or four in the reference, because their
+       estimated slack was above its 10 ps margin, and routing took the
+       rest. The tool added no cell beside them, and its route stage
+       closes scan links only. A route-stage step that closes functional
+       hold misses the stock repair left on nets that are not dont-touch
+       would fix the two SRAM pins. Bar 4's hold figures are met all the
+       same (worst -5.1 against -35.2 ps, 3 against 4 misses, 7.7 against
+       81.3 ps in all).
    * - Signoff of the tool's database
      - Release run, on the route stage's result
        (``--only timing,routing,placement,structure,crossings,equiv``): 12
        of 13 checks pass, electrical and crossings among them. Slack fails
-       on three functional hold misses at FF inside synchronizers (worst
-       -5.1 ps, 7.7 ps in all, the D path over the dont-touch net between
-       two stages, not a scan link, which no stage may edit) and two SRAM
-       data pins in shift mode (worst -1.8 ps, not scan endpoints). Run 5's
+       on three functional hold misses at FF (worst -5.1 ps, 7.7 ps in all:
+       one synchronizer D pin and two SRAM write-data pins, see New
+       functional hold misses) and on the same two SRAM data pins in shift
+       mode (worst -1.8 ps, not scan endpoints). Run 5's
        layout also failed electrical on 35 slew pins at the fast corner;
        the release run's, which differs from the cts stage on, has none.
    * - Packet buffer size of about 45,000 cells

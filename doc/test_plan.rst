@@ -51,6 +51,14 @@ that needs OpenROAD or a simulator fails when the tool is missing.
        tuples (R41), the report's drop section, ORDERED pieces in the
        SCANDEF, and ``cts`` leaving a kept piece as it is while it reorders
        free elements
+   * - ``tests/unit/test_drop_code.py``
+     - The drop's matching, earlier synchronizers, link reasons and cuts on
+       small netlists, the pattern rule at ``place`` and ``check``,
+       ``cts`` on kept pieces, and a renamed tenth of a 57,600-cell block
+       matched in seconds
+   * - ``tests/unit/flow``
+     - The bar table's reading of the endpoint reports and its list of
+       functional endpoints made worse, with an unparsed line failing
    * - ``tests/unit/core``
      - Liberty classification of the kit's cells, configuration validation,
        SCANDEF, change lists, the place algorithm and its link buffers
@@ -91,7 +99,16 @@ stage's input), ``measure`` and ``shiftsim`` run on its result. The
 planted bugs of ``tests/faults/table.csv`` run beside the flow on the same
 start database, each only as far as the check that must catch it. Rows F4
 (``cts.py``) and F5 (``route.py``) are caught by the unit tests of their
-stages.
+stages, rows F6 and F7 (the drop's matching in ``drop.py``) by the drop's
+unit tests, with the reduced drop through ``place`` and ``check`` behind
+them (``tests/faults/catch_drop.sh``).
+
+A netlist drop of the reduced block runs beside the route stage: the
+drop's reduced start (``tests/cases/pktbuf_drop/``), then ``place`` with
+the cts stage's SCANDEF of the same CI run and the reduced start's netlist
+as the earlier order, ``check`` on its result, and ``tests/ci_drop.py``,
+which fails unless the report's drop section is whole, some elements are
+matched by connection and some earlier links are kept.
 
 Full-size runs
 --------------
@@ -99,7 +116,12 @@ Full-size runs
 The packet buffer's start and baseline, the tool's flow from the same
 start with its place and cts stages, the route stage on the tool's routed
 database, and the no-edit reruns on both routed databases are made by
-``make pktbuf-all``. Their figures are recorded in ``runs/``.
+``make pktbuf-all``. ``make pktbuf-drop-all`` does the same for the
+netlist drop, whose tool flow starts from the route stage's SCANDEF and
+the start netlist that ``make pktbuf-all`` leaves, and ``make parser-all``
+for the header parser. Every bar table also lists each functional endpoint
+that fails in the tool's result and passes in the reference. Their figures
+are recorded in ``runs/``.
 
 Cases of the second review
 --------------------------
@@ -129,4 +151,6 @@ Cases of the second review
    * - R22: renamed flops lose their order
      - A netlist drop of the packet buffer with about a tenth of its flops
        renamed, through ``place`` with the earlier SCANDEF and netlist
-     - not built
+       (``make pktbuf-drop-all``); the specification tests of R37 to R41 in
+       ``tests/unit/test_drop_spec.py``
+     - built; see the drop's run record
