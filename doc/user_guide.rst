@@ -23,7 +23,8 @@ and the shared settings in ``flow/asap7.mk``. The specification
 Installation
 ------------
 
-This guide describes release 1.0 (package version 1.0.1). The package
+This guide describes release 1.0 with the netlist drop of the second
+release (package version 1.1.0). The package
 needs Python 3.11 or later and has no Python dependencies. It is installed from the checkout::
 
     python3 -m pip install -e .
