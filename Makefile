@@ -38,6 +38,7 @@ ci:
 
 ci-start:
 	$(MAKE) --no-print-directory $(CI_BLOCK)_reduced-start REDUCED_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory pktbuf_drop_reduced-start REDUCED_CORES=$(CI_CORES)
 	mkdir -p $(CI_BUILD)
 	echo "read_db $(REDUCED)/start/3_1_place_gp_skip_io.odb; write_verilog $(CI_BUILD)/start.v" > $(CI_BUILD)/start_netlist.tcl
 	openroad -no_init -no_splash -exit $(CI_BUILD)/start_netlist.tcl > $(CI_BUILD)/start_netlist.log
@@ -91,11 +92,11 @@ ci-route-checks:
 	exit $$failed
 
 # a netlist drop of the reduced block through the place stage, keeping the
-# order of this run's own cts stage, then check on its result
+# order of this run's own cts stage, then check on its result; ci-start
+# builds the drop's start, which the planted bugs of the drop code use too
 DROP_CONFIG = tests/cases/pktbuf_drop/scan.toml
 REDUCED_DROP = build/pktbuf_drop_reduced/results/asap7/pktbuf_drop_reduced
 ci-drop:
-	$(MAKE) --no-print-directory pktbuf_drop_reduced-start REDUCED_CORES=4
 	rm -rf $(CI_BUILD)/drop
 	$(LULUA) place --config $(DROP_CONFIG) --db $(REDUCED_DROP)/start/3_1_place_gp_skip_io.odb \
 	  --scandef $(REDUCED)/tool/cts_stage/scan.def --earlier-netlist $(CI_BUILD)/start.v --out $(CI_BUILD)/drop
