@@ -241,3 +241,37 @@ and into a folder of its own:
 The packet buffer's scan-out ports all have port buffers, so the fix does
 not reach them, as this shows. The flow's later steps were not run again
 with 1.0.1.
+
+## Repeat at 9489e4d
+
+The machine was replaced again before the work on the second release, so
+`make pktbuf-all` ran once more, in a clean clone of 9489e4d (version
+1.0.1) with an empty build folder, to give the netlist drop its earlier
+SCANDEF and netlist and the crossings trace its databases. It ended with
+exit 0 after 10,401 s; two helper flows of 4 threads each and, from the
+second hour, the drop's own flow ran beside it on the 15 cores, so its
+stage times are longer than the release run's (detailed route 4,739 s in
+the baseline and 4,806 s in the tool's flow, the route stage 431.8 s,
+`shiftsim --full` 3,135 s).
+
+Every digest of the list above came out the same, from the start database
+to the route stage's `result.v`, and the bar table repeats every figure of
+the release run's. `flow/bars.py` of the later commits, run on this build
+with the endpoint reports of `flow/endpoint_report.tcl` (sign-off's
+parasitics of each corner), adds the typical corner's hold and the list of
+functional endpoints that fail in the tool's result and pass in the
+reference:
+
+| Bar | Tool | Reference | Verdict |
+|---|---|---|---|
+| 4b. functional hold, TT | +3.6 ps, 0 endpoints miss | -27.3 ps, 3 endpoints miss by 48.5 ps in all | met |
+
+| Check | Endpoint | Tool ps | Reference ps |
+|---|---|---|---|
+| hold FF | g_ingress[2].u_fifo.u_sync_read.q[3]$_DFF_P_/D | -5.1 | +21.0 |
+| hold FF | u_banks.g_bank[3].u_ram/wd_in[9] | -1.8 | +16.6 |
+| hold FF | u_banks.g_bank[2].u_ram/wd_in[23] | -0.7 | +27.8 |
+
+No setup endpoint at SS and no hold endpoint at SS or TT fails in the
+tool's result while passing in the reference. The three are traced in
+`runs/pktbuf-crossings-trace.md`.
