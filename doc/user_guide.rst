@@ -246,7 +246,8 @@ its own ORFS configuration and block configuration
 
 The place stage's ``report.txt`` then holds a ``Netlist drop`` part. On
 the reduced drop, with the earlier order of a reduced tool flow, it began
-as follows (the trial of these steps recorded in the CI run record)::
+as follows (the reduced drop of the rehearsal at 5bc46a0 in the CI run
+record)::
 
     Netlist drop
       elements matched by name 1035, by connection 365 (rounds: 341, 22, 2)

@@ -198,3 +198,29 @@ the earlier machine under load, so most of the gain is the machine's.
 A second rehearsal, in a fresh clone of 6aa33ce (version 1.0.1, with the
 bare scan-out port fix), passed in 765 s (12.8 minutes) on the idle
 machine.
+
+## Rehearsal at 5bc46a0, with the netlist drop
+
+`make ci` now also builds the reduced drop's start after the block's,
+runs the planted bugs F6 and F7 of the drop's matching code, and, beside
+the route stage, puts the reduced drop through `place` with the cts
+stage's SCANDEF of the same run and the reduced start's netlist as the
+earlier order, then `check` and `tests/ci_drop.py` on the result. A
+rehearsal of `.ci/run` in a fresh clone of 5bc46a0, with an empty HOME and
+`CI=true`, passed in 1,270 s (21.2 minutes) while the drop's full-size
+flow (16 threads) and two helper flows (4 threads each) ran beside it,
+load about 20 on 15 cores. The rehearsal before it, at 68fa7cb, failed in
+823 s: F6 and F7's catching check found the drop's start missing, because
+the planted bugs run beside the tool flow and the drop's start was then
+built only in the last phase; the start moved into `ci-start`.
+
+| Step | Result |
+|---|---|
+| unit tests | 539 passed, 1 expected failure, in 344 s |
+| planted bugs | F1 to F7 all caught (`faults: 7 caught, 0 missed`) |
+| route stage | no_edit and round1 with 0 violations |
+| checks of the flow's result and of the route stage's result | `check`, `check --structure`, `measure` and `shiftsim` pass, as in the rehearsal at aff5f0a |
+| reduced drop through `place` (2.6 s) | 1,035 elements matched by name and 365 by connection (rounds 341, 22, 2), 2 SRAMs by name, 117 new, 59 earlier ones matched to nothing; 1,451 earlier links, 1,278 eligible, 400 kept in 249 ORDERED pieces; `check` PASS (8 chains, 1517 bits, 3 latches); `ci_drop` PASS |
+
+The time is not that of an idle machine. The rehearsal at 6aa33ce took
+765 s idle, and the drop adds its start (about 80 s) to the first phase.
