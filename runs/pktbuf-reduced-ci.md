@@ -223,4 +223,5 @@ built only in the last phase; the start moved into `ci-start`.
 | reduced drop through `place` (2.6 s) | 1,035 elements matched by name and 365 by connection (rounds 341, 22, 2), 2 SRAMs by name, 117 new, 59 earlier ones matched to nothing; 1,451 earlier links, 1,278 eligible, 400 kept in 249 ORDERED pieces; `check` PASS (8 chains, 1517 bits, 3 latches); `ci_drop` PASS |
 
 The time is not that of an idle machine. The rehearsal at 6aa33ce took
-765 s idle, and the drop adds its start (about 80 s) to the first phase.
+765 s idle, and the drop adds its start to the first phase (128 s here:
+synthesis 37 s, floorplan 49 s, global placement 42 s, under load).
