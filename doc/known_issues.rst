@@ -93,12 +93,15 @@ Open targets
      - The flow's synthesis gives 57,478 cells with its settings
        (``SYNTH_ARGS = -noabc``), and a plain Yosys count with ABC gives
        47,891. No reduction was found that is not a cut of real function.
-   * - CI time of 20 to 25 minutes
-     - Within it in the rehearsal of ``.ci/run`` in a fresh clone of aff5f0a
-       on the replacement machine: 11.1 minutes, with the release run's
-       last reports beside it (``runs/pktbuf-reduced-ci.md``). The last
-       landing on the earlier machine took 32 minutes, before the ECO route
-       was confined. CI's own time on the next landing is not known here.
+   * - CI time within 20 minutes
+     - The rehearsal of ``.ci/run`` at 5bc46a0, which adds the netlist drop's
+       start, its place stage and its two planted bugs, took 21.2 minutes
+       with the drop's full-size flow and two other flows on the same
+       machine (load about 20 on 15 cores), over the 20 minutes. The last
+       idle rehearsal, at 6aa33ce, took 12.8 minutes, and the drop adds
+       about two minutes of start to the first phase, so an idle run is
+       expected near 15 minutes; that was not rehearsed
+       (``runs/pktbuf-reduced-ci.md``).
 
 Weaknesses
 ----------
