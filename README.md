@@ -17,6 +17,8 @@ goes through OpenROAD sessions driven by the Tcl scripts in
 | [doc/test_plan.rst](doc/test_plan.rst) | unit tests, the CI flow and the full-size runs |
 | [doc/known_issues.rst](doc/known_issues.rst) | everything missed, failing, not built or weak |
 | [doc/pktbuf.rst](doc/pktbuf.rst), [doc/pktbuf_physical.rst](doc/pktbuf_physical.rst) | the packet buffer test block and its flow |
+| [doc/pktbuf_drop.rst](doc/pktbuf_drop.rst) | the packet buffer's netlist drop |
+| [doc/parser.rst](doc/parser.rst) | the header parser test block |
 
 ## Install and test
 
@@ -32,7 +34,8 @@ tests beside the reduced packet buffer's flow, with the place stage at the
 stitching point and the cts stage after the tree, then the route stage on
 the routed result, and `check`, `check --structure`, `measure` and
 `shiftsim` on both, with the planted bugs of `tests/faults/table.csv`
-beside the flow. It needs OpenROAD,
+beside the flow, and a reduced netlist drop through `place` with the
+run's own earlier order. It needs OpenROAD,
 OpenROAD-flow-scripts (`FLOW_HOME`) with the asap7 platform, Yosys, Icarus
 Verilog, Verilator and signoff on the PATH. `make test` runs the unit tests
 alone.
@@ -40,7 +43,10 @@ alone.
 The full-size packet buffer is rebuilt from committed files by
 `make pktbuf-all`: the start, the baseline, the tool's flow with its place
 and cts stages, the route stage, the no-edit reruns on both routed
-databases, and the sign-off, chain and wirelength reports.
+databases, and the sign-off, chain and wirelength reports. `make
+pktbuf-drop-all` does the same for the netlist drop, starting the tool's
+flow from the order that `make pktbuf-all` leaves, and `make parser-all`
+for the header parser.
 
 ## Usage
 
@@ -51,6 +57,7 @@ databases, and the sign-off, chain and wirelength reports.
     lulua-scan shiftsim --config block.toml --netlist final.v --scandef place/scan.def --out shiftsim
     lulua-scan cts --config block.toml --db 4_1_cts_tree.odb --scandef place/scan.def --out cts
     lulua-scan route --config block.toml --db 6_final.odb --scandef cts/scan.def --out route
+    lulua-scan place --config drop.toml --db drop_start.odb --scandef route/scan.def --earlier-netlist start.v --out drop
 
 ## Release 1.0
 
