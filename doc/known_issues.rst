@@ -18,8 +18,13 @@ Not built yet
      - Needed for the second release. Elements are matched by name only,
        and names of an earlier SCANDEF that no longer exist are dropped
        without being listed in the report.
-   * - Header parser test block
-     - Needed for the second release.
+   * - The tool's flow on the full-size header parser
+     - Needed for the second release. The parser's RTL, bench, start and
+       baseline are built (``runs/parser-start.md``,
+       ``runs/parser-baseline.md``), and the place and cts stages ran on
+       the reduced parser (``runs/parser-reduced.md``). The tool's
+       full-size flow, the route stage, the no-edit reruns and the bars
+       have not been run on it, and there is no ``make parser-all``.
 
 Open targets
 ------------
@@ -71,6 +76,16 @@ Open targets
        data pins in shift mode (worst -1.8 ps, not scan endpoints). Run 5's
        layout also failed electrical on 35 slew pins at the fast corner;
        the release run's, which differs from the cts stage on, has none.
+   * - Header parser size of about 25,000 cells
+     - The flow's synthesis gives 27,808 cells (6,121 registers), 11% over
+       the plan. The size follows from the function (a 96-byte frame
+       buffer, a 74-byte L3 window and a 476-bit descriptor held in four
+       places), and nothing was added or cut to reach a size.
+   * - Reduced header parser for CI
+     - 10,925 cells and 2,829 registers, against 6,428 for the reduced
+       packet buffer, because the frame buffer and the L3 window do not
+       shrink with the line word. Its tool flow took 21 minutes on 4 cores
+       on a shared machine (``runs/parser-reduced.md``); it is not in CI.
    * - Packet buffer size of about 45,000 cells
      - The flow's synthesis gives 57,478 cells with its settings
        (``SYNTH_ARGS = -noabc``), and a plain Yosys count with ABC gives
@@ -216,6 +231,10 @@ Weaknesses
        nets on the endpoint's worst path; others are listed as unexplained
        and nothing is removed for them. A second round starts again from
        the input and only reports its own regressions.
+   * - Scan hold report of a four-chain block
+     - ``flow/scan_report.tcl`` adds eight scan-out ports to the endpoint
+       count it prints, so on the header parser the count is four too
+       high. The failing count and worst slack are not affected.
    * - Stage stamps of the full-size flow
      - A stage is redone when an input file or a listed value changes. The
        command of a stage that is not passed as a value (the checks and

@@ -387,8 +387,9 @@ also checks the bounds of Reset of one domain: ``in_ready`` and
 ``desc_valid`` low from the third ``clk_line`` cycle of a line reset and
 after the bound of a core reset, a descriptor on offer whenever the sink
 has waited 100 cycles with a frame outstanding, and both ports idle at the
-end. Every other core reset is preceded by 50 cycles in which the sink
-takes nothing, so that a descriptor is on offer when the reset starts.
+end. Every other reset of either domain is preceded by 50 cycles in which
+the sink takes nothing, so that a descriptor is on offer when the reset
+starts.
 After each reset the bench offers a word and takes a descriptor in the
 first cycle after the reset input rises. The clocks run at the periods of
 ``design.json``, each with a slow drift of 0.4 %, and a watchdog ends any
@@ -409,7 +410,8 @@ Run               Content
 ``errors``        300 frames, each with one error: a wrong header checksum, a cut frame, a frame that
                   ends near its L3 offset, an IHL below 5, a total length below the header, a TCP
                   data offset below 5 or past the segment, a UDP length below 8 or wrong, and two
-                  frames of more than 16,383 bytes
+                  frames of more than 16,383 bytes, each sent once the sink has been held until
+                  five descriptors wait, so that it waits for a credit
 ``stalls``        300 frames, the sink held off for 400 cycles at a time, so that both FIFOs fill
 ``scan_clock``    ``test_mode`` high and ``scan_clk`` running both domains, with the functional clocks
                   still running
@@ -420,19 +422,29 @@ Run               Content
 ================  ===================================================================================
 
 Each run prints the frames it delivered, dropped and completed at the line
-port, and its length in core cycles. In the signoff runs of the design,
-bench and coverage checks and of the mutants check (signoff 1.6d), all ten
-runs passed, and they covered 100 % of the RTL's lines (250) and branches
-(125). The runs caught 28 of the 30 mutants drawn over all modules, where
-two others were proved equivalent, and 17 of the 20 drawn in control
-logic. The survivors were a stage of the descriptor port that waited for
-``desc_ready`` when empty and a wrong L3 offset in the short-frame check,
-both since caught by the bench's checks above, a core reset input that the
-descriptor FIFO's write side ignored only in the first cycle of a reset,
-and a flush of either FIFO that restarts one cycle later after a reset
-that lands in the handshake. Built by hand, every kind of run also passed
+port, and its length in core cycles. In the sign-off run of the design,
+bench, coverage, mutants, gatesim, structure and crossings checks on the
+frozen start's sources (signoff 1.6d), all ten runs passed, and they covered
+100 % of the RTL's lines (262) and branches (131). The runs caught 29 of the
+30 mutants drawn over all modules, where two others were proved
+equivalent, and 17 of the 20 drawn in control logic. The survivors are a
+word register that is not emptied by a flush, which only a word held over
+a whole flush behind a waiting frame could expose, a core reset input that
+the descriptor FIFO's write side ignores only in the first cycle of a
+reset, and a flush of either FIFO that restarts one cycle later after a
+reset that lands in the handshake. The same ten runs passed on the
+synthesized netlist of the start and on the baseline's final netlist
+(``runs/parser-baseline.md``), from three random starts and from all ones,
+in signoff's gatesim check. Built by hand, every kind of run also passed
 over six seeds at the periods of ``design.json``, with ``clk_core`` and
 ``clk_line`` at 0.7 and 1.0 ns, and at 1.3 and 0.5 ns.
+
+An earlier draw of mutants left two survivors that the bench now catches:
+a descriptor port that waited for ``desc_ready`` when empty, and a wrong
+L3 offset in the short-frame check. A frame buffer that recomputed the
+oversize flag while a frame waited also survived, until the ``errors`` run
+held the sink before each oversize frame. Each was seen to fail the bench
+as a copy of the RTL with the fault.
 
 The testbench needs the kit's cells of the clock muxes. Built by hand with
 Verilator (``--binary --timing``), it takes the platform's models

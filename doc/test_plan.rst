@@ -86,6 +86,12 @@ start with its place and cts stages, the route stage on the tool's routed
 database, and the no-edit reruns on both routed databases are made by
 ``make pktbuf-all``. Their figures are recorded in ``runs/``.
 
+The header parser's start and baseline are made by ``make
+parser-baseline``, and the reduced parser runs through the tool's flow and
+its checks by ``make ci-start ci-tool ci-checks CI_BLOCK=parser``. Their
+figures are in ``runs/parser-start.md``, ``runs/parser-baseline.md`` and
+``runs/parser-reduced.md``.
+
 Cases of the second review
 --------------------------
 

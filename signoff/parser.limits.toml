@@ -46,9 +46,16 @@ modes = ["func"]
 reason = "each domain's reset is asynchronous and has its own two-stage synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "the last flop of each scan chain, of either domain, drives its scan-out port; the port is read only in shift mode, so in functional mode its value crosses into no register"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_in_fifo.flush", "u_in_fifo.flush_ack", "u_in_fifo.flush_request", "u_in_fifo.read_gray", "u_in_fifo.write_gray", "u_desc_fifo.flush", "u_desc_fifo.flush_ack", "u_desc_fifo.flush_request", "u_desc_fifo.read_gray", "u_desc_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers and the flush handshake, each through a two-stage sync2"
+from = ["u_in_fifo.flush", "u_in_fifo.flush_ack", "u_in_fifo.flush_request", "u_in_fifo.read_gray", "u_in_fifo.write_gray", "u_desc_fifo.flush", "u_desc_fifo.flush_ack", "u_desc_fifo.flush_request", "u_desc_fifo.read_gray", "u_desc_fifo.write_gray", "u_desc_fifo.write_binary[2]"]
+reason = "Gray-coded FIFO pointers and the flush handshake, each through a two-stage sync2; synthesis merged the descriptor FIFO write pointer's top Gray bit with its binary twin"
 
 [[crossing]]
 scheme = "qualified"
@@ -59,13 +66,6 @@ reason = "descriptor FIFO words, read only where the synchronized write pointer 
 scheme = "qualified"
 from = ["u_in_fifo.memory"]
 reason = "line FIFO words, read only where the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "the last flop of each scan chain, of either domain, drives its scan-out port; the port is read only in shift mode, so in functional mode its value crosses into no register"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

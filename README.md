@@ -17,6 +17,7 @@ goes through OpenROAD sessions driven by the Tcl scripts in
 | [doc/test_plan.rst](doc/test_plan.rst) | unit tests, the CI flow and the full-size runs |
 | [doc/known_issues.rst](doc/known_issues.rst) | everything missed, failing, not built or weak |
 | [doc/pktbuf.rst](doc/pktbuf.rst), [doc/pktbuf_physical.rst](doc/pktbuf_physical.rst) | the packet buffer test block and its flow |
+| [doc/parser.rst](doc/parser.rst), [doc/parser_physical.rst](doc/parser_physical.rst) | the header parser test block and its flow |
 
 ## Install and test
 
@@ -104,7 +105,10 @@ earlier full-size runs are in `runs/pktbuf-baseline.md` and
 | packet buffer start and baseline | start 5 frozen; the baseline routes with 0 DRC and 0 overflow at 65.3% utilization; signoff fails on 4 hold misses (-35.2 ps, the stock stitcher's link on a synchronizer's dont-touch net), 16 slew pins and the crossings of two chains that end at synchronizer source registers |
 | user guide | written (`doc/user_guide.rst`) and followed on the reduced block in a fresh clone at 7385b6a |
 | release 1.0 | the release run at version 1.0.0 recorded in `runs/pktbuf-release.md`; version 1.0.1 adds the bare scan-out port fix |
-| header parser, netlist drop | not done (second release) |
+| header parser RTL and bench | built; bench, coverage, mutants, gatesim, structure, crossings and equiv pass in signoff |
+| header parser start and baseline | start frozen at b608223; the baseline routes with 0 DRC and 0 overflow at 65.6% utilization, clk_core +79.7 ps (6.9%), clk_line +55.9 ps (7.5%), signoff timing and routing pass (`runs/parser-baseline.md`) |
+| tool on the header parser | place and cts stages and the checks on the reduced parser (`runs/parser-reduced.md`); not run at full size (second release) |
+| netlist drop | not done (second release) |
 
 Bars on the packet buffer, release run, the tool's flow against the
 no-edit rerun of the baseline (the reference):
