@@ -82,9 +82,9 @@ Open targets
        buffer, a 74-byte L3 window and a 476-bit descriptor held in four
        places), and nothing was added or cut to reach a size.
    * - Reduced header parser for CI
-     - 10,925 cells and 2,829 registers, against 6,428 for the reduced
+     - 11,042 cells and 2,865 registers, against 6,428 for the reduced
        packet buffer, because the frame buffer and the L3 window do not
-       shrink with the line word. Its tool flow took 21 minutes on 4 cores
+       shrink with the line word. Its tool flow took 22 minutes on 4 cores
        on a shared machine (``runs/parser-reduced.md``); it is not in CI.
    * - Packet buffer size of about 45,000 cells
      - The flow's synthesis gives 57,478 cells with its settings

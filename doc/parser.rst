@@ -355,13 +355,12 @@ cells.
 Configuration  Cells   Registers  Standard cell area (µm²)
 =============  ======  =========  ========================
 full           27,808  6,121      3,762
-reduced        10,925  2,829      1,530
+reduced        11,042  2,865      1,552
 =============  ======  =========  ========================
 
-Registers are 22.0 % of the cells in the full configuration. The full
-configuration's figures are those of the start (``runs/parser-start.md``),
-and the reduced one's are from before the word register was added, which
-adds 36 registers there. The layout
+Registers are 22.0 % of the cells in the full configuration. The figures
+are those of the frozen start (``runs/parser-start.md``) and of the reduced
+start built from the same files (``runs/parser-reduced.md``). The layout
 flow adds buffers, tie cells and the clock tree, and changes the count
 accordingly.
 

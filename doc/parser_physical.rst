@@ -30,7 +30,7 @@ Floorplan
      - 221, 223, 442
    * - utilization at the start
      - 62%
-     - 49%
+     - 50%
 
 The core is sized for about 65% utilization once routed. Utilization is
 given as OpenROAD counts it, standard cells and taps over the core area.
@@ -338,10 +338,10 @@ machine at a load of 15 to 24.
      - Reduced (tool's flow)
    * - synthesis
      - 64 s
-     - 37 s
+     - 50 s
    * - floorplan (flop swap, taps, grid)
      - 75 s
-     - 51 s
+     - 68 s
    * - global placement without IOs (the start)
      - 18 s
      - 16 s
@@ -350,19 +350,19 @@ machine at a load of 15 to 24.
      - 3 s
    * - placement (pins, global placement, resizing, detailed placement)
      - 216 s
-     - 93 s
+     - 80 s
    * - clock tree and post-tree repair
      - 688 s
-     - 78 s
+     - 190 s
    * - global route with repair, detailed route, fill
      - 2,647 s
-     - 929 s
+     - 878 s
    * - final report and GDS
      - 165 s
-     - 67 s
+     - 60 s
    * - total
      - 3,887 s (65 minutes)
-     - 1,274 s (21 minutes)
+     - 1,345 s (22 minutes)
 
 Detailed routing took 31.7 minutes of the full-size baseline, on 3.7 cores
 on average and with a 9.8 GB peak.
