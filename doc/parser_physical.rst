@@ -261,9 +261,9 @@ tree in the first baseline.
 Flow settings by stage
 ----------------------
 
-Settings shared by every block are in ``flow/asap7.mk``; the block's are in
-``tests/cases/parser/flow/config.mk`` (full size) and ``config_reduced.mk``
-(CI size). They differ from the packet buffer's only as listed.
+Settings shared by every block are in ``flow/asap7.mk``, and the block's
+in ``tests/cases/parser/flow/config.mk`` (full size) and
+``config_reduced.mk`` (CI size). They differ from the packet buffer's only as listed.
 
 .. list-table::
    :header-rows: 1

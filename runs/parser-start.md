@@ -54,5 +54,6 @@ without the word register, had 27,759 cells and 6,052 flops.
 
 ## Not checked
 
-Signoff's crossings check and its `--early` checks were not run on the
-start's netlist; crossings runs on the baseline's final netlist.
+Signoff's `--early` checks were not run on the start. Its crossings check
+was run on the baseline's final netlist and passes
+(`runs/parser-baseline.md`).
