@@ -123,6 +123,12 @@ for the header parser. Every bar table also lists each functional endpoint
 that fails in the tool's result and passes in the reference. Their figures
 are recorded in ``runs/``.
 
+The header parser's start and baseline are made by ``make
+parser-baseline``, and the reduced parser runs through the tool's flow and
+its checks by ``make ci-start ci-tool ci-checks CI_BLOCK=parser``. Their
+figures are in ``runs/parser-start.md``, ``runs/parser-baseline.md`` and
+``runs/parser-reduced.md``.
+
 Cases of the second review
 --------------------------
 
