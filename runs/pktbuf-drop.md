@@ -1,0 +1,71 @@
+# Packet buffer netlist drop: the tool's flow and the bars
+
+`make pktbuf-drop-all` ran once at full size, in a clean clone of feade4c
+(version 1.0.1's tool with the drop code of 1.1.0; later commits change
+the drop code only by the links of earlier synchronizers, the tests and
+the documents) from an empty build folder for the drop, with the build
+folder of the packet buffer taken from the repeat of `make pktbuf-all` at
+9489e4d (`runs/pktbuf-release.md`). The tool's branch took its earlier
+order from that run: the route stage's `scan.def` and the start netlist
+that `pktbuf-earlier` wrote from start 5's database. The drop's start came
+out byte for byte that of `runs/pktbuf-drop-start.md`, and its baseline is
+recorded in `runs/pktbuf-drop-baseline.md`. The repeat of `make
+pktbuf-all`, the parser's flow and the CI rehearsals shared the 15 cores
+with it, so the stock steps' times are not an idle machine's.
+
+    make pktbuf-drop-all
+    build/pktbuf_drop/bars.md
+
+## Place stage on the drop
+
+The stage took 30.1 s (budget 3 minutes). Of the drop's 7,332 scan
+elements, 5,765 matched start 5's by name and 1,340 by their functional
+connections, in three rounds (1,284, 52 and 4), and the 12 SRAMs by name.
+227 are new. Of start 5's 7,218 elements, 113 matched nothing.
+
+| Renamed by the revision (`doc/pktbuf_drop.rst`) | Flops | Matched by connection |
+|---|---|---|
+| `g_egress[e].u_fifo` to `u_eg_fifo` | 1,264 | 1,220 (1,148 in the FIFO's own registers, 48 in `u_sync_read`, 24 in `u_sync_write`) |
+| `u_reader.deficit` to `credit` | 96 | 72 |
+| `u_writer.first_page` to `head_page` | 32 | 32 |
+| `u_banks.g_bank[b].read_done` to `read_capture` | 12 | 12 |
+| `g_egress[0].u_reader.current` | 1 | 0 |
+| top pointer bits that synthesis named otherwise | 4 | 4 (3 in `g_ingress[*].u_fifo`, 1 numbered) |
+
+The 69 renamed flops left unmatched are registers whose logic the
+revision changed: the credit counters of port 0, which hold one more
+queue, the egress FIFOs' write side (`write_binary`, `write_gray`,
+`write_state`, `flush_request`), whose fan-in now holds the express
+queue's logic, and the second stages of their `u_sync_write`
+synchronizers behind them. The 44 flops that synthesis numbers afresh
+(`_106059_` and the like) never match by name, and matched by connection
+only where their sets were unique.
+
+| Earlier links | Count |
+|---|---|
+| in start 5's final SCANDEF | 7,210 |
+| eligible (both ends matched, one group, no synchronizer) | 6,837 |
+| cut: longer than 3 times the fresh order's median link | 4,412 |
+| cut: more wire than the fresh order (5%) | 1,448 |
+| cut: chain balance | 0 |
+| kept, in 763 ORDERED pieces of 1,740 bits | 977 |
+| not eligible: synchronizer segment boundary, end not matched, end no longer a scan element, clock groups differ | 193, 106, 71, 3 |
+
+The kept pieces carry 1,186 um of estimated wire against 1,844 um for the
+fresh order over the same elements. The whole final order estimates
+12,077 um against 11,304 um for a fresh order of the drop, 6.8% more,
+because the pieces bind the ordering around them. Only 14% of the eligible
+links survive because the drop's global placement moved the elements by
+51.6 um at the median from their start 5 places (the place-stage trial in
+`runs/pktbuf-drop-place.md`), so an earlier link is 4.5 um long at the
+median against about 1.2 um for a fresh link. The chains are 916 or 917
+bits (0.055%), with 3 lockup latches at the 3 group changes.
+
+## cts and route stages
+
+| Stage | Run time (budget) | Result |
+|---|---|---|
+| cts | 56.8 s (5 minutes) | predicted failing links 574 (worst -62.3 ps) on the input order, 246 after the reorder (which swapped 1,210 elements between pieces and left every ORDERED piece as it was), 95 within the estimation error after 159 hold cells (11.3 um2); 2 latches re-created |
+| route | 246.7 s (20 minutes) | one hold cell on the one link below the 5 ps target (+4.0 ps before, no link below zero), 0 links failing after it, worst +5.5 ps by its own extraction; 0 ECO violations, no functional endpoint worse than its no-edit rerun |
+
+The three stages took 333.6 s together, against the aim of 30 minutes.
