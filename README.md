@@ -84,9 +84,13 @@ It does:
 - judge a run with `check`, `check --structure`, `measure`, `shiftsim` and
   `route --no-edit`.
 
+Version 1.1.0 adds the netlist drop of the second release: `place` takes
+the earlier netlist beside the earlier SCANDEF, matches renamed flops by
+their functional connections and keeps the earlier order as ORDERED
+pieces where it costs no wire against a fresh order.
+
 It does not:
-- handle the header parser or match renamed elements on a netlist drop
-  (both second release);
+- run the tool's full flow on the header parser yet, or make release 2.0;
 - read hierarchical netlists, time capture with the scan clock, or take
   more than one process corner from the extraction rules;
 - keep the route stage within its 20 minutes when a hold cell's master has

@@ -30,16 +30,18 @@ connections, in three rounds (1,284, 52 and 4), and the 12 SRAMs by name.
 | `u_writer.first_page` to `head_page` | 32 | 32 |
 | `u_banks.g_bank[b].read_done` to `read_capture` | 12 | 12 |
 | `g_egress[0].u_reader.current` | 1 | 0 |
-| top pointer bits that synthesis named otherwise | 4 | 4 (3 in `g_ingress[*].u_fifo`, 1 numbered) |
+| top pointer bits that synthesis named otherwise | 4 | 1 |
+| flops that synthesis numbers (`_106059_` and the like) | 44 | 3 |
 
-The 69 renamed flops left unmatched are registers whose logic the
+The 72 named flops left unmatched are registers whose logic the
 revision changed: the credit counters of port 0, which hold one more
 queue, the egress FIFOs' write side (`write_binary`, `write_gray`,
 `write_state`, `flush_request`), whose fan-in now holds the express
 queue's logic, and the second stages of their `u_sync_write`
-synchronizers behind them. The 44 flops that synthesis numbers afresh
-(`_106059_` and the like) never match by name, and matched by connection
-only where their sets were unique.
+synchronizers behind them, and three of the four pointer bits that
+synthesis named otherwise. The flops that synthesis numbers afresh never
+match by name, and 3 of the 44 matched by connection, where their sets
+were unique.
 
 | Earlier links | Count |
 |---|---|
