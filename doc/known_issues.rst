@@ -108,6 +108,26 @@ Open targets
        packet buffer, because the frame buffer and the L3 window do not
        shrink with the line word. Its tool flow took 22 minutes on 4 cores
        on a shared machine (``runs/parser-reduced.md``); it is not in CI.
+   * - Drop baseline's clk_in within 5 to 10% of its period
+     - Drop run 1 (``runs/pktbuf-drop-baseline.md``): clk_core +96.8 ps
+       (6.9%) and clk_eg +73.4 ps (6.1%) are within it, clk_in ends at
+       +116.8 ps, 10.7% of 1.09 ns. Its period must be derived again once
+       for the drop, which needs an SDC of the drop's own and a new start
+       and baseline; not done. Start 5's clk_in also ends above the window
+       (10.2%).
+   * - Renamed share of the drop
+     - The revision renames 1,405 of start 5's 7,218 flops (19.5%, with 4
+       more that synthesis names otherwise), about twice the tenth of the
+       requirements, because the renamed egress FIFO instance stands in
+       the loop over the four egress ports (``doc/pktbuf_drop.rst``).
+   * - Earlier order kept on the drop
+     - Drop run 1 (``runs/pktbuf-drop.md``): 977 of 6,837 eligible earlier
+       links are kept, 14%. The drop's global placement moved the elements
+       by 51.6 um at the median from their start 5 places, so 4,412 earlier
+       links are cut as longer than three times the fresh order's median
+       link and 1,448 as costing more than 5% over the fresh order. The
+       final order estimates 6.8% more wire than a fresh order of the drop.
+       The rules keep the wirelength bar first, as the specification says.
    * - Packet buffer size of about 45,000 cells
      - The flow's synthesis gives 57,478 cells with its settings
        (``SYNTH_ARGS = -noabc``), and a plain Yosys count with ABC gives
