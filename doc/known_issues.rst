@@ -108,6 +108,23 @@ Open targets
        packet buffer, because the frame buffer and the L3 window do not
        shrink with the line word. Its tool flow took 22 minutes on 4 cores
        on a shared machine (``runs/parser-reduced.md``); it is not in CI.
+   * - Functional setup on the drop against its reference
+     - Drop run 1 (``runs/pktbuf-drop.md``): clk_core +87.7 against
+       +96.8 ps, clk_in +112.8 against +116.8 ps and the crossings group
+       +97.5 against +113.3 ps are worse than the drop's reference; clk_eg
+       is better (+94.6 against +73.4). Every other bar is met on the drop.
+       Not traced yet; on start 5 the same comparison came out the other
+       way for the clocks. Three new functional hold misses at FF (worst
+       -7.2 ps) are listed by the bar table and not traced.
+   * - ``make parser-all``
+     - The first full-size run (in the parser's worktree, reusing its
+       frozen start and baseline) failed: the baseline's stamped sign-off
+       report stopped with exit code 2 after 195 s, and ``shiftsim --full``
+       on the route stage's result stopped after 2 s. Neither was traced.
+       The place, cts and route stages themselves ran: 6.0 s, 30.2 s (88
+       predicted failing links cut to 1 with 2 hold cells) and 68.0 s (no
+       link below the target, no edit), chains of 1,530 or 1,531 bits and
+       one lockup latch.
    * - Drop baseline's clk_in within 5 to 10% of its period
      - Drop run 1 (``runs/pktbuf-drop-baseline.md``): clk_core +96.8 ps
        (6.9%) and clk_eg +73.4 ps (6.1%) are within it, clk_in ends at

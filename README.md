@@ -99,6 +99,19 @@ It does not:
 
 ## Status
 
+Second release, in progress (version 1.1.0). The netlist drop is built and
+ran at full size (`runs/pktbuf-drop.md`, `make pktbuf-drop-all` at
+feade4c): every bar of release 1.0 is met on the drop against its own
+baseline and reference except functional setup of clk_core, clk_in and the
+crossings group, with 1,340 renamed flops matched by connection, 977 earlier
+links kept, shift hold 0 of 7,343 failing, scan wire 15.5% below the
+drop's baseline, and the three stages in 333.6 s. The header parser's RTL,
+bench, frozen start and baseline are built (both clocks within 5 to 10%);
+`make parser-all` ran the tool's three stages but failed in its reports.
+Release 2.0 is not made. Open items are in the known issues.
+
+### Release 1.0
+
 Full-size figures are from the release run (`runs/pktbuf-release.md`):
 `make pktbuf-all` in a clean clone of aff5f0a, package version 1.0.0, from
 an empty build folder, the start, the baseline, the tool's flow with all

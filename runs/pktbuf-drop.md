@@ -71,3 +71,50 @@ bits (0.055%), with 3 lockup latches at the 3 group changes.
 | route | 246.7 s (20 minutes) | one hold cell on the one link below the 5 ps target (+4.0 ps before, no link below zero), 0 links failing after it, worst +5.5 ps by its own extraction; 0 ECO violations, no functional endpoint worse than its no-edit rerun |
 
 The three stages took 333.6 s together, against the aim of 30 minutes.
+
+## Bars
+
+Read by `flow/bars.py` of 5b561fb from this run's reports (the drop's own baseline and reference):
+
+| Bar | Tool | Reference or baseline | Verdict |
+|---|---|---|---|
+| 1. shift hold zero at the fast corner, bar listed links | 0 of 7343 failing, worst 5.5 ps; route fixed 1 links and listed 0 | 5 of 7340, worst -13.8 ps | met |
+| 2a. a lockup latch at every group change | 3 changes, 3 latches, 0 without; check PASS | 0 changes | met |
+| 2b. every chain within 2% of the mean | 916 to 917 bits, 0.055% | 144 to 1246 bits | met |
+| 3. scan-connection wirelength 10% below the baseline's | 16,670 um, 15.5% below | 19,730 um | met |
+| 4a. functional setup, slow corner, clk_core (to flops and ports) | +87.7 ps | +96.8 ps | NOT MET |
+| 4a. functional setup, slow corner, clk_eg (to flops and ports) | +94.6 ps | +73.4 ps | met |
+| 4a. functional setup, slow corner, clk_in (to flops and ports) | +112.8 ps | +116.8 ps | NOT MET |
+| 4a. functional setup, slow corner, crossings group | +97.5 ps | +113.3 ps | NOT MET |
+| 4b. functional hold, SS | +18.7 ps, 0 endpoints miss by 0.0 ps in all | +5.0 ps, 0 endpoints miss by 0.0 ps in all | met |
+| 4b. functional hold, TT | +1.4 ps, 0 endpoints miss by 0.0 ps in all | -6.9 ps, 2 endpoints miss by 13.0 ps in all | met |
+| 4b. functional hold, FF | -7.2 ps, 3 endpoints miss by 12.3 ps in all | -12.9 ps, 8 endpoints miss by 48.2 ps in all | met |
+| 4c. DRC | routing pass, 0 router markers, ECO 0 | routing pass, 0 router markers | met |
+| 4c. global-route overflow | 0 | 0 | met |
+| 4d. added cell area within 2% of the baseline's standard-cell area | 25.34 um2 (0.33%), 345 cells; standard cells 7,712 um2 before route | standard cells 7,831 um2, 7,730 without taps and end caps | met |
+| 4e. functional logic equal with scan off (signoff equiv) | pass | pass | met |
+| 4f. added cells only on scan paths (check --structure against route's input) | PASS, 345 added instances |  | met |
+| 4g. every chain shifts in the SCANDEF's order (shiftsim) | default: PASS (8 chains, 7332 bits, 15 loads, 14672 clocks); whole netlist: PASS (8 chains, 7332 bits, 15 loads, 14672 clocks) |  | met |
+| 5. place stage run time, budget 3 minutes | 30.1 s |  | met |
+| 5. cts stage run time, budget 5 minutes | 56.8 s |  | met |
+| 5. route stage run time, budget 20 minutes | 246.7 s |  | met |
+
+Functional endpoints failing in the tool's result and passing in the reference:
+
+| Check | Endpoint | Tool ps | Reference ps |
+|---|---|---|---|
+| hold FF | g_egress[1].u_eg_fifo.u_sync_read.q[5]$_DFF_P_/D | -7.2 | +21.7 |
+| hold FF | u_banks.g_bank[0].u_ram/wd_in[14] | -3.1 | +8.3 |
+| hold FF | u_reset_eg.u_sync.q$_DFF_P_/D | -2.0 | +20.1 |
+
+Three setup groups miss the bar on the drop: clk_core (+87.7 against
++96.8 ps), clk_in (+112.8 against +116.8) and the crossings group (+97.5
+against +113.3), while clk_eg is 21 ps better. On start 5 every clock was
+better and the crossings group 4.9 ps worse, so the sign of the difference
+changes from layout to layout, as the trace of start 5's crossings group
+found (`runs/pktbuf-crossings-trace.md`). They were not traced on the drop.
+The three new hold misses at FF are of start 5's kinds (a synchronizer
+D pin behind a dont-touch net, an SRAM write-data pin, a reset
+synchronizer stage); they were not traced either. The placement picture of
+the route stage's result is `runs/pktbuf-drop-tool.png`. `make
+pktbuf-drop-all` took 11,426 s with exit 0.
