@@ -137,6 +137,12 @@ Open targets
        more that synthesis names otherwise), about twice the tenth of the
        requirements, because the renamed egress FIFO instance stands in
        the loop over the four egress ports (``doc/pktbuf_drop.rst``).
+   * - Unreachable flops in the drop
+     - Of the drop's 113 added flops, 68 can never be written: synthesis
+       rounds the nine queue counts up to 16 entries and port 0's three
+       credits up to four. Removing them needs a drop copy of
+       ``pktbuf_lists.sv``; not done. Mutants, gate-level simulation and
+       crossings on the drop's baseline database were not run.
    * - Earlier order kept on the drop
      - Drop run 1 (``runs/pktbuf-drop.md``): 977 of 6,837 eligible earlier
        links are kept, 14%. The drop's global placement moved the elements
