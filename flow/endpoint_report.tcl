@@ -6,7 +6,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 set corner $::env(ENDPOINT_REPORT_CORNER)
 set libraries [dict get {SS WC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES} $corner]
-foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+foreach library [concat $::env($libraries) [expr {[info exists ::env(ADDITIONAL_LIBS)] ? $::env(ADDITIONAL_LIBS) : ""}]] {
   read_liberty $library
 }
 read_db $::env(ENDPOINT_REPORT_ODB)

@@ -371,6 +371,21 @@ def _bits(values):
     return "".join("0" if value is None else str(value) for value in values)
 
 
+# Icarus's lexer stops on a token longer than its 16 KiB buffer ("input buffer
+# overflow"), which a chain of 1,024 bits reaches at 16 loads, so a long
+# vector is written as a concatenation of literals of this many bits.
+LITERAL_BITS = 4096
+
+
+def _literal(values):
+    """A Verilog binary literal of `values`, the first value the most significant bit."""
+    bits = _bits(values)
+    if len(bits) <= LITERAL_BITS:
+        return f"{len(bits)}'b{bits}"
+    parts = [bits[start:start + LITERAL_BITS] for start in range(0, len(bits), LITERAL_BITS)]
+    return "{" + ",\n    ".join(f"{len(part)}'b{part}" for part in parts) + "}"
+
+
 def _port_expression(netlist, name, signals):
     if name in signals:
         return signals[name]
@@ -410,8 +425,8 @@ def testbench(netlist, config, chains, seed):
         "  integer clocks;",
     ]
     for chain, (slots, port) in enumerate(chains):
-        lines.append(f"  reg [0:{cycles - 1}] stream_{chain} = {cycles}'b{_bits(streams[chain])};")
-        lines.append(f"  reg [0:{cycles}] expect_{chain} = {cycles + 1}'b{_bits(port_values[chain])};")
+        lines.append(f"  reg [0:{cycles - 1}] stream_{chain} = {_literal(streams[chain])};")
+        lines.append(f"  reg [0:{cycles}] expect_{chain} = {_literal(port_values[chain])};")
     lines.append(f"  {verilog_identifier(netlist.top)} dut ({', '.join(connections)});")
     lines += [
         "",

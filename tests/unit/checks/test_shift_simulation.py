@@ -66,3 +66,38 @@ def test_element_values_follow_polarity_and_position():
     assert [wanted[2] for wanted in values[0]] == [0, 1, 0]
     assert [wanted[3] for wanted in values[0]] == [0, 0, 1]
     assert observed[0][3] == stream[0] ^ 1
+
+
+def test_long_stream_compiles_in_icarus(tmp_path):
+    """A chain of 1,530 bits at 16 loads gives a 24,480-bit stream, longer than
+    one token of Icarus's lexer: the literal must still compile and keep every
+    bit in place, the first value at index 0."""
+    import random
+    import shutil
+    import subprocess
+
+    import pytest
+
+    from lulua_scan.shiftsim import _literal
+
+    if shutil.which("iverilog") is None or shutil.which("vvp") is None:
+        pytest.fail("iverilog is not on PATH")
+    rng = random.Random(7)
+    values = [rng.randrange(2) for _ in range(24_497)]
+    values[0], values[-1] = 1, 1
+    source = tmp_path / "long.v"
+    source.write_text(
+        "module long_tb;\n"
+        f"  reg [0:{len(values) - 1}] stream = {_literal(values)};\n"
+        "  integer i;\n"
+        "  initial begin\n"
+        f"    for (i = 0; i < {len(values)}; i = i + 1) $write(\"%b\", stream[i]);\n"
+        "    $write(\"\\n\");\n"
+        "  end\n"
+        "endmodule\n")
+    compiled = subprocess.run(["iverilog", "-g2012", "-o", str(tmp_path / "long.vvp"), str(source)],
+                              capture_output=True, text=True)
+    assert compiled.returncode == 0, compiled.stderr + compiled.stdout
+    ran = subprocess.run(["vvp", "-n", str(tmp_path / "long.vvp")], capture_output=True, text=True)
+    assert ran.returncode == 0
+    assert ran.stdout.split()[0] == "".join(str(value) for value in values)
