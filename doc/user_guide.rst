@@ -23,8 +23,9 @@ and the shared settings in ``flow/asap7.mk``. The specification
 Installation
 ------------
 
-This guide describes release 1.0 with the netlist drop of the second
-release (package version 1.1.0). The package
+This guide describes the second release (package version 2.0.0): the tool
+on any flat ASAP7 block, with the packet buffer, its netlist drop and the
+header parser as the worked examples. The package
 needs Python 3.11 or later and has no Python dependencies. It is installed from the checkout::
 
     python3 -m pip install -e .

@@ -59,7 +59,9 @@ define cts_tool
 	     $(call variant_orfs,$(1),$(2)) do-4_cts'
 endef
 
-# stock steps after stitching; $(1) block, $(2) variant, $(3) cts command
+# stock steps after stitching; $(1) block, $(2) variant, $(3) cts command.
+# Detailed route waits for a slot of flow/route_slot.sh, shared by every flow
+# on the machine (ROUTE_SLOTS, 2 unless set), to keep the memory in bounds.
 define finish_steps
 $(call orfs_vars,$(1),$(2))
 	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-place.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage place \
@@ -73,7 +75,9 @@ $(if $(strip $(3)),$(call cts_tool,$(1),$(2),$(3)),$(call cts_stock,$(1),$(2)))
 	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-route.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage route \
 	  --input $($(1)_STAMPS)/$(2)-cts.json --input $(LULUA_FLOW)/hooks/global_route.tcl \
 	  --output $($(1)_RESULTS)/$(2)/5_route.odb \
-	  -- $(call variant_orfs,$(1),$(2)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  -- sh -c '$(call variant_orfs,$(1),$(2)) do-5_1_grt && \
+	     $(LULUA_FLOW)/route_slot.sh $(call variant_orfs,$(1),$(2)) do-5_2_route && \
+	     $(call variant_orfs,$(1),$(2)) do-5_3_fillcell do-5_route do-5_route.sdc'
 	$(STAGE) --stamp $($(1)_STAMPS)/$(2)-final.json --vars $($(1)_VARS)/$(2)/vars.sh --vars-stage final \
 	  --input $($(1)_STAMPS)/$(2)-route.json \
 	  --output $($(1)_RESULTS)/$(2)/6_final.odb --output $($(1)_RESULTS)/$(2)/6_final.gds \
@@ -316,7 +320,7 @@ $(1)-noedit: $(1)-noedit-baseline $(1)-noedit-tool
 $(1)-route:
 	$$(STAGE) --stamp $($(1)_STAMPS)/tool-route-stage.json --input $($(1)_STAMPS)/tool-final.json \
 	  $$(addprefix --input ,$$(TOOL_INPUTS)) --output $$($(1)_TOOL)/route_stage/result.odb \
-	  -- sh -c 'rm -rf $$($(1)_TOOL)/route_stage && lulua-scan route --config $($(1)_SCAN_CONFIG) \
+	  -- $$(LULUA_FLOW)/route_slot.sh sh -c 'rm -rf $$($(1)_TOOL)/route_stage && lulua-scan route --config $($(1)_SCAN_CONFIG) \
 	     --db $$($(1)_TOOL)/6_final.odb --scandef $$($(1)_TOOL)/cts_stage/scan.def --out $$($(1)_TOOL)/route_stage'
 
 $(1)-noedit-baseline:
