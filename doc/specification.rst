@@ -68,7 +68,9 @@ Commands
      - the stage outputs
    * - ``lulua-scan route``
      - ``--config``, ``--db`` (routed), ``--scandef`` (from ``cts``),
-       ``--out``, optional ``--no-edit``
+       ``--out``, optional ``--no-edit``, optional ``--setup-reference``
+       (the report of a ``route --no-edit`` run, see Functional setup
+       recovery)
      - the stage outputs
    * - ``lulua-scan check``
      - ``--config``, ``--netlist``, ``--scandef``, optional ``--json``
@@ -308,6 +310,10 @@ The block configuration is a TOML file. An unknown key is an error.
      - list of strings
      - filler-cell masters (glob patterns allowed), removed before the ECO
        and placed again after it
+   * - ``route.vt_order``
+     - the master-name suffixes of the threshold-voltage flavors, from the
+       slowest to the fastest (``["_R", "_L", "_SL"]`` on ASAP7); required
+       by ``route --setup-reference``
    * - ``route.threads``
      - integer
      - threads of the ECO detailed route (default 4)
@@ -699,7 +705,9 @@ element's scan output, or from the latch's output. The check fails when:
   former driver.
 - No instance of the base netlist is missing, except a tie cell that fed
   only scan-out ports. No instance of the checked netlist is new unless it
-  has the prefix, and no base instance changed its master. Filler, tap and
+  has the prefix, and no base instance changed its master other than to
+  another flavor of ``route.vt_order`` (the same name with another suffix),
+  which the route stage's setup recovery may make. Filler, tap and
   other instances with no signal pin are left out of the comparison.
 
 ``measure`` gives chain lengths and balance, the latches at every group
@@ -855,7 +863,8 @@ the flow) and the SCANDEF of ``cts``, or of ``place`` in a flow without
 baseline's routed database, whose chains the tool did not make; its report
 then lists no links and no ``scan.def`` is written. The stage writes the
 stage outputs, with ``result.odb`` routed and filled. ``changes.tcl`` holds
-the cell changes only (add instance, add net, connect, disconnect), and its
+the cell changes only (add instance, add net, connect, disconnect, and the
+master swaps of Functional setup recovery), and its
 replay reproduces ``result.v``. The wires come from the ECO route.
 
 An input database with a signal net of two or more pins and no wire is bad
@@ -1003,6 +1012,57 @@ carries its slacks before and after.
 The slacks of a link are ``shift_fast_hold_ps_before``,
 ``shift_slow_setup_ps_before`` and the same keys ending in ``_after``, in
 picoseconds.
+
+Functional setup recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stitched netlist goes through global placement again, so the tool's
+layout and the reference's differ on paths that the tool never touched. A
+path above the flow's repair margin is left as placement put it in both,
+and such a group can end a few picoseconds below the reference's (the
+crossings group of the packet buffer by 4.9 ps, the parser's core clock by
+4.2 ps). ``route --setup-reference REPORT`` closes that gap with no cell
+added and no wire changed.
+
+Every timing session of the functional slow corner also writes the worst
+slack of each path group (each clock's own group, ``path delay`` for the
+set_max_delay paths, and the others that the SDC makes, the unconstrained
+group excepted), and the report keeps them under ``route.groups`` for each
+timing run (``before``, ``no_edit``, ``round1``, ``round2``,
+``recovered``). ``REPORT`` must be the ``report.json`` of a ``route
+--no-edit`` run with groups under ``no_edit``, or the stage stops with bad
+input, as it does when ``route.vt_order`` is missing or when it is given
+with ``--no-edit`` or ``--facts``.
+
+After the last ECO round, each group whose worst slack is below the
+reference's gets a target of the reference's slack plus 2 ps, because the
+two results are timed on their own extractions. One session with the slow
+corner's Liberty of every flavor, the functional SDC and the final round's
+slow SPEF then repeats one step: on the worst path of each group below its
+target, every cell that may change takes the next faster flavor in
+``route.vt_order``, and the group is timed again. A cell may change when it
+is combinational (a buffer and an inverter count), the slow Liberty holds
+its master with the next suffix, it is not dont-touch, it does not carry
+the tool's prefix and no pin of it is in a clock network. Flops, latches and
+clock gates never change, so no scan link's launch moves. The step stops
+for a group when it reaches its target or when its worst path holds no
+cell that may change (the group is reported ``stuck``), and for all groups
+after 2,000 swaps. The flavors share a footprint and pin shapes, so the
+swaps are replayed on the final database by ``swapMaster`` with no new
+placement or routing.
+
+The result is timed in all four sessions with the final round's
+parasitics. A functional endpoint at the fast corner below 0, or a scan
+endpoint below the hold target, that is more than 1 ps worse than before
+the swaps fails hold. The swaps on the worst hold path of each such
+functional endpoint are undone, every swap when a scan endpoint fails, and
+the result is timed again. Swaps that still leave a failure after a second
+undo are all dropped. The swaps that stand are added to ``changes.tcl`` as
+``swap_master`` entries, the endpoint comparison with the no-edit rerun is
+made again on the recovered result, and ``route.recovery`` records, for
+each group, the reference's slack, the target, the slack before and after
+and whether it was stuck, with the swaps kept by flavor and those undone.
+The leakage of a faster flavor is higher, which no bar judges.
 
 Judging the bars
 ----------------
@@ -1268,6 +1328,12 @@ The following differ from the architecture as first planned:
 - The place stage may connect the unconnected SI pin of a dont-touch
   element, since that connection is the stitching and no stage can stitch
   the element otherwise.
+- The route stage may swap functional cells to a faster flavor of the same
+  footprint (Functional setup recovery). The plan changed nothing off the
+  scan paths after routing, but the bar on functional setup compares the
+  tool's own global placement with the reference's, and on both blocks one
+  group above the flow's repair margin ended a few picoseconds below the
+  reference with no tool cell on or beside its paths.
 
 Routed wire facts
 -----------------

@@ -317,11 +317,20 @@ $(1)-tool-flow:
 
 $(1)-noedit: $(1)-noedit-baseline $(1)-noedit-tool
 
+# the route stage brings each functional path group back to the reference's
+# figure, so it waits for the baseline's no-edit rerun (the other branch)
 $(1)-route:
+	@for minute in $$$$(seq 0 $$(EARLIER_WAIT)); do \
+	  [ -f $($(1)_STAMPS)/baseline-noedit.json ] && [ -f $$($(1)_BASE)/noedit_stage/report.json ] && exit 0; \
+	  [ $$$$minute -eq 0 ] && echo "$(1)-route: waiting for $$($(1)_BASE)/noedit_stage/report.json ($(1)-noedit-baseline)"; \
+	  [ $$$$minute -lt $$(EARLIER_WAIT) ] && sleep 60; \
+	done; echo "$(1)-route: $$($(1)_BASE)/noedit_stage/report.json is missing; run make $(1)-noedit-baseline first"; exit 1
 	$$(STAGE) --stamp $($(1)_STAMPS)/tool-route-stage.json --input $($(1)_STAMPS)/tool-final.json \
+	  --input $($(1)_STAMPS)/baseline-noedit.json \
 	  $$(addprefix --input ,$$(TOOL_INPUTS)) --output $$($(1)_TOOL)/route_stage/result.odb \
 	  -- $$(LULUA_FLOW)/route_slot.sh sh -c 'rm -rf $$($(1)_TOOL)/route_stage && lulua-scan route --config $($(1)_SCAN_CONFIG) \
-	     --db $$($(1)_TOOL)/6_final.odb --scandef $$($(1)_TOOL)/cts_stage/scan.def --out $$($(1)_TOOL)/route_stage'
+	     --db $$($(1)_TOOL)/6_final.odb --scandef $$($(1)_TOOL)/cts_stage/scan.def \
+	     --setup-reference $$($(1)_BASE)/noedit_stage/report.json --out $$($(1)_TOOL)/route_stage'
 
 $(1)-noedit-baseline:
 	$$(STAGE) --stamp $($(1)_STAMPS)/baseline-noedit.json --input $($(1)_STAMPS)/baseline-final.json \

@@ -618,13 +618,21 @@ class _Structure:
                 if self.removable_tie(name):
                     continue
                 self.fault("instance", name, "is missing from the checked netlist")
-            elif current.master != instance.master:
+            elif current.master != instance.master and not self.other_flavor(instance.master, current.master):
                 self.fault("instance", name, f"master changed from {instance.master} to {current.master}")
         for name, instance in sorted(self.netlist.instances.items()):
             if name in self.base.instances or self.added(name):
                 continue
             if any(net is not None for net in instance.pins.values()):
                 self.fault("instance", name, f"is not in the base netlist and has no {self.prefix} prefix")
+
+    def other_flavor(self, master, other):
+        """The same cell in another threshold-voltage flavor of route.vt_order."""
+        def base(name):
+            suffix = next((item for item in sorted(self.config.vt_order, key=len, reverse=True)
+                           if name.endswith(item)), None)
+            return name[:-len(suffix)] if suffix else None
+        return base(master) is not None and base(master) == base(other)
 
     def removable_tie(self, name):
         instance = self.base.instances[name]

@@ -36,6 +36,9 @@ def build_parser():
     _stage_arguments(route, scandef_required=False)
     route.add_argument("--no-edit", action="store_true",
                        help="only the ECO steps with an empty change list; --scandef may then be left out")
+    route.add_argument("--setup-reference",
+                       help="report.json of a route --no-edit run on the reference database: every functional"
+                            " path group is brought back to its worst setup slack by faster flavors")
 
     check = commands.add_parser("check", help="trace the chains of a netlist against a SCANDEF")
     check.add_argument("--config", required=True)

@@ -51,6 +51,7 @@ class Config:
     layer_adjustment: float = 0.0
     filler: list = field(default_factory=list)
     route_threads: int = 4
+    vt_order: list = field(default_factory=list)
 
     def require(self, attribute, key):
         value = getattr(self, attribute)
@@ -117,6 +118,7 @@ _KEYS = {
     "route.layer_adjustment": ("layer_adjustment", float, False),
     "route.filler": ("filler", [str], False),
     "route.threads": ("route_threads", int, False),
+    "route.vt_order": ("vt_order", [str], False),
 }
 
 _TYPE_NAMES = {str: "a string", float: "a number", int: "an integer"}
@@ -232,6 +234,9 @@ def load(path):
         raise InputError(path, "route.layer_adjustment must be at least 0 and below 1")
     if config.route_threads < 1:
         raise InputError(path, "route.threads must be at least 1")
+    if config.vt_order and (len(config.vt_order) < 2 or len(set(config.vt_order)) != len(config.vt_order)
+                            or not all(config.vt_order)):
+        raise InputError(path, "route.vt_order must name at least two different master suffixes")
     if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", config.prefix):
         raise InputError(path, "cells.prefix must be a plain identifier")
     return config

@@ -861,6 +861,14 @@ def run(args):
         mark[0] = now
 
     inputs = [args.config]
+    setup_reference = None
+    if getattr(args, "setup_reference", None):
+        if no_edit or args.facts:
+            raise InputError("--setup-reference", "needs a stage that edits and routes (not --no-edit or --facts)")
+        if not config.vt_order:
+            raise InputError(config.path, "route.vt_order is required by --setup-reference")
+        setup_reference = reference_groups(args.setup_reference)
+        inputs.append(args.setup_reference)
     if args.facts:
         facts = args.facts
         try:
@@ -955,6 +963,7 @@ def run(args):
     found = []
     if not args.facts:
         route["timing"]["before"] = summarize(timing)
+        route["groups"] = {"before": timing["functional_slow"].get("groups", {})}
         empty = out / "eco_no_edit" / "changes.tcl"
         empty.parent.mkdir(parents=True, exist_ok=True)
         empty.write_text(change_model.format_tcl(change_model.ChangeList("route")))
@@ -990,14 +999,18 @@ def run(args):
             reference_timing = reference_timing_job.result()
             edited_timing = edited_timing_job.result() if edited_timing_job else reference_timing
         route["timing"]["no_edit"] = summarize(reference_timing)
+        route["groups"]["no_edit"] = reference_timing["functional_slow"].get("groups", {})
         lap("routed_timing_s")
 
         final_db = reference["odb"]
+        final_timing, final_folder, final_eco = reference_timing, out / "timing_no_edit", reference
         link_slacks(links, reference_timing, "after")
         if edited is not None:
             route["eco"]["round1"] = edited
             route["timing"]["round1"] = summarize(edited_timing)
             final_db = edited["odb"]
+            final_timing, final_folder, final_eco = edited_timing, out / "timing_round1", edited
+            route["groups"]["round1"] = edited_timing["functional_slow"].get("groups", {})
             for link in links:
                 link.after = {}
             link_slacks(links, edited_timing, "after")
@@ -1042,7 +1055,29 @@ def run(args):
                     link.after = {}
                 link_slacks(links, second_timing, "after")
                 final_db = second["odb"]
+                final_timing, final_folder, final_eco = second_timing, out / "timing_round2", second
+                route["groups"]["round2"] = second_timing["functional_slow"].get("groups", {})
                 lap("routed_timing_s")
+
+        # functional setup recovery against the reference's path groups
+        if setup_reference is not None:
+            frozen = held | {name for name in netlist.instances if name.startswith(config.prefix)}
+            recovery = recover_setup(final_db, final_timing, final_folder, setup_reference, config, libraries,
+                                     requests, path_limits, frozen, out / "recovery")
+            route["recovery"] = recovery.record
+            if recovery.swaps:
+                for name, _, master in recovery.swaps:
+                    changes.swap_master(name, master)
+                changes_path.write_text(change_model.format_tcl(changes, netlist))
+                final_db = recovery.odb
+                route["timing"]["recovered"] = summarize(recovery.timing)
+                route["groups"]["recovered"] = recovery.timing["functional_slow"].get("groups", {})
+                for link in links:
+                    link.after = {}
+                link_slacks(links, recovery.timing, "after")
+                found = regressions(recovery.timing, reference_timing, config)
+                _, unexplained = blame(found, links, netlist, final_eco["destroyed"])
+            lap("recovery_s")
 
         settle(links, config.hold_target_ps)
 
@@ -1077,6 +1112,163 @@ def run(args):
     (out / "report.json").write_text(json.dumps(report, indent=1) + "\n")
     (out / "report.txt").write_text(format_report(report))
     return 0
+
+
+# functional setup recovery
+
+# a group is brought this far above the reference's worst slack, because the
+# two results are timed on their own extractions
+RECOVERY_GUARD_PS = 2.0
+RECOVERY_SWAP_LIMIT = 2000
+RECOVERY_KINDS = ("combinational", "buffer", "inverter")
+
+
+@dataclass
+class Recovery:
+    record: dict
+    swaps: list = field(default_factory=list)
+    odb: Path | None = None
+    timing: dict | None = None
+
+
+def reference_groups(path):
+    """Worst functional setup slack of each path group in a no-edit rerun's report."""
+    try:
+        report = json.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        raise InputError(str(path), f"setup reference cannot be read ({error})")
+    route = report.get("route") if isinstance(report, dict) else None
+    if not isinstance(route, dict) or report.get("stage") != "route" or not route.get("no_edit"):
+        raise InputError(str(path), "setup reference is not the report of a route --no-edit run")
+    groups = (route.get("groups") or {}).get("no_edit")
+    if not groups:
+        raise InputError(str(path), "setup reference holds no path-group slacks (route.groups.no_edit)")
+    for name, value in groups.items():
+        if not isinstance(value, (int, float)):
+            raise InputError(str(path), f"path group {name} has no slack in the setup reference")
+    return groups
+
+
+def faster_masters(library, vt_order):
+    """Each combinational master and the next faster flavor of the same cell,
+    where the library has one."""
+    suffixes = sorted(vt_order, key=len, reverse=True)
+    names = set(library.names())
+    faster = {}
+    for name in sorted(names):
+        suffix = next((item for item in suffixes if name.endswith(item)), None)
+        if suffix is None or suffix == vt_order[-1]:
+            continue
+        candidate = name[:-len(suffix)] + vt_order[vt_order.index(suffix) + 1]
+        if candidate in names and library.cell(name).kind in RECOVERY_KINDS:
+            faster[name] = candidate
+    return faster
+
+
+def recover_setup(db, timing, folder, reference, config, libraries, requests, path_limits, frozen, out):
+    """Swap cells on the worst paths of each functional path group that ends
+    below the reference's to a faster flavor of the same footprint, then undo
+    the swaps on any path that they make fail hold."""
+    out = Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    groups = timing["functional_slow"].get("groups", {})
+    record = {"guard_ps": RECOVERY_GUARD_PS, "groups": {}, "swaps": 0, "undone": 0, "by_flavor": {}}
+    targets = {}
+    for name, wanted in sorted(reference.items()):
+        slack = groups.get(name)
+        record["groups"][name] = {"reference_ps": wanted, "before_ps": slack, "after_ps": slack}
+        if slack is not None and slack < wanted:
+            targets[name] = wanted + RECOVERY_GUARD_PS
+    if not targets:
+        return Recovery(record)
+
+    faster = faster_masters(libraries["slow"], config.vt_order)
+    (out / "faster.txt").write_text("".join(f"{name} {master}\n" for name, master in sorted(faster.items())))
+    (out / "frozen.txt").write_text("".join(f"{name}\n" for name in sorted(frozen)))
+    (out / "targets.txt").write_text("".join(f"{value:.3f} {name}\n" for name, value in sorted(targets.items())))
+    output = out / "swaps.json"
+    if output.exists():
+        output.unlink()
+    env = {
+        "LULUA_INPUT_DB": Path(db).resolve(),
+        "LULUA_LIBERTY": _liberty_list(libraries, "slow", out).resolve(),
+        "LULUA_SDC": "\n".join(str(Path(path).resolve())
+                               for path in config.sdc_files("sdc_functional", "sdc.functional")),
+        "LULUA_SPEF": (Path(folder) / "parasitics" / "slow.spef").resolve(),
+        "LULUA_FASTER": (out / "faster.txt").resolve(),
+        "LULUA_FROZEN": (out / "frozen.txt").resolve(),
+        "LULUA_PREFIX": config.prefix,
+        "LULUA_TARGETS": (out / "targets.txt").resolve(),
+        "LULUA_SWAP_LIMIT": RECOVERY_SWAP_LIMIT,
+        "LULUA_OUTPUT_JSON": output.resolve(),
+    }
+    openroad.run_tcl(SCRIPTS / "route_recover.tcl", out / "recover.log", env, threads=SESSION_THREADS)
+    if not output.is_file():
+        raise RuntimeError(f"route_recover.tcl: the session wrote no {output}")
+    found = json.loads(output.read_text())
+    swaps = [(name, old, new) for name, old, new, _ in found["swaps"]]
+    for name, item in found["groups"].items():
+        record["groups"][name].update({"target_ps": item["target_ps"], "stuck": item["stuck"]})
+    if not swaps:
+        return Recovery(record)
+
+    # hold at the fast corner, functional and shift, against the input's
+    kept = list(swaps)
+    for attempt in (1, 2, 3):
+        if attempt == 3 or not kept:
+            record["undone"] = len(swaps)
+            return Recovery(record)
+        recovered = _apply_swaps(db, kept, out / f"apply{attempt}")
+        after = time_sessions(recovered, config, libraries, {corner: Path(folder) / "parasitics" / f"{corner}.spef"
+                                                                 for corner in ("slow", "fast")},
+                              requests, out / f"timing{attempt}", path_limits)
+        broken = _hold_broken(after, timing, config)
+        if not broken:
+            break
+        on_paths = {_instance_of(pin) for name in broken for pin in after["functional_fast"]["paths"].get(name, [])}
+        shift = any(name not in after["functional_fast"]["endpoints"] for name in broken)
+        undo = [swap for swap in kept if shift or swap[0] in on_paths]
+        if not undo:
+            undo = list(kept)
+        kept = [swap for swap in kept if swap not in undo]
+        record["undone"] += len(undo)
+
+    groups_after = after["functional_slow"].get("groups", {})
+    for name, item in record["groups"].items():
+        item["after_ps"] = groups_after.get(name)
+    record["swaps"] = len(kept)
+    for _, _, master in kept:
+        suffix = next(item for item in sorted(config.vt_order, key=len, reverse=True) if master.endswith(item))
+        record["by_flavor"][suffix] = record["by_flavor"].get(suffix, 0) + 1
+    return Recovery(record, kept, recovered, after)
+
+
+def _apply_swaps(db, swaps, folder):
+    changes = change_model.ChangeList("route")
+    for name, _, master in swaps:
+        changes.swap_master(name, master)
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    path = folder / "changes.tcl"
+    path.write_text(change_model.format_tcl(changes))
+    odb, _ = openroad.replay(db, path, folder / "result.odb", folder / "result.v", dont_touch_bracket=False)
+    return odb
+
+
+def _hold_broken(after, before, config):
+    """Fast-corner endpoints that the swaps made fail: functional ones below 0
+    and scan ones below the hold target, each worse than before."""
+    broken = []
+    for key, limit in (("functional_fast", 0.0), ("shift_fast", config.hold_target_ps)):
+        for name, slack in after[key]["endpoints"].items():
+            earlier = before[key]["endpoints"].get(name)
+            if slack is not None and earlier is not None and slack < limit and slack < earlier - WORSE_BY_PS:
+                broken.append(name)
+    return broken
+
+
+def _instance_of(pin):
+    return pin.rsplit("/", 1)[0]
 
 
 def settle(links, target):
@@ -1239,7 +1431,7 @@ def format_report(report):
 
     if route["timing"]:
         lines.append("Timing by session (WNS / TNS in ps)")
-        runs = [name for name in ("before", "no_edit", "round1", "round2") if name in route["timing"]]
+        runs = [name for name in ("before", "no_edit", "round1", "round2", "recovered") if name in route["timing"]]
         lines.append("  " + f"{'session':<24}" + "".join(f"{name:>22}" for name in runs))
         for session in route["timing"][runs[0]]:
             cells = []
@@ -1266,6 +1458,19 @@ def format_report(report):
                          f" detailed route {eco['detailed_route_s']:.1f}, fill {eco['fill_s']:.1f}),"
                          f" then extraction {eco['extraction_s']:.1f} s, timing {eco['timing_s']:.1f} s")
         lines.append(f"  second round: {'yes, over the time budget' if route['second_round'] else 'no'}")
+        lines.append("")
+
+    recovery = route.get("recovery")
+    if recovery:
+        lines.append("Functional setup recovery (worst slack by path group, ps)")
+        lines.append(f"  {'group':<20} {'reference':>10} {'before':>10} {'after':>10}")
+        for name, item in recovery["groups"].items():
+            cells = [item.get(key) for key in ("reference_ps", "before_ps", "after_ps")]
+            lines.append(f"  {name:<20} " + " ".join(f"{value:>10.1f}" if value is not None else f"{'-':>10}"
+                                                   for value in cells))
+        flavors = ", ".join(f"{count} to {suffix}" for suffix, count in sorted(recovery["by_flavor"].items()))
+        lines.append(f"  {recovery['swaps']} cells swapped to a faster flavor ({flavors or 'none'}),"
+                     f" {recovery['undone']} swaps undone for hold, guard {recovery['guard_ps']} ps")
         lines.append("")
 
     lines.append("Functional endpoints worse than the no-edit rerun")

@@ -89,6 +89,20 @@ if { [catch {
     }
   }
 
+  # worst slack of each path group, for a later stage's setup reference
+  set groups {}
+  if { $::env(LULUA_ALL_ENDPOINTS) && $::side == "max" } {
+    foreach group [sta::path_group_names] {
+      if { $group == "unconstrained" } {
+        continue
+      }
+      set found [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1 -endpoint_path_count 1]
+      if { [llength $found] > 0 } {
+        lappend groups "[json_string $group]: [ps [sta::time_ui_sta [get_property [lindex $found 0] slack]]]"
+      }
+    }
+  }
+
   set channel [open $partial w]
   puts $channel "\{"
   puts $channel "\"corner\": [json_string $::env(LULUA_CORNER)],"
@@ -96,7 +110,8 @@ if { [catch {
   puts $channel "\"check\": [json_string $::env(LULUA_CHECK)],"
   puts $channel "\"endpoints\": \{\n[join $endpoints ",\n"]\n\},"
   puts $channel "\"pins\": \{\n[join $pins ",\n"]\n\},"
-  puts $channel "\"paths\": \{\n[join $paths ",\n"]\n\}"
+  puts $channel "\"paths\": \{\n[join $paths ",\n"]\n\},"
+  puts $channel "\"groups\": \{\n[join $groups ",\n"]\n\}"
   puts $channel "\}"
   close $channel
   file rename -force $partial $output
