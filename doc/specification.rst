@@ -1027,7 +1027,8 @@ added and no wire changed.
 Every timing session of the functional slow corner also writes the worst
 slack of each path group (each clock's own group, ``path delay`` for the
 set_max_delay paths, and the others that the SDC makes, the unconstrained
-group excepted), and the report keeps them under ``route.groups`` for each
+group excepted). A path to a latch data pin is left out, as in the bar,
+because a borrowing lockup latch reads 0 ps by construction. The report keeps them under ``route.groups`` for each
 timing run (``before``, ``no_edit``, ``round1``, ``round2``,
 ``recovered``). ``REPORT`` must be the ``report.json`` of a ``route
 --no-edit`` run with groups under ``no_edit``, or the stage stops with bad

@@ -294,6 +294,22 @@ def main():
             failed.append(bar)
     lines.append("")
 
+    # the route stage's setup recovery, in its own timing
+    recovery = stages["route"]["route"].get("recovery")
+    lines += ["## Functional setup recovery at the route stage (own extraction)", ""]
+    if recovery:
+        lines += ["| Path group | Reference ps | Before ps | After ps | Stuck |", "|---|---|---|---|---|"]
+        for name, item in recovery["groups"].items():
+            cells = [f"{item[key]:+.1f}" if item.get(key) is not None else "-"
+                     for key in ("reference_ps", "before_ps", "after_ps")]
+            lines.append(f"| {name} | " + " | ".join(cells) + f" | {'yes' if item.get('stuck') else 'no'} |")
+        flavors = ", ".join(f"{count} to {suffix}" for suffix, count in sorted(recovery["by_flavor"].items()))
+        lines += ["", f"{recovery['swaps']} cells swapped to a faster flavor ({flavors or 'none'}), "
+                      f"{recovery['undone']} swaps undone for hold."]
+    else:
+        lines.append("Not run (no --setup-reference).")
+    lines.append("")
+
     # endpoints made worse
     lines += ["## Functional endpoints failing in the tool's result and passing in the reference", "",
               "| Check | Endpoint | Tool ps | Reference ps |", "|---|---|---|---|"]

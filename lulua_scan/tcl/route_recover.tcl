@@ -9,18 +9,31 @@ proc read_lines { path } {
   return $lines
 }
 
-# slacks in seconds, as OpenSTA keeps them, whatever the Liberty's time unit
-proc worst_paths { group limit count } {
-  return [find_timing_paths -path_delay max -path_group [list $group] -group_path_count $count \
-            -endpoint_path_count 1 -slack_max [sta::time_sta_ui $limit]]
+# the worst path end of a group that is not a latch check, since a borrowing
+# lockup latch's data pin reads 0 by construction; slacks are in seconds, as
+# OpenSTA keeps them, whatever the Liberty's time unit
+proc group_worst { group } {
+  set count 8
+  while { 1 } {
+    set ends [find_timing_paths -path_delay max -path_group [list $group] -group_path_count $count -endpoint_path_count 1]
+    foreach end $ends {
+      if { ![$end is_latch_check] } {
+        return $end
+      }
+    }
+    if { [llength $ends] < $count } {
+      return ""
+    }
+    set count [expr {$count * 4}]
+  }
 }
 
 proc group_wns { group } {
-  set paths [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1 -endpoint_path_count 1]
-  if { [llength $paths] == 0 } {
+  set end [group_worst $group]
+  if { $end == "" } {
     return ""
   }
-  return [sta::time_ui_sta [get_property [lindex $paths 0] slack]]
+  return [sta::time_ui_sta [get_property $end slack]]
 }
 
 proc ps_or_null { seconds } {
@@ -101,12 +114,12 @@ if { [catch {
   while { [llength $open] > 0 && [llength $swaps] < $limit } {
     set next {}
     foreach group $open {
-      set paths [worst_paths $group $target($group) 1]
-      if { [llength $paths] == 0 } {
+      set end [group_worst $group]
+      if { $end == "" || [sta::time_ui_sta [get_property $end slack]] >= $target($group) } {
         continue
       }
       set changed 0
-      foreach point [get_property [lindex $paths 0] points] {
+      foreach point [get_property $end points] {
         set instance [[get_property $point pin] instance]
         set master [faster_master $instance]
         if { $master == "" || [llength $swaps] >= $limit } {

@@ -25,6 +25,24 @@ proc slack_of { path } {
   return [ps [$path slack]]
 }
 
+# the worst path end of a group that is not a latch check, since a borrowing
+# lockup latch's data pin reads 0 by construction
+proc group_worst { group } {
+  set count 8
+  while { 1 } {
+    set ends [find_timing_paths -path_delay max -path_group [list $group] -group_path_count $count -endpoint_path_count 1]
+    foreach end $ends {
+      if { ![$end is_latch_check] } {
+        return $end
+      }
+    }
+    if { [llength $ends] < $count } {
+      return ""
+    }
+    set count [expr {$count * 4}]
+  }
+}
+
 set input $::env(LULUA_INPUT_DB)
 set output $::env(LULUA_OUTPUT_JSON)
 set partial $output.partial
@@ -96,9 +114,9 @@ if { [catch {
       if { $group == "unconstrained" } {
         continue
       }
-      set found [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1 -endpoint_path_count 1]
-      if { [llength $found] > 0 } {
-        lappend groups "[json_string $group]: [ps [sta::time_ui_sta [get_property [lindex $found 0] slack]]]"
+      set found [group_worst $group]
+      if { $found != "" } {
+        lappend groups "[json_string $group]: [ps [sta::time_ui_sta [get_property $found slack]]]"
       }
     }
   }
