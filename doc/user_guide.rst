@@ -191,6 +191,32 @@ any functional endpoint that got worse than that rerun.
 flow's own ``6_final.odb``, ``6_final.v`` and ``6_final.gds`` predate the
 stage and do not hold its cells.
 
+With ``--setup-reference``, the stage also brings every functional path
+group back to the reference's worst slack at the slow corner. The
+reference is the ``report.json`` of a ``route --no-edit`` run on the
+database that the bars compare with, which for the test blocks is the
+baseline's ``6_final.odb``. Global placement runs again on the stitched
+netlist, so paths above the flow's repair margin come out a few
+picoseconds apart in the two layouts, and the bars count that against the
+tool. The stage swaps combinational cells on a short group's worst path to
+the next faster flavor of ``route.vt_order`` until the group is 2 ps above
+the reference, and undoes any swap that makes a hold path fail. The flavors
+share a footprint, so nothing is placed or routed again. The flow's
+``make pktbuf-route`` waits for ``make pktbuf-noedit-baseline`` and passes
+its report::
+
+    lulua-scan route --config tests/cases/pktbuf/scan.toml \
+      --db build/pktbuf/results/asap7/pktbuf/tool/6_final.odb \
+      --scandef build/pktbuf/results/asap7/pktbuf/tool/cts_stage/scan.def \
+      --setup-reference build/pktbuf/results/asap7/pktbuf/baseline/noedit_stage/report.json \
+      --out build/pktbuf/results/asap7/pktbuf/tool/route_stage
+
+The report's "Functional setup recovery" table gives each group's
+reference, before and after figures and the swaps by flavor. A group
+marked stuck has a worst path on which no cell may change (only flops,
+dont-touch or clock cells, or cells already of the fastest flavor), and
+stays below the reference.
+
 The functional sessions read the files of ``sdc.functional`` in the order
 given, and the shift sessions those of ``sdc.shift``. Constraints that the
 flow reads on top of the block's own must be listed there too, or the
@@ -563,6 +589,11 @@ may be left out until that stage runs, which then names the missing key.
      - integer
      - 4
      - threads of the ECO detailed route
+   * - ``route.vt_order``
+     - list of strings
+     - none, required by ``--setup-reference``
+     - master-name suffixes of the threshold-voltage flavors from the
+       slowest to the fastest (``["_R", "_L", "_SL"]`` on ASAP7)
 
 Instance patterns take ``*`` and ``?`` only, and match the whole name as
 the database stores it, so bus brackets and hierarchy separators match
