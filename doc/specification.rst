@@ -873,8 +873,10 @@ input (``database is not routed``).
 Extraction uses OpenRCX with ``route.rcx_rules`` and writes
 ``parasitics/<corner>.spef`` for the slow and fast corners. The platform's
 rules file holds one process corner, so both files come from one extraction
-of each database. Each timing session loads one corner's Liberty, the mode's
-SDC with ``::clock_tree_built`` set to 1 and that corner's SPEF, and writes
+of each database. Each timing session loads one corner's Liberty, that
+corner's SPEF and then the mode's SDC with ``::clock_tree_built`` set to 1,
+so that an I/O budget taken from the routed tree's clock arrival (as the
+test blocks' ``at_mean_arrival`` takes it) sees the tree's wires, and writes
 the slack of every endpoint that it times: in shift mode every SI pin, latch
 data pin and scan-out port, in functional mode every endpoint. A link whose
 sink is unclocked in the shift session stops the stage, as at ``cts``.

@@ -72,12 +72,15 @@ if { [catch {
     read_liberty $path
   }
   read_db $input
+
+  # parasitics before the SDC, whose I/O budgets may take their reference
+  # pin from the clock arrival of the routed tree, as sign-off's do
+  read_spef $::env(LULUA_SPEF)
   set ::clock_tree_built 1
   foreach path [split [string trim $::env(LULUA_SDC)] \n] {
     read_sdc $path
   }
   set_propagated_clock [all_clocks]
-  read_spef $::env(LULUA_SPEF)
 
   foreach line [read_lines $::env(LULUA_FASTER)] {
     if { $line != "" } {

@@ -55,12 +55,15 @@ if { [catch {
   }
   close $channel
   read_db $input
+
+  # parasitics before the SDC, whose I/O budgets may take their reference
+  # pin from the clock arrival of the routed tree, as sign-off's do
+  read_spef $::env(LULUA_SPEF)
   set ::clock_tree_built 1
   foreach path [split [string trim $::env(LULUA_SDC)] \n] {
     read_sdc $path
   }
   set_propagated_clock [all_clocks]
-  read_spef $::env(LULUA_SPEF)
   sta::find_timing 1
   sta::find_requireds
 
