@@ -122,13 +122,18 @@ if { [catch {
         continue
       }
       set changed 0
+      set seen {}
       foreach point [get_property $end points] {
         set instance [[get_property $point pin] instance]
+        set name [get_full_name $instance]
+        if { [dict exists $seen $name] } {
+          continue
+        }
+        dict set seen $name 1
         set master [faster_master $instance]
         if { $master == "" || [llength $swaps] >= $limit } {
           continue
         }
-        set name [get_full_name $instance]
         set old [get_property $instance ref_name]
         set cell [get_lib_cells -quiet */$master]
         if { [llength $cell] != 1 } {
