@@ -16,7 +16,9 @@ the tool by one configuration file in TOML, and the tool knows nothing of a
 block beyond that file and the database.
 
 The packet buffer of ``tests/cases/pktbuf`` is the worked example throughout
-this guide. Its flow is ``flow/flow.mk``, with the hooks in ``flow/hooks``
+this guide. A second block, the header parser of ``tests/cases/parser``,
+is taken through the same steps with a configuration of its own in A new
+block. The flow is ``flow/flow.mk``, with the hooks in ``flow/hooks``
 and the shared settings in ``flow/asap7.mk``. The specification
 (*lulua-scan specification*) is the authority on every rule given here.
 
@@ -183,9 +185,13 @@ sessions (shift hold at the fast corner, shift setup at the slow corner,
 functional setup at the slow corner and functional hold at the fast
 corner), puts hold cells on the SI side of every scan link below
 ``margins.hold_target_ps``, and runs one ECO route whose detailed route
-is confined to a window around the rerouted nets. It runs the same steps with an empty change list on
-a copy of the input beside the edited run, and removes the cells behind
-any functional endpoint that got worse than that rerun.
+is confined to a window around the rerouted nets. It runs the same steps
+with an empty change list on a copy of the input at the same time as the
+edited run, and removes the cells behind any functional endpoint that got
+worse than that rerun. The two ECO routes each take ``route.threads``
+threads, and the two timing runs after them take four single-thread
+sessions each, so a stage that makes edits uses about twice
+``route.threads`` threads, or eight, whichever is more.
 
 ``result.odb`` is routed and filled and is the block's final database. The
 flow's own ``6_final.odb``, ``6_final.v`` and ``6_final.gds`` predate the
@@ -216,18 +222,27 @@ chains carry over. It needs two files of the earlier run:
   Verilog written from the database that the earlier place stage read,
   before any scan connection was made.
 
+Without ``--earlier-netlist`` the new netlist stands for the earlier one,
+which only serves a place stage run again on the same netlist: every
+element of the SCANDEF must then be a scan element of it. The earlier
+netlist without ``--scandef`` is bad input.
+
 Flops are matched by name first and then by their functional connections
 to flops, macros and ports already matched, so that a renamed unit or
 register bank is found again. Links between matched flops of one clock
 group are kept as ORDERED pieces unless they would cost wire against a
 fresh order of the drop (``place.keep_link_multiple`` and
-``place.keep_wire_fraction``). The report's ``drop`` section lists what
-was matched and how, new flops, earlier flops that match nothing, and
-every earlier link that was not kept with its reason. Every setting that
-names instances must be renamed with the drop: a configuration pattern
-that matches nothing stops every stage, and so does a flop matched to an
-earlier synchronizer stage that the configuration no longer marks. The
-cts stage reorders only the flops outside the kept pieces.
+``place.keep_wire_fraction``). A piece is also cut where chain balance
+needs it, and no link between clock groups or into or out of a
+synchronizer is kept. Chains are matched to scan port pairs so that each
+keeps, as far as it can, the ports of the earlier chain whose elements it
+holds. The report's ``drop`` section lists what was matched and how,
+new flops, earlier flops that match nothing, and every earlier link that
+was not kept with its reason. Every setting that names instances must be
+renamed with the drop. A configuration pattern that matches nothing stops
+every stage, and a flop matched to an earlier synchronizer stage that the
+configuration no longer marks stops the place stage. The cts stage
+reorders only the flops outside the kept pieces.
 
 The reduced drop of the packet buffer shows the steps, after the worked
 example below has run the reduced start and the tool's flow. The drop has
@@ -254,6 +269,14 @@ record)::
       elements matched by name 1035, by connection 365 (rounds: 341, 22, 2)
       macros matched by name 2, by connection 0
       new elements 117
+
+The earlier order of a place stage run alone on the reduced start, without
+the tool's flow, gives the same four lines::
+
+    lulua-scan place --config tests/cases/pktbuf/scan.toml \
+      --db $R/start/3_1_place_gp_skip_io.odb --out build/pktbuf_place
+
+with ``--scandef build/pktbuf_place/scan.def`` in the drop's place stage.
 
 From there the drop goes through the same flow as any block: the cts
 stage with the place stage's SCANDEF, the stock steps and the route
@@ -307,7 +330,9 @@ Stage inputs and outputs
 ``--netlist`` is needed only as a cross-check, because every stage writes
 the netlist from the database itself. A netlist that differs from the
 database in instances, masters or connections stops the stage. Each stage
-writes these files into ``--out``, which it creates:
+writes these files into ``--out``, which it creates if needed. Files that
+an earlier run left there and that the stage does not write again stay
+beside the new ones, so the flow removes the folder before each stage:
 
 .. list-table::
    :header-rows: 1
@@ -375,9 +400,10 @@ The route stage then runs on the final database::
     lulua-scan route --config tests/cases/pktbuf/scan.toml \
       --db $R/tool/6_final.odb --scandef $R/tool/cts_stage/scan.def --out build/route
 
-The configuration gives the ECO detailed route 8 threads. On a shared
-machine a copy with fewer can be given to ``--config`` of the route stage
-and its no-edit runs in place of the committed file. The copy may be kept
+The configuration gives each ECO detailed route 8 threads, and the edited
+run and its no-edit rerun are routed at once. On a shared machine a copy
+with fewer can be given to ``--config`` of the route stage and its no-edit
+runs in place of the committed file. The copy may be kept
 anywhere, because the paths in it are taken from the current folder and
 not from the file::
 
@@ -513,6 +539,16 @@ may be left out until that stage runs, which then names the missing key.
      - integer
      - 1
      - seed of every random choice
+   * - ``place.keep_link_multiple``
+     - float
+     - 3.0
+     - on a netlist drop, an earlier link longer than this multiple of the
+       fresh order's median link in its group is cut, above 0
+   * - ``place.keep_wire_fraction``
+     - float
+     - 0.05
+     - on a netlist drop, the wire that a kept piece may add over the fresh
+       order's over the same elements, as a fraction, at least 0
    * - ``margins.shift_hold_uncertainty_ps``
      - float
      - none, required at ``cts`` and ``route``
@@ -562,12 +598,18 @@ may be left out until that stage runs, which then names the missing key.
    * - ``route.threads``
      - integer
      - 4
-     - threads of the ECO detailed route
+     - threads of each ECO detailed route. The edited run and the no-edit
+       rerun are routed side by side, so a stage that makes edits routes
+       with twice this figure.
 
 Instance patterns take ``*`` and ``?`` only, and match the whole name as
-the database stores it, so bus brackets and hierarchy separators match
-themselves (``*u_sync*.stage*``). Liberty and filler patterns are file and
-master globs.
+the database stores it. In a database that ORFS builds from Yosys,
+hierarchy separators are dots, bus brackets are escaped with a backslash,
+and a flop's name ends in the cell type that Yosys gave it
+(``u_in_fifo.u_sync_read.q\[0\]$_DFF_P_``). A pattern therefore ends in
+``*``, and a bus bit is written with its backslashes, most simply in a
+TOML literal string (``'*u_sync_read.q\[0\]*'``). Liberty and filler
+patterns are file and master globs.
 
 The ECO settings under ``route`` must match the flow's own, so that the ECO
 route uses the same layers and capacity as the routing it continues. For
@@ -645,6 +687,335 @@ would list them as:
     [[rules.exclude]]
     pattern = "u_debug.trace_q*"
     reason = "asynchronous clear, no scan form in the kit"
+
+A new block
+-----------
+
+The tool is taken to another block through four things: the scan structure
+of its netlist, its constraints, an ORFS configuration that builds its
+start, and its own block configuration. The header parser, described in
+*Header parser*, is the example here, in its reduced configuration: about 11,000
+cells and 2,865 scan flops, the clocks ``clk_core`` and ``clk_line`` with
+rising edges only, 18 two-stage synchronizers and no macros. The block
+configuration below is written from the parser's netlist and constraints,
+not from the packet buffer's file.
+
+What the block provides
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - In the parser
+     - Read by
+   * - one scan-in and one scan-out port for each chain, placed on the die
+       edge before stitching
+     - ``scan_in[3:0]`` and ``scan_out[3:0]``, placed by
+       ``tests/cases/parser/flow/pins.tcl``
+     - ``place``, which matches chains to port pairs by distance
+   * - scan-enable, test-mode and scan clock ports
+     - ``scan_en``, ``test_mode``, ``scan_clk``
+     - every stage
+   * - a clock mux on every functional clock, selecting the scan clock
+       while test mode is set
+     - ``u_clock_mux_core.u_mux`` and ``u_clock_mux_line.u_mux``, each an
+       ``AO22x1`` with an ``INVx1`` on its select
+     - every stage, which traces each flop's clock pin back to its mux
+   * - a mux-scan flop for every register
+     - the SDFH swap of the floorplan hook (see Block preparation)
+     - ``place``
+   * - synchronizer flops, dont-touch
+     - 36 flops under the ``sync2`` instances, all named ``*u_sync*``
+     - ``rules.synchronizer`` and ``rules.dont_touch``, and the flow's
+       ``SYNC_INSTANCES``
+   * - functional SDC, with ``test_mode`` and ``scan_en`` at 0
+     - ``parser_func.sdc``
+     - ``route`` and sign-off
+   * - shift SDC, with ``test_mode`` and ``scan_en`` at 1 and the scan
+       clock through every mux
+     - ``parser_shift.sdc``, hold uncertainty 10 ps
+     - ``cts``, ``route`` and sign-off
+   * - flow SDC, the functional constraints with ``scan_en`` left free
+     - ``parser_flow.sdc``, which after the tree also leaves ``test_mode``
+       free and times ``scan_clk`` beside the functional clocks
+     - ORFS (``SDC_FILE``)
+
+The tool never reads the flow SDC. It is the file that the stock repair
+times, and leaving ``scan_en`` free makes that repair close shift hold
+inside each clock tree, in the baseline and in the tool's flow alike.
+
+A chain that crosses between two clocks makes a path that only shift
+uses. The parser's functional SDC already bounds both directions between
+``clk_core`` and ``clk_line``, so the chain that crosses there needs
+nothing more. A block whose functional SDC leaves such a pair of clocks
+unconstrained needs a file of scan-only crossing constraints, as the
+packet buffer has (see Place stage), listed in ``sdc.functional`` after
+the functional SDC.
+
+The start
+~~~~~~~~~
+
+The block's ORFS configuration sets the usual die, core, sources and
+placement density, includes ``flow/asap7.mk`` near its end, and sets these
+for the hooks and the baseline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Parser
+     - Purpose
+   * - ``DESIGN_NICKNAME``
+     - ``parser_reduced``
+     - name of the results folder, the same as in the block's flow targets
+   * - ``SDC_FILE``
+     - ``parser_flow.sdc``
+     - the flow SDC
+   * - ``SCAN_PINS_TCL``
+     - ``tests/cases/parser/flow/pins.tcl``
+     - places the scan ports, sourced by the floorplan hook
+   * - ``SYNC_INSTANCES``
+     - ``*u_sync*.stage* *u_sync*.q*``
+     - synchronizer flops, flagged dont-touch by the hooks after stitching
+       and after global routing
+   * - ``SCAN_CHAINS``
+     - 4, set after the include
+     - scan port pairs of the baseline's stock stitcher (8 in the shared
+       settings)
+
+The flow targets of a block come from one ``flow_block`` call in
+``flow/flow.mk``, which names the ORFS configuration, the build folder,
+the cores, the nickname, and the sources, SDC files and floorplan files
+that decide when a stage is redone. The parser's reduced block is made by::
+
+    $(eval $(call flow_block,parser_reduced,$(PARSER_DIR)/flow/config_reduced.mk,build/parser_reduced,$(REDUCED_CORES),\
+      parser_reduced,$(PARSER_RTL) $(PARSER_DIR)/params_reduced.txt,$(PARSER_SDC),$(PARSER_DIR)/flow/pins.tcl,))
+
+and its start is built with::
+
+    make parser_reduced-start REDUCED_CORES=4
+
+The names that the patterns must match are read from the start. For
+example, the synchronizer flops are listed by::
+
+    cat > build/names.tcl <<'END'
+    read_db build/parser_reduced/results/asap7/parser_reduced/start/3_1_place_gp_skip_io.odb
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match *u_sync* [$inst getName]]} { puts [$inst getName] }
+    }
+    END
+    openroad -no_init -no_splash -exit build/names.tcl
+
+On the reduced parser it lists 36 names such as
+``u_reset_core.u_sync.stage$_DFF_P_`` and
+``u_desc_fifo.u_sync_read.q\[2\]$_DFF_P_``. The flow's hooks match
+``SYNC_INSTANCES`` with Tcl's ``string match``, in which brackets form a
+character set, while the tool treats them as plain characters. Patterns
+written with ``*`` and ``?`` alone match the same instances in both.
+
+The configuration
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: toml
+
+    [design]
+    top = "parser"
+    scan_in = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+    scan_out = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+    scan_enable = "scan_en"
+    test_mode = "test_mode"
+    scan_clock = "scan_clk"
+
+    [liberty]
+    slow = [
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz",
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz",
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz",
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib",
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz",
+    ]
+    fast = [
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz",
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz",
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz",
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
+      "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz",
+    ]
+
+    [sdc]
+    functional = "tests/cases/parser/sdc/parser_func.sdc"
+    shift = "tests/cases/parser/sdc/parser_shift.sdc"
+
+    [rules]
+    synchronizer = ["*u_sync*.stage*", "*u_sync*.q*"]
+    dont_touch = ["*u_sync*.stage*", "*u_sync*.q*"]
+
+    [cells]
+    lockup_high = "DHLx1_ASAP7_75t_R"
+    lockup_low = "DLLx1_ASAP7_75t_R"
+    link_buffer = "BUFx2_ASAP7_75t_R"
+    hold = [
+      "HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R", "HB3xp67_ASAP7_75t_R", "HB4xp67_ASAP7_75t_R",
+      "HB1xp67_ASAP7_75t_L", "HB2xp67_ASAP7_75t_L", "HB3xp67_ASAP7_75t_L", "HB4xp67_ASAP7_75t_L",
+      "HB1xp67_ASAP7_75t_SL", "HB2xp67_ASAP7_75t_SL", "HB3xp67_ASAP7_75t_SL", "HB4xp67_ASAP7_75t_SL",
+      "BUFx2_ASAP7_75t_R", "BUFx2_ASAP7_75t_L", "BUFx2_ASAP7_75t_SL",
+    ]
+    flavor = { "_R" = "RVT", "_L" = "LVT", "_SL" = "SLVT" }
+
+    [margins]
+    shift_hold_uncertainty_ps = 10
+    estimation_error_ps = 8
+    hold_target_ps = 5
+    setup_margin_ps = 37.5
+
+    [route]
+    rcx_rules = "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"
+    signal_layers = "M2-M7"
+    clock_layers = "M4-M7"
+    layer_adjustment = 0.25
+    filler = ["FILLER*_ASAP7_75t_*", "DECAP*_ASAP7_75t_*"]
+    threads = 2
+
+The choices behind each section are these:
+
+- ``design``: every scan port is named bit by bit, as the database holds
+  it. A bus name alone (``scan_in``) is refused as a missing port. The two
+  lists pair each scan-in port with the scan-out port at the same
+  position, and the place stage gives each pair the chain whose flops lie
+  nearest to it. The parser places the two ports of a pair 2 um apart.
+- ``liberty``: each corner lists the five cell families of the platform
+  in the three flavors, the same files that ORFS reads for the block. A
+  block with macros adds their Liberty files to both corners.
+- ``sdc``: the functional mode needs only the block's functional file,
+  because that file bounds the crossings between the two clocks.
+- ``rules``: the synchronizer patterns are those of ``SYNC_INSTANCES``,
+  so that the tool and the flow mark the same flops. They are repeated as
+  dont-touch patterns because the flow flags the flops only after global
+  routing. Every flop of the parser has a scan form, so it has no
+  ``rules.exclude``.
+- ``cells``: both latch masters are required. On the parser only the
+  DLLx1 is used, for the chain that crosses from ``clk_core`` to
+  ``clk_line``, both rising. The hold list holds the HB1 to HB4 delay
+  cells and BUFx2 in all three flavors.
+- ``margins``: the hold uncertainty must equal the shift SDC's, which the
+  tool does not read from the file. The estimation error and the hold
+  target are those that the specification derives for this kit (Margins
+  and sizes). The setup margin is 5% of the shortest functional period,
+  ``clk_line`` at 750 ps.
+- ``route``: the parser's flow keeps the platform's routing layers and
+  layer adjustment, so the ECO route takes the same. Two threads for each
+  of the two ECO routes keep the stage within four threads on a shared
+  machine.
+
+The parser has no macros, so it has no ``shiftsim`` section, and the
+``place`` defaults serve. The file may be kept anywhere, since its paths
+are taken from the current folder. The commands below keep it as
+``build/parser.toml``.
+
+Running the stages
+~~~~~~~~~~~~~~~~~~
+
+The place stage can be tried on the start alone, in a few seconds, before
+any flow run. A stage prints nothing when it succeeds, and its report is
+``report.txt`` in its output folder::
+
+    C=build/parser.toml
+    R=build/parser_reduced/results/asap7/parser_reduced
+    lulua-scan place --config $C --db $R/start/3_1_place_gp_skip_io.odb --out build/parser_place
+    lulua-scan check --config $C --netlist build/parser_place/result.v --scandef build/parser_place/scan.def
+    echo "read_db $R/start/3_1_place_gp_skip_io.odb; write_verilog build/parser_start.v" > build/parser_start.tcl
+    openroad -no_init -no_splash -exit build/parser_start.tcl
+    lulua-scan check --structure --config $C --netlist build/parser_place/result.v --base build/parser_start.v
+
+The tool's flow then runs both stages at their points of the flow::
+
+    make parser_reduced-tool REDUCED_CORES=4 TOOL_CONFIG=$C \
+      STITCH_COMMAND="lulua-scan place --config $C" \
+      CTS_COMMAND="lulua-scan cts --config $C --scandef $R/tool/place_stage/scan.def"
+
+``TOOL_CONFIG`` puts the configuration among the files whose content
+decides whether a stage of the flow is redone. The parser's targets
+otherwise watch the committed ``tests/cases/parser/scan.toml``, and a
+change to one's own file would redo nothing. The route stage and the
+checks follow as in the worked example::
+
+    lulua-scan route --config $C --db $R/tool/6_final.odb \
+      --scandef $R/tool/cts_stage/scan.def --out build/parser_route
+
+Judging the result
+~~~~~~~~~~~~~~~~~~
+
+A run is judged first on its own reports, and then with the checks of
+Judging a run. The place stage's report must show every chain within a bit
+of the mean, one lockup latch at each change of clock group, and a link
+buffer on the entry and inside links of every synchronizer (``via
+lulua_sync<n>_entry`` and ``via lulua_sync<n>_link<k>`` in the list of
+links). The cts
+stage's ``Shift hold`` table shows the predicted failing links before and
+after the reorder and after its hold cells. The route stage's report
+shows the links left below the target, each with its reason, and the
+functional endpoints that its cells made worse.
+
+The reduced parser gave these results with the configuration above, on 4
+cores of a shared machine. The start took 2 minutes, the tool's flow 24
+(18.5 of them in global and detailed routing) and the baseline 22. The
+baseline's figures are ``measure`` on its final database and the route
+stage's timing of ``route --no-edit`` on it, its reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tool's flow
+     - Baseline
+   * - ``place``
+     - 3 s, 4 chains of 716 or 717 bits, one DLLx1 latch, 36 link buffers
+     - stock stitcher
+   * - ``cts``, links predicted below 0
+     - 5 before the reorder (worst -1.7 ps), 0 after it, no hold cells,
+       14.7 s
+     -
+   * - ``route``, links below the 5 ps target
+     - 0 (worst +7.2 ps), no change, 37 s
+     -
+   * - detailed route violations
+     - 0
+     - 0
+   * - ``check``
+     - PASS, 4 chains, 2,865 bits, 1 latch
+     - not run
+   * - ``check --structure``
+     - PASS, 37 added instances, the place stage against the start and
+       the route stage against ``6_final.v``
+     -
+   * - ``measure``, chain lengths
+     - 716 to 717 bits (0.10% from the mean)
+     - 460 to 802 bits (35.8%)
+   * - ``measure``, group changes without a latch
+     - 0 of 1
+     - 0 of 0
+   * - ``measure``, added cells
+     - 37, 2.84 um2
+     - none
+   * - ``measure``, scan-connection wirelength
+     - 2,695.7 um (15.5% below the baseline's)
+     - 3,189.9 um
+   * - ``shiftsim``
+     - PASS, 14 loads, 10,755 clocks, 5 minutes
+     - not run
+   * - functional setup WNS at the slow corner
+     - +71.4 ps
+     - +73.1 ps
+   * - functional hold WNS at the fast corner
+     - +7.2 ps
+     - +4.4 ps
+
+The functional bars are judged endpoint by endpoint in sign-off, which was
+not run on the reduced parser, so the 1.7 ps between the two setup figures
+is not a verdict. The reduced flow skips the stock metrics reports
+(``SKIP_REPORT_METRICS``), so its timing comes from the route stage's
+sessions only.
 
 Reading the report
 ------------------
@@ -761,7 +1132,8 @@ lockup latch and at both ends of every synchronizer segment:
    * - ``+ FLOATING``
      - elements that may be reordered within the piece
    * - ``+ ORDERED``
-     - synchronizer stages, whose order is fixed
+     - synchronizer stages, and on a netlist drop the pieces kept from the
+       earlier order, whose order is fixed
    * - ``<instance> ( IN SI ) ( OUT QN )``
      - one element, with its scan-in pin and scan output
 
@@ -1058,6 +1430,13 @@ The object in each message below is shown in angle brackets.
    * - ``<instance>: synchronizer stages in two clock groups``, ``...
        do not form a single chain``, ``... form a loop``
      - ``rules.synchronizer`` matches flops that are not one synchronizer.
+   * - ``<key> pattern <pattern>: configuration pattern matches no
+       instance``
+     - A pattern of ``rules.synchronizer``, ``rules.dont_touch`` or
+       ``rules.exclude`` finds nothing in the stage's input database,
+       often because it names a bus bit without the backslashes that the
+       database stores (see Block configuration) or a unit that a drop
+       renamed.
    * - ``<instance>/SE: scan-enable pin is connected to a net other than the
        scan-enable port``
      - SE is driven by logic.
@@ -1074,6 +1453,22 @@ The object in each message below is shown in angle brackets.
        ``SCANDEF chain does not start at scan-in port <port>``, ``<instance>:
        is one of <n> scan elements missing from the SCANDEF``
      - The SCANDEF is not the previous stage's for this database.
+   * - ``<instance>: SCANDEF joins two pieces at an instance that is not in
+       the design``
+     - ``cts`` was given a database that the place stage did not stitch,
+       such as the start. The named instance is a lockup latch or link
+       buffer of the place stage.
+   * - ``<instance>: SCANDEF element is not a scan element of the earlier
+       netlist``, ``<instance>: SCANDEF lists the element twice``
+     - On a netlist drop, the earlier SCANDEF was not stitched from the
+       netlist given by ``--earlier-netlist``.
+   * - ``<netlist>: --earlier-netlist is given without the --scandef
+       stitched from it``
+     - ``place`` with an earlier netlist and no earlier order.
+   * - ``<instance>: matched to an earlier synchronizer stage but is not
+       one``
+     - On a netlist drop, a renamed synchronizer that
+       ``rules.synchronizer`` no longer matches.
    * - ``<pin>: pin of a dont-touch instance would be connected``,
        ``<instance>: dont-touch instance would be removed``, ``<pin>: would
        be connected to dont-touch net <net>``
