@@ -777,8 +777,8 @@ for the hooks and the baseline:
      - places the scan ports, sourced by the floorplan hook
    * - ``SYNC_INSTANCES``
      - ``*u_sync*.stage* *u_sync*.q*``
-     - synchronizer flops, flagged dont-touch by the hooks after stitching
-       and after global routing
+     - synchronizer flops, whose nets between stages the hooks flag
+       dont-touch after stitching, and the flops after global routing
    * - ``SCAN_CHAINS``
      - 4, set after the include
      - scan port pairs of the baseline's stock stitcher (8 in the shared
