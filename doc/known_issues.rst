@@ -13,17 +13,14 @@ Not built yet
 
    * - Item
      - Reason
-   * - The tool's flow on the full-size header parser
-     - Needed for the second release. The parser's RTL, bench, start and
-       baseline are built (``runs/parser-start.md``,
-       ``runs/parser-baseline.md``), and the place and cts stages ran on
-       the reduced parser (``runs/parser-reduced.md``). The tool's
-       full-size flow, the route stage, the no-edit reruns and the bars
-       (``make parser-all``) have not been run on it.
-   * - Release 2.0
-     - Version 2.0.0, its release run from one clean clone (``make
-       pktbuf-all``, ``make pktbuf-drop-all`` and ``make parser-all``) and
-       the user guide's second block are not done.
+   * - Release 2.0's run
+     - Version 2.0.0 is b5a41e7. Its release run (``make pktbuf-all``,
+       ``make pktbuf-drop-all`` and ``make parser-all`` side by side in one
+       clean clone of b5a41e7, from an empty build folder, the packet buffer
+       at the highest priority because the drop's tool branch waits for its
+       route stage) was started and has not finished, so no bar table of
+       2.0.0 is recorded. The three blocks' latest full-size figures are the
+       earlier runs and the route-stage reruns of ``runs/setup-recovery.md``.
 
 Open targets
 ------------
@@ -50,22 +47,16 @@ Open targets
        corner (worst 0.335 ns). Routing, clocks, constrained, exceptions,
        sdc, corners and parasitics pass.
    * - Functional setup of the crossings group against the reference
-     - Release run (``runs/pktbuf-release.md``), and the same to the digit
-       in its repeat at 9489e4d: the set_max_delay paths between the clocks
-       end at +99.8 ps in the tool's flow against +104.7 ps in the
-       reference, 4.9 ps worse (run 5: +102.3 ps). Every clock's own group
-       is better than the reference's. The trace of the group's 20 worst
-       paths in both results (``runs/pktbuf-crossings-trace.md``) finds no
-       tool cell, lockup latch clock pin or changed scan load on or beside
-       them. They start at the ingress FIFO words and run 19 cells deep
-       through the writer, the arbiter and a reader in both results, the
-       cells moved 35 to 155 um between the layouts, and the tool's paths
-       carry 9 ps more cell delay with more RVT cells. All of them sit
-       above the flow's 85 ps setup repair margin, so no repair works them
-       in either variant. No attempt to close the group has been made yet.
-       The next one is a route-stage step that keeps every functional path
-       group at or above the reference's figure by swapping cells on its
-       worst paths to a faster flavor of the same footprint.
+     - Release 1.0's run and its repeat at 9489e4d: +99.8 ps against the
+       reference's +104.7 ps. The trace (``runs/pktbuf-crossings-trace.md``)
+       found no tool cell, latch clock pin or changed scan load on or beside
+       the group's worst paths, which sit above the flow's 85 ps repair
+       margin in both layouts. The route stage's setup recovery (first
+       attempt, ``runs/setup-recovery.md``) swapped 49 cells to faster
+       flavors in a rerun of the route stage on the repeat's databases and
+       took the group to +118.7 ps as sign-off reads it, with every other
+       figure unchanged. The bar is met in that rerun; the release run of
+       2.0.0 has not judged it yet.
    * - New functional hold misses at the fast corner
      - Release run and its repeat: three endpoints fail hold in the tool's
        result and pass in the reference (``flow/bars.py`` now lists such
@@ -111,20 +102,30 @@ Open targets
    * - Functional setup on the drop against its reference
      - Drop run 1 (``runs/pktbuf-drop.md``): clk_core +87.7 against
        +96.8 ps, clk_in +112.8 against +116.8 ps and the crossings group
-       +97.5 against +113.3 ps are worse than the drop's reference; clk_eg
-       is better (+94.6 against +73.4). Every other bar is met on the drop.
-       Not traced yet; on start 5 the same comparison came out the other
-       way for the clocks. Three new functional hold misses at FF (worst
-       -7.2 ps) are listed by the bar table and not traced.
-   * - ``make parser-all``
-     - The first full-size run (in the parser's worktree, reusing its
-       frozen start and baseline) failed: the baseline's stamped sign-off
-       report stopped with exit code 2 after 195 s, and ``shiftsim --full``
-       on the route stage's result stopped after 2 s. Neither was traced.
-       The place, cts and route stages themselves ran: 6.0 s, 30.2 s (88
-       predicted failing links cut to 1 with 2 hold cells) and 68.0 s (no
-       link below the target, no edit), chains of 1,530 or 1,531 bits and
-       one lockup latch.
+       +97.5 against +113.3 ps. The cause is the one of start 5's crossings
+       group: the worst paths lie above the flow's 85 ps repair margin in
+       both layouts, and clk_core's is only 2.7 ps above it, where the
+       repair stopped. A rerun of the route stage with the setup recovery
+       on drop run 1's databases took clk_core to +99.6, clk_in to +120.1
+       and the crossings to +118.0 ps (127 swaps), every group at or above
+       the reference (``runs/setup-recovery.md``). It needed a second fix:
+       the stage's timing read the SDC before the parasitics, so the
+       input budgets took another reference pin and clk_in read 12.6 ps
+       better than sign-off on start 5's reference. The release run of
+       2.0.0 has not judged the drop yet. Three new functional hold misses
+       at FF (worst -7.2 ps) are listed by the bar table and not traced.
+   * - Header parser's core clock against the reference
+     - The first full-size ``make parser-all`` stopped in its reports:
+       ``flow/endpoint_report.tcl`` read ``ADDITIONAL_LIBS``, which a block
+       without macros does not set, and Icarus refused ``shiftsim``'s
+       24,496-bit literals (a token over its 16 KiB buffer). Both are
+       fixed (7bbaf4b), and the reports and ``shiftsim`` in both modes were
+       then run on that run's databases: every bar is met except functional
+       setup of clk_core, +75.5 ps against the reference's +79.7 ps
+       (``runs/setup-recovery.md``). The route stage's setup recovery,
+       rerun on the same databases, took clk_core to +83.3 ps with ten
+       swaps, and sign-off timing, equiv, structure and placement passed.
+       The release run of 2.0.0 has not judged it yet.
    * - Drop baseline's clk_in within 5 to 10% of its period
      - Drop run 1 (``runs/pktbuf-drop-baseline.md``): clk_core +96.8 ps
        (6.9%) and clk_eg +73.4 ps (6.1%) are within it, clk_in ends at
@@ -241,11 +242,21 @@ Weaknesses
        clock nets included. A session with nothing to reroute skips the
        detailed route.
    * - Route stage's own setup figures
-     - The report's worst functional and shift setup slack is read from
-       every endpoint, so a transparent lockup latch whose data pin borrows
-       reads 0.0 ps and hides the worst flop or port (on the reduced block,
-       ``out_data[22]`` at +86.7 ps). Sign-off's figures are taken from
-       flops and ports by ``flow/clock_report.tcl``.
+     - The report's worst functional and shift setup slack of each session
+       is read from every endpoint, so a transparent lockup latch whose
+       data pin borrows reads 0.0 ps and hides the worst flop or port (on
+       the reduced block, ``out_data[22]`` at +86.7 ps). The path-group
+       figures that the setup recovery uses leave latch checks out, as
+       sign-off's ``flow/clock_report.tcl`` does.
+   * - Setup recovery's cost and reach
+     - The swaps raise leakage, which no bar judges and no report gives in
+       watts; the report counts them by flavor (49 on start 5, 127 on the
+       drop). A group whose worst path holds only flops, dont-touch cells,
+       clock cells or cells of the fastest flavor is reported stuck and left
+       below the reference; no resizing or buffering is tried. The hold
+       check after the swaps and its undo have not been seen to act at full
+       size (no swap was undone in the three runs of
+       ``runs/setup-recovery.md``).
    * - ``route`` with nothing to reroute
      - The stage then skips the detailed route and reports the input's own
        figures: the DRC markers that the flow's detailed route left and the

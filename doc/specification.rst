@@ -205,7 +205,8 @@ The block configuration is a TOML file. An unknown key is an error.
      - Meaning
    * - ``design.top``
      - string
-     - top module name
+     - top module name; every stage and ``check`` stop with bad input
+       when the database or netlist has another
    * - ``design.scan_in``
      - list of strings
      - scan-in ports, one chain each, in chain order
@@ -1230,6 +1231,10 @@ balance``), at the head size nearest the share. Every cut is listed in the
 report with its two elements and its reason. The reasons for links that
 were not eligible are ``end not matched``, ``end no longer a scan
 element``, ``clock groups differ`` and ``synchronizer segment boundary``.
+
+The chains keep their scan-in and scan-out ports, as they do on every
+place stage run, since the ports come from ``design.scan_in`` and
+``design.scan_out`` in chain order.
 
 ``cts`` reorders only FLOATING elements and never changes an ORDERED
 piece, a kept one or a segment. A kept link that is predicted to fail hold

@@ -708,6 +708,9 @@ def expand_patterns(patterns):
     files = []
     for pattern in patterns:
         expanded = os.path.expandvars(os.path.expanduser(pattern))
+        unset = re.search(r"\$\{?([A-Za-z_][A-Za-z0-9_]*)", expanded)
+        if unset:
+            raise InputError(pattern, f"environment variable {unset.group(1)} is not set")
         matches = sorted(glob.glob(expanded)) if glob.has_magic(expanded) else [expanded]
         if not matches:
             raise InputError(pattern, "matches no Liberty file")

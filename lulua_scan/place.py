@@ -1514,6 +1514,8 @@ def run(args):
         inputs.append(args.db)
     inputs.append(facts)
     netlist = from_design_json(facts)
+    if netlist.top != config.top:
+        raise InputError(str(args.facts or args.db), f"top module is {netlist.top}, the configuration names {config.top}")
     if args.netlist:
         _compare_netlist(netlist, args.netlist, library)
         inputs.append(args.netlist)

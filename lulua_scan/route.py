@@ -887,6 +887,8 @@ def run(args):
         timing = None
     inputs.append(facts)
     netlist = from_design_json(facts)
+    if netlist.top != config.top:
+        raise InputError(str(args.facts or args.db), f"top module is {netlist.top}, the configuration names {config.top}")
     netlist.connect_terminals(library)
     if args.netlist:
         _compare_netlist(netlist, args.netlist, library)

@@ -1,3 +1,4 @@
+import json
 import sys
 from pathlib import Path
 
@@ -62,3 +63,35 @@ def test_scandef_not_matching_netlist(old, new, culprits, tmp_path):
                      CHECK.with_suffix(".v"), "--scandef", scandef, cwd=tmp_path)
     h.assert_bad_input(result, *culprits)
     assert "pass" not in result.stdout.lower()
+
+
+
+@pytest.mark.parametrize("stage", ["place", "cts"])
+def test_top_other_than_the_design(stage, tmp_path):
+    """Bad input: a configuration whose design.top is not the database's top module."""
+    top = h.load_facts("small")["top"]
+    config = h.derived_config("small", tmp_path, f'top = "{top}"', f'top = "other_{top}"')
+    if stage == "place":
+        result, out = h.place_facts("small", tmp_path, config)
+    else:
+        # the cts stage reads timing from the facts before the netlist
+        h.flow_home()
+        facts = tmp_path / "small.json"
+        facts.write_text(json.dumps({**h.load_facts("small"), "timing": {}}))
+        out = tmp_path / "out"
+        scandef = tmp_path / "earlier.def"
+        scandef.write_text("")
+        result = h.lulua(stage, "--config", config, "--facts", facts, "--scandef", scandef,
+                         "--out", out, cwd=tmp_path)
+    h.assert_bad_input(result, "top module is")
+    h.assert_no_result(out)
+
+
+def test_liberty_pattern_with_an_unset_variable(tmp_path, monkeypatch):
+    """Bad input: a Liberty pattern whose environment variable is not set says so."""
+    monkeypatch.delenv("LULUA_NOT_SET", raising=False)
+    config = h.derived_config("small", tmp_path, f'"$FLOW_HOME/platforms/asap7/lib/NLDM/{SEQ_FAST}"',
+                              f'"$LULUA_NOT_SET/{SEQ_FAST}"')
+    result, out = h.place_facts("small", tmp_path, config)
+    h.assert_bad_input(result, "LULUA_NOT_SET is not set")
+    h.assert_no_result(out)

@@ -88,3 +88,49 @@ and XNOR2x2 from RVT, and OR2x2, AND2x2 and three placement buffers. Sign-off
 `check --structure` passes once it accepts a flavor change (it failed
 first with seven "master changed" faults, which led to the rule in the
 specification's Checks section).
+
+## Packet buffer's drop (trial, and the route stage's I/O budgets)
+
+Databases of drop run 1 (`runs/pktbuf-drop.md`, at feade4c). The first
+rerun (code of 4a90d99, reference no-edit 204 s, route stage 409 s) brought
+clk_core from +87.7 to +99.6 ps and the crossings group from +97.5 to
++118.0 ps with 113 swaps, but left clk_in at +112.8 ps against the
+reference's +116.8 ps as sign-off reads them: the stage's own timing read
+the reference's clk_in at +111.4 ps and the tool's at +118.3 ps, so it saw
+no deficit there.
+
+The cause was the order of the stage's timing sessions. They read the SDC
+before the parasitics, and the test blocks' input budgets take their
+reference pin from the clock arrival of the routed tree
+(`at_mean_arrival`), which without the tree's wires picked another flop.
+On start 5's reference the pin moved from
+`g_ingress[2].u_fifo.memory[7][2]` CLK (286.1 ps) to
+`g_ingress[3].u_fifo.memory[0][0]` CLK (273.5 ps), and the input path to
+`g_ingress[1].u_fifo.memory[1][7]` D read +123.3 ps against sign-off's
++110.7 ps. From d44e523 the sessions read the SPEF first. The second rerun
+(code of d44e523, reference no-edit 216 s, route stage 328 s) then reads
+every group of the reference as sign-off does (clk_core +96.8, clk_in
++116.8, clk_eg +73.4, crossings +113.3 ps):
+
+| Group, slow corner, sign-off parasitics | Reference | Drop run 1 | Rerun at d44e523 |
+|---|---|---|---|
+| clk_core | +96.8 ps | +87.7 ps | +99.6 ps |
+| clk_in | +116.8 ps | +112.8 ps | +120.1 ps |
+| clk_eg to flops and ports | +73.4 ps | +94.6 ps | +94.6 ps |
+| crossings | +113.3 ps | +97.5 ps | +118.0 ps |
+
+    Functional setup recovery (worst slack by path group, ps)
+      group                 reference     before      after
+      clk_core                   96.8       87.7       99.6
+      clk_eg                     73.4       94.6       94.6
+      clk_in                    116.8      112.8      120.1
+      path delay                113.3       97.5      118.0
+      127 cells swapped to a faster flavor (51 to _L, 76 to _SL), 0 swaps undone for hold, guard 2.0 ps
+
+Sign-off (`--only timing,equiv,structure,placement`) passes every check
+it ran but slack, which fails on the drop's three functional hold misses at
+FF, unchanged (worst -7.2 ps, 3 endpoints, 12.3 ps in all, against the
+reference's -12.9 ps, 8 and 48.2 ps) and on one SRAM data pin in shift mode
+(-3.1 ps, not a scan endpoint). Every setup group of the drop is at or
+above its reference in this rerun. These are route-stage reruns on earlier
+databases; the release run judges the drop again with every step.
