@@ -59,7 +59,7 @@ for the header parser.
     lulua-scan route --config block.toml --db 6_final.odb --scandef cts/scan.def --out route
     lulua-scan place --config drop.toml --db drop_start.odb --scandef route/scan.def --earlier-netlist start.v --out drop
 
-## Release 1.0
+## Releases
 
 Release 1.0 is the tool on the packet buffer, the first of the two test
 blocks. The release run (`runs/pktbuf-release.md`) was made with package
@@ -84,13 +84,19 @@ It does:
 - judge a run with `check`, `check --structure`, `measure`, `shiftsim` and
   `route --no-edit`.
 
-Version 1.1.0 adds the netlist drop of the second release: `place` takes
-the earlier netlist beside the earlier SCANDEF, matches renamed flops by
-their functional connections and keeps the earlier order as ORDERED
-pieces where it costs no wire against a fresh order.
+Version 2.0.0, the second release, adds:
+- the netlist drop: `place` takes the earlier netlist beside the earlier
+  SCANDEF, matches renamed flops by their functional connections and keeps
+  the earlier order as ORDERED pieces where it costs no wire against a
+  fresh order;
+- functional setup recovery at `route` (`--setup-reference`): each
+  functional path group that ends below the reference's worst slack is
+  brought back by swapping combinational cells on its worst path to a
+  faster flavor of the same footprint, with no cell added and no wire
+  changed;
+- the header parser as a second test block (`make parser-all`).
 
 It does not:
-- run the tool's full flow on the header parser yet, or make release 2.0;
 - read hierarchical netlists, time capture with the scan clock, or take
   more than one process corner from the extraction rules;
 - keep the route stage within its 20 minutes when a hold cell's master has
@@ -99,16 +105,40 @@ It does not:
 
 ## Status
 
-Second release, in progress (version 1.1.0). The netlist drop is built and
-ran at full size (`runs/pktbuf-drop.md`, `make pktbuf-drop-all` at
-feade4c): every bar of release 1.0 is met on the drop against its own
-baseline and reference except functional setup of clk_core, clk_in and the
-crossings group, with 1,340 renamed flops matched by connection, 977 earlier
-links kept, shift hold 0 of 7,343 failing, scan wire 15.5% below the
-drop's baseline, and the three stages in 333.6 s. The header parser's RTL,
-bench, frozen start and baseline are built (both clocks within 5 to 10%);
-`make parser-all` ran the tool's three stages but failed in its reports.
-Release 2.0 is not made. Open items are in the known issues.
+Second release, version 2.0.0 (b5a41e7). Its release run (`make
+pktbuf-all`, `make pktbuf-drop-all` and `make parser-all` side by side in
+one clean clone of b5a41e7) was started and has not finished, so these
+tables come from the latest full-size runs of each block, named in each
+row, and are not yet the release's. Figures on this page were written at
+0c1dc41; the tool code of every rerun below is that of d44e523 or
+b5a41e7, which differ only in a rule that no rerun met (a cell counted once
+a pass).
+
+| Bar | Packet buffer (start 5) | Its netlist drop | Header parser |
+|---|---|---|---|
+| shift hold zero at the fast corner | met: 0 of 7,229 (release 1.0) | met: 0 of 7,343 (drop run 1) | met: 0 of 6,130, worst +6.0 ps (first parser run) |
+| a latch at every group change, chains within 2% | met: 3 of 3, 0.083% | met: 3 of 3, 0.055% | met: 1 of 1, 0.049% |
+| scan wire 10% below the baseline's | met: 34.1% below | met: 15.5% below | met: 18.2% below (6,055 against 7,402 um) |
+| functional setup, every clock's group | met | met after the route-stage rerun: clk_core +99.6 against +96.8 ps, clk_in +120.1 against +116.8, clk_eg +94.6 against +73.4 (drop run 1 missed clk_core and clk_in) | met after the route-stage rerun: clk_core +83.3 against +79.7 ps (the first run missed it at +75.5), clk_line +62.9 against +55.9 |
+| functional setup, crossings group | met after the route-stage rerun: +118.7 against +104.7 ps (release 1.0: +99.8, not met) | met after the rerun: +118.0 against +113.3 ps | met: +160.2 against +132.7 ps |
+| functional hold, DRC, overflow | met (FF: 3 misses, 7.7 ps in all, against 4 and 81.3) | met (FF: 3 misses, 12.3 ps against 8 and 48.2) | met (no miss at any corner) |
+| added area within 2% | met: 0.31% | met: 0.33% | met: 0.08% |
+| equivalence, cells only on scan paths, shiftsim | met | met | met |
+| stage run times (3, 5, 20 minutes) | met: 19.7, 38.7, 301.6 s; 589.8 s for the rerun with recovery, on a loaded machine | met: 30.1, 56.8, 246.7 s; 328 s for the rerun | met: 6.0, 30.2, 68.0 s; 158 s for the rerun |
+
+The runs: release 1.0 (`runs/pktbuf-release.md`, its repeat at 9489e4d),
+drop run 1 (`runs/pktbuf-drop.md`, at feade4c), the parser's first
+`make parser-all` on its frozen start and baseline with its reports run at
+7bbaf4b, and the route-stage reruns with setup recovery on those three
+runs' databases (`runs/setup-recovery.md`), judged by sign-off timing,
+equiv, structure and placement and by `flow/clock_report.tcl` on sign-off's
+parasitics. The reruns change only functional setup; every other figure in
+the table is the earlier run's. Sign-off's slack check still fails on the
+packet buffer's and the drop's three functional hold misses at FF each,
+which the reference's misses outweigh (see the known issues). The drop
+baseline's clk_in ends at 10.7% of its period, above the 5 to 10% window,
+and its period has not been derived again. CI passed in 1,040 s at its
+last landing.
 
 ### Release 1.0
 
