@@ -47,7 +47,7 @@ as concatenations of 4,096-bit literals, with a unit test that compiles a
 Every bar is met but functional setup of clk_core, 4.2 ps below the
 reference. The worst clk_core path (`u_l2.l2_ethertype[1]` to
 `u_l3.l3_checksum_part[74]` D) holds 46 SLVT cells and four RVT and four
-LVT ones, and both results sit above the flow's setup repair margin there.
+LVT ones, and both results sit above the flow's 60 ps setup repair margin there.
 No tool cell is on it. The route stage's setup recovery, rerun on these
 databases, took the group to +83.3 ps with ten swaps
 (`runs/setup-recovery.md`). Sign-off passed every check run on the
