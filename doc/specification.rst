@@ -1035,8 +1035,10 @@ because a borrowing lockup latch reads 0 ps by construction. The report keeps th
 timing run (``before``, ``no_edit``, ``round1``, ``round2``,
 ``recovered``). ``REPORT`` must be the ``report.json`` of a ``route
 --no-edit`` run with groups under ``no_edit``, or the stage stops with bad
-input, as it does when ``route.vt_order`` is missing or when it is given
-with ``--no-edit`` or ``--facts``.
+input, as it does when ``route.vt_order`` is missing, when it is given
+with ``--no-edit`` or ``--facts``, or when a group of the reference has
+no path in the design's functional timing before the edits (a reference
+of another design).
 
 After the last ECO round, each group whose worst slack is below the
 reference's gets a target of the reference's slack plus 2 ps, because the
@@ -1047,7 +1049,8 @@ target, every cell that may change takes the next faster flavor in
 ``route.vt_order``, and the group is timed again. A cell may change when it
 is combinational (a buffer and an inverter count), the slow Liberty holds
 its master with the next suffix, it is not dont-touch, it does not carry
-the tool's prefix and no pin of it is in a clock network. Flops, latches and
+the tool's prefix and no clock arrives at any of its pins as a clock (it
+is in no clock network, clock-as-data gates included). Flops, latches and
 clock gates never change, so no scan link's launch moves. The step stops
 for a group when it reaches its target or when its worst path holds no
 cell that may change (the group is reported ``stuck``), and for all groups

@@ -922,6 +922,12 @@ def run(args):
         lap("timing_s")
     check_timing(timing)
     check_clocked(timing, links, config)
+    if setup_reference is not None:
+        present = timing["functional_slow"].get("groups", {})
+        missing = sorted(set(setup_reference) - set(present))
+        if missing:
+            raise InputError(args.setup_reference, f"path group {missing[0]} of the setup reference has no path"
+                                                   " in the design's functional timing")
     link_slacks(links, timing, "before")
 
     namer = cts.Namer(list(netlist.instances) + list(netlist.nets))

@@ -56,7 +56,7 @@ proc faster_master { instance } {
     return ""
   }
   foreach pin [get_pins -of_objects $instance] {
-    if { [get_property $pin is_clock] } {
+    if { [llength [get_property $pin clocks]] > 0 } {
       return ""
     }
   }
