@@ -7,7 +7,8 @@ the reason for none, and the test or run that covers it with its result. The
 change of R23 was worked through the same way, against the requirements and
 the specification alone, and R24 to R36 are what that found. R37 to R41
 come from the same review of the second release's plan (the netlist drop
-and the header parser).
+and the header parser), and R42 to R44 from the full-size runs of the
+second release, reviewed the same way.
 
 A unit test is named by file and function, and its result is that of the
 whole unit-test suite on the revision that last changed this table. A run is
@@ -481,3 +482,39 @@ so, and a serious case is then also listed in the known issues.
      - ``tests/unit/test_drop_spec.py::test_r41_array_matched_by_whole_index_tuple``
        and ``tests/unit/test_drop_code.py::test_ties_are_broken_on_the_whole_index_tuple``,
        passed
+   * - R42
+     - Release 2. The tool's flow places the stitched netlist again, so a
+       path group above the flow's repair margin ends a few picoseconds
+       below the reference with no tool cell on or beside its paths (start
+       5's crossings group by 4.9 ps, the parser's core clock by 4.2 ps,
+       the drop's clk_core by 9.1 ps), and bar 4 fails for placement alone.
+     - serious
+     - The route stage takes the reference's no-edit report
+       (``--setup-reference``) and swaps combinational cells on each short
+       group's worst path to the next faster flavor of the same footprint,
+       with no cell added, no wire changed and hold checked after the swaps.
+     - ``tests/unit/routestage/test_route_setup_recovery.py`` (the swaps,
+       their limits and bad input) and
+       ``tests/unit/checks/test_structure_flavors.py``; the route-stage
+       reruns on start 5, the drop and the parser (setup recovery record),
+       every group at or above its reference
+   * - R43
+     - Release 2. The route stage's sessions read the SDC before the
+       parasitics, and an input budget whose reference pin follows the
+       routed tree's clock arrival then takes another flop's pin: clk_in's
+       input paths read 12.6 ps better than sign-off on start 5's reference,
+       and the recovery saw no deficit on the drop's clk_in.
+     - serious
+     - Every session of the route stage reads the SPEF before the SDC.
+     - The drop's second route-stage rerun, whose reference figures equal
+       sign-off's to 0.1 ps and whose clk_in is recovered (setup recovery
+       record)
+   * - R44
+     - Release 2. ``shiftsim`` writes each chain's stream as one literal,
+       and a 1,530-bit chain at 16 loads gives a 24,496-bit token, which
+       Icarus's lexer refuses, so the parser's chains never simulate.
+     - minor
+     - Long streams are written as concatenations of 4,096-bit literals.
+     - ``tests/unit/checks/test_shift_simulation.py::test_long_stream_compiles_in_icarus``;
+       ``shiftsim`` in both modes on the parser's route stage result
+       (parser tool record)
