@@ -1,8 +1,9 @@
 """Writes the routed blocks that the route-stage tests start from into
 FOLDER: the cts test block, stitched by the place stage, then routed and
-filled by route_skewed.tcl, and the hand-stitched linked block with its
-link buffers, placed and routed by build_linked.tcl. Usage: make_routed.py
-FOLDER"""
+filled by route_skewed.tcl, the hand-stitched linked block with its
+link buffers, placed and routed by build_linked.tcl, and the hand-stitched
+recovery block with its functional paths in three groups, placed and routed
+by build_recovery.tcl. Usage: make_routed.py FOLDER"""
 
 import re
 import sys
@@ -62,6 +63,17 @@ def build_linked(folder):
     return paths
 
 
+def build_recovery(folder):
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    paths = {"placed": folder / "recovery_placed.odb", "routed": folder / "recovery_routed.odb",
+             "scandef": HERE / "recovery.scandef", "config": HERE / "recovery.toml"}
+    openroad.run_tcl(HERE / "build_recovery.tcl", folder / "build_recovery.log",
+                     {"LULUA_TEST_PLACED": paths["placed"].resolve(), "LULUA_TEST_ODB": paths["routed"].resolve()},
+                     timeout=600, threads=2)
+    return paths
+
+
 def dont_touch_edits(text, netlist):
     """Lines of a change list that would edit a dont-touch instance, a pin
     of one, or a net that the database flags."""
@@ -85,3 +97,4 @@ def dont_touch_edits(text, netlist):
 if __name__ == "__main__":
     print(*build(sys.argv[1]))
     print(*build_linked(sys.argv[1]).values())
+    print(*build_recovery(sys.argv[1]).values())
