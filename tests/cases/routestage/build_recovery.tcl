@@ -32,7 +32,7 @@ set seeds {
   out_inverter 19.0 8.64
   cross_buf0 16.0 8.64
   cross_inv1 14.0 8.64
-  cross_nand2 12.0 8.64
+  cross_xor2 12.0 8.64
   cross_inv3 10.0 8.64
   e0 2.0 12.96
   eg_keep 4.0 12.96

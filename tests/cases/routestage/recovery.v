@@ -70,10 +70,11 @@ module recovery (clk_core, clk_eg, scan_clk, test_mode, scan_en, gate_en, d, sca
   SDFHx1_ASAP7_75t_R a2 (.CLK(clk_c), .D(a1qn), .SE(scan_en), .SI(a1qn), .QN(a2qn));
   INVx1_ASAP7_75t_R out_inverter (.A(a1qn), .Y(q));
 
-  // the crossing into clk_eg, held by a maximum delay
+  // the crossing into clk_eg, held by a maximum delay; cross_xor2 takes
+  // the clock as data, so it and cross_inv3 are in the clock network
   BUFx2_ASAP7_75t_R cross_buf0 (.A(a2qn), .Y(x0));
   INVxp33_ASAP7_75t_R cross_inv1 (.A(x0), .Y(x1));
-  NAND2xp33_ASAP7_75t_R cross_nand2 (.A(x1), .B(a1qn), .Y(x2));
+  XOR2xp5_ASAP7_75t_R cross_xor2 (.A(x1), .B(clk_c), .Y(x2));
   INVxp33_ASAP7_75t_R cross_inv3 (.A(x2), .Y(x3));
 
   // chain 1 in clk_eg; every path of the group holds only cells that may

@@ -24,4 +24,4 @@ set_output_delay -clock clk_core -max 100 [get_ports q]
 set_output_delay -clock clk_core -min 0 [get_ports q]
 
 # crossing
-set_max_delay -ignore_clock_latency 300 -from [get_clocks clk_core] -to [get_clocks clk_eg]
+set_max_delay -ignore_clock_latency 350 -from [get_clocks clk_core] -to [get_clocks clk_eg]

@@ -26,11 +26,12 @@ GROUPS = {"clk_core", "clk_eg", "path delay"}
 # the cells of each group's worst path in recovery.v, launch flop first
 CORE_PATH = ["a0", "path_inv0", "path_nand1", "path_keep", "lulua_path_buf", "path_nor4", "path_inv5", "path_xor6",
              "path_inv7", "path_buf8", "path_inv9", "path_nand10", "path_inv11", "a1"]
-CROSS_PATH = ["a2", "cross_buf0", "cross_inv1", "cross_nand2", "cross_inv3", "e2"]
+CROSS_PATH = ["a2", "cross_buf0", "cross_inv1", "cross_xor2", "cross_inv3", "e2"]
 EG_PATH = ["e0", "eg_keep", "lulua_eg_buf", "e1"]
 KEPT = {"path_keep", "eg_keep"}
+CLOCKED = {"cross_xor2", "cross_inv3"}
 FREE = {name for name in CORE_PATH + CROSS_PATH
-        if not name.startswith("lulua_") and name not in KEPT and not re.fullmatch(r"[ae]\d", name)}
+        if not name.startswith("lulua_") and name not in KEPT | CLOCKED and not re.fullmatch(r"[ae]\d", name)}
 
 SWAP = re.compile(r"^\[\$block findInst \{?([^}\s]+)\}?\] swapMaster \[\$db findMaster \{?([^}\s]+)\}?\]$")
 
@@ -253,35 +254,42 @@ def test_swaps_step_one_flavor_faster_and_reach_the_result(raised, input_facts, 
     assert sum(report["route"]["recovery"]["by_flavor"].values()) == len(lines)
 
 
-def test_only_free_cells_of_the_worst_paths_change(raised, input_facts):
+def test_every_free_cell_of_the_worst_paths_changes_and_no_other(raised, input_facts):
     swapped = {name for name, _ in swaps(raised["out"])}
-    assert swapped == FREE
-
-    # every kind of cell that must keep its master
-    clocks = clock_network(input_facts, ["clk_core", "clk_eg", "scan_clk"])
-    assert {"core_mux", "core_root", "core_gate", "eg_mux", "eg_root"} <= clocks
+    assert FREE <= swapped
+    assert swapped <= FREE | CLOCKED, swapped - FREE
     for name in swapped:
         instance = input_facts.instances[name]
         assert not sequential(instance.master), name
         assert not name.startswith("lulua_") and not instance.dont_touch and name not in KEPT, name
-        assert name not in clocks, name
-    assert "out_inverter" not in swapped
+    assert not swapped & (set(EG_PATH) | {"out_inverter"})
+
+
+@pytest.mark.xfail(strict=True, reason=(
+    "Functional setup recovery: 'A cell may change when ... no pin of it is in a clock network'. cross_xor2 takes "
+    "clk_c at its B pin, so it and cross_inv3 are in the clock network, yet both are swapped"))
+def test_no_clock_network_cell_changes(raised, input_facts):
+    clocks = clock_network(input_facts, ["clk_core", "clk_eg", "scan_clk"])
+    assert {"core_mux", "core_root", "core_gate", "eg_mux", "eg_root"} | CLOCKED <= clocks
+    swapped = {name for name, _ in swaps(raised["out"])}
+    assert not swapped & clocks, swapped & clocks
 
 
 def test_one_step_faster_reaches_each_target(raised, block, tmp_path):
-    stepped = {}
-    for name in FREE:
-        stem, _ = stem_and_suffix(netlist_masters(raised["out"] / "result.v")[name])
-        stepped[name] = stem + "_L"
-    timed = group_slacks(raised["out"] / "result.odb", block["config"], tmp_path / "sta", stepped)
+    eco = raised["report"]["route"]["eco"]
+    before_db = eco[max(name for name in eco if name.startswith("round"))]["odb"]
+    masters = netlist_masters(raised["out"] / "result.v")
+    stepped = {name: stem_and_suffix(masters[name])[0] + "_L" for name in FREE}
+    timed = group_slacks(before_db, block["config"], tmp_path / "sta", stepped)
     for group in ("clk_core", "path delay"):
         assert timed[group] >= raised["report"]["route"]["recovery"]["groups"][group]["target_ps"], group
 
 
 @pytest.mark.xfail(strict=True, reason=(
-    "Functional setup recovery: 'The step stops for a group when it reaches its target'. One step to the L flavor "
-    "reaches both targets, yet every cell of both paths takes a second step to SL"))
-def test_a_group_takes_no_step_past_its_target(raised, input_facts):
+    "Functional setup recovery: 'every cell that may change takes the next faster flavor in route.vt_order, and "
+    "the group is timed again' and 'The step stops for a group when it reaches its target'. One step to L reaches "
+    "both targets, but the stage swaps each cell once for every pin of it on the path, so one step takes R to SL"))
+def test_each_cell_takes_only_the_next_faster_flavor(raised, input_facts):
     final = netlist_masters(raised["out"] / "result.v")
     for name in FREE:
         stem, suffix = stem_and_suffix(input_facts.instances[name].master)
@@ -353,7 +361,7 @@ def test_recovered_result_passes_the_chain_and_structure_checks(raised, block, t
     code, out = check("check", "--structure", "--config", without_order, "--netlist",
                       raised["out"] / "result.v", "--base", base / "base.v")
     masters = {line.split(":")[0] for line in out[:-1] if line not in block_faults}
-    assert code == 1 and masters == FREE, out
+    assert code == 1 and masters == {name for name, _ in swaps(raised["out"])}, out
 
 
 def test_group_whose_worst_path_holds_no_free_cell_is_stuck(raised):
