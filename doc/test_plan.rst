@@ -67,15 +67,23 @@ that needs OpenROAD or a simulator fails when the tool is missing.
        bracket, and the routed-wire dump, on a small routed block built by
        the test
    * - ``tests/unit/checks``
-     - The Verilog reader, chain tracing, the structure check, wirelength
-       pruning and the shift simulation
+     - The Verilog reader, chain tracing, the structure check with its
+       rule on flavors of ``route.vt_order``, wirelength pruning and the
+       shift simulation
    * - ``tests/unit/cts``
      - The cts stage's parts and the stage on small placed blocks with a
        built tree
    * - ``tests/unit/routestage``
      - The route stage's parts (site search, string choice, margin
        refusals, regression blame, reasons) and the stage on a small routed
-       block with a late-clocked leaf
+       block with a late-clocked leaf. Functional setup recovery is tested
+       from the specification alone on a hand-stitched block with a clock
+       group, a set_max_delay crossing and a group whose paths hold only
+       dont-touch and prefixed cells: the no-edit group figures against a
+       fresh timing session, swaps against a reference raised above them,
+       groups at or above the reference, stuck groups, unchanged wires and
+       placement, and bad input. Three of these are expected failures (see
+       the known issues)
    * - ``tests/unit/routespec``
      - The route stage's promises, written from the specification alone on
        another routed block: failing links fixed on the SI side, fewest

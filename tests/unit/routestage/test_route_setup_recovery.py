@@ -52,8 +52,8 @@ foreach group $::env(LULUA_GROUPS) {
 """
 
 
-def stem_and_suffix(master, order=ORDER):
-    for suffix in sorted(order, key=len, reverse=True):
+def stem_and_suffix(master):
+    for suffix in sorted(ORDER, key=len, reverse=True):
         if master.endswith(suffix):
             return master[:-len(suffix)], suffix
     return master, None
@@ -81,7 +81,7 @@ def recovered_run(block, no_edit, folder, shifts, config=None):
     code = route("--config", config or block["config"], "--db", block["routed"], "--scandef", block["scandef"],
                  "--out", out, "--setup-reference", ref)
     assert code == 0
-    return {"out": out, "report": json.loads((out / "report.json").read_text()), "shifts": shifts}
+    return {"out": out, "report": json.loads((out / "report.json").read_text())}
 
 
 def swaps(out):
@@ -190,9 +190,7 @@ def limited(block, no_edit, tmp_path_factory):
 
     # clk_core needs more than the L flavor gives
     shifts = {"clk_core": 100.0, "path delay": 10.0, "clk_eg": -20.0}
-    run = recovered_run(block, no_edit, folder, shifts, config)
-    run["config"] = config
-    return run
+    return recovered_run(block, no_edit, folder, shifts, config)
 
 
 def test_no_edit_report_gives_each_group_its_worst_setup_slack(no_edit, block, tmp_path):
@@ -264,13 +262,16 @@ def test_every_free_cell_of_the_worst_paths_changes_and_no_other(raised, input_f
         assert not name.startswith("lulua_") and not instance.dont_touch and name not in KEPT, name
     assert not swapped & (set(EG_PATH) | {"out_inverter"})
 
+    clocks = clock_network(input_facts, ["clk_core", "clk_eg", "scan_clk"])
+    assert {"core_mux", "core_root", "core_gate", "eg_mux", "eg_root"} | CLOCKED <= clocks
+    assert not FREE & clocks
+
 
 @pytest.mark.xfail(strict=True, reason=(
     "Functional setup recovery: 'A cell may change when ... no pin of it is in a clock network'. cross_xor2 takes "
     "clk_c at its B pin, so it and cross_inv3 are in the clock network, yet both are swapped"))
 def test_no_clock_network_cell_changes(raised, input_facts):
     clocks = clock_network(input_facts, ["clk_core", "clk_eg", "scan_clk"])
-    assert {"core_mux", "core_root", "core_gate", "eg_mux", "eg_root"} | CLOCKED <= clocks
     swapped = {name for name, _ in swaps(raised["out"])}
     assert not swapped & clocks, swapped & clocks
 
