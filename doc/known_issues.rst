@@ -301,23 +301,15 @@ Weaknesses
        round, which lengthens the string. The specification test of the
        fewest-cells rule on the final strings fails for this reason and is
        kept as an expected failure.
-   * - Functional setup recovery steps
-     - The recovery session swaps a cell once for every pin of it on the
-       worst path, so one step takes an R cell to SL where the next flavor
-       would have reached the target. On the unit tests' recovery block, one
-       step to L brings clk_core from +442.6 to +515.8 ps against a target
-       of +454.5 ps, and the stage ends at +553.2 ps with every cell at SL.
-       The test of the next faster flavor is kept as an expected failure.
-   * - Clock-network cells in functional setup recovery
-     - A cell is kept from swapping by the pin property ``is_clock``, which
-       OpenSTA sets only on a register's clock pin. A cell that takes a
-       clock as data, and the cells after it, are therefore swapped. The
-       test with such a cell on the worst path of the set_max_delay group
-       is kept as an expected failure.
-   * - Setup reference with a group that the design lacks
-     - The stage accepts it and records the group with no figures. The
-       specification does not say whether this is bad input, and the test
-       that expects it to be is kept as an expected failure.
+   * - Setup recovery in the release run's code
+     - Version 2.0.0 (b5a41e7) kept a cell from swapping by the pin property
+       ``is_clock``, which OpenSTA sets only on a register's clock pin, so a
+       clock buffer or a gate that takes a clock as data could change, and
+       it accepted a reference path group that the design lacks. Both were
+       found by the recovery's specification tests and fixed at b86a12e.
+       No swapped cell in the three route-stage reruns of
+       ``runs/setup-recovery.md`` is a clock cell; the release run's swaps
+       have not been checked yet.
    * - ``route`` retry and blame
      - A DRT-1231 stop is retried in the same session, in a window moved by
        four gcells, and only where the window cannot move with every net of

@@ -312,6 +312,7 @@ The block configuration is a TOML file. An unknown key is an error.
      - filler-cell masters (glob patterns allowed), removed before the ECO
        and placed again after it
    * - ``route.vt_order``
+     - list of strings
      - the master-name suffixes of the threshold-voltage flavors, from the
        slowest to the fastest (``["_R", "_L", "_SL"]`` on ASAP7); required
        by ``route --setup-reference``
@@ -579,8 +580,9 @@ these kinds, in this order:
    * - remove instance
      - a tie cell left with no load, or a cell the tool added earlier
    * - swap master
-     - instance and new master. The replay accepts it, but no stage writes
-       it, because a link buffer is never swapped.
+     - instance and new master: only the route stage writes it, for a
+       functional cell that takes a faster flavor of the same cell (see
+       Functional setup recovery). A link buffer is never swapped.
 
 Every line names its objects by their full names, so the script replays on
 any copy of the input. Each instance and net that the tool adds carries the
@@ -1068,7 +1070,9 @@ undo are all dropped. The swaps that stand are added to ``changes.tcl`` as
 ``swap_master`` entries, the endpoint comparison with the no-edit rerun is
 made again on the recovered result, and ``route.recovery`` records, for
 each group, the reference's slack, the target, the slack before and after
-and whether it was stuck, with the swaps kept by flavor and those undone.
+and whether it was stuck (``groups``, each with ``reference_ps``,
+``target_ps``, ``before_ps``, ``after_ps`` and ``stuck``), with the swaps
+kept by flavor (``by_flavor``, ``swaps``) and those undone (``undone``).
 The leakage of a faster flavor is higher, which no bar judges.
 
 Judging the bars

@@ -236,7 +236,7 @@ def load(path):
         raise InputError(path, "route.threads must be at least 1")
     if config.vt_order and (len(config.vt_order) < 2 or len(set(config.vt_order)) != len(config.vt_order)
                             or not all(config.vt_order)):
-        raise InputError(path, "route.vt_order must name at least two different master suffixes")
+        raise InputError(path, "route.vt_order must name two or more master suffixes, each once and none empty")
     if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", config.prefix):
         raise InputError(path, "cells.prefix must be a plain identifier")
     return config

@@ -121,15 +121,15 @@ if { [catch {
       if { $end == "" || [sta::time_ui_sta [get_property $end slack]] >= $target($group) } {
         continue
       }
-      set changed 0
-      set seen {}
+      # the path's points go stale once a cell is replaced, so the
+      # instances are taken first, each once
+      set instances {}
       foreach point [get_property $end points] {
         set instance [[get_property $point pin] instance]
-        set name [get_full_name $instance]
-        if { [dict exists $seen $name] } {
-          continue
-        }
-        dict set seen $name 1
+        dict set instances [get_full_name $instance] $instance
+      }
+      set changed 0
+      dict for {name instance} $instances {
         set master [faster_master $instance]
         if { $master == "" || [llength $swaps] >= $limit } {
           continue

@@ -267,9 +267,6 @@ def test_every_free_cell_of_the_worst_paths_changes_and_no_other(raised, input_f
     assert not FREE & clocks
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "Functional setup recovery: 'A cell may change when ... no pin of it is in a clock network'. cross_xor2 takes "
-    "clk_c at its B pin, so it and cross_inv3 are in the clock network, yet both are swapped"))
 def test_no_clock_network_cell_changes(raised, input_facts):
     clocks = clock_network(input_facts, ["clk_core", "clk_eg", "scan_clk"])
     swapped = {name for name, _ in swaps(raised["out"])}
@@ -286,10 +283,6 @@ def test_one_step_faster_reaches_each_target(raised, block, tmp_path):
         assert timed[group] >= raised["report"]["route"]["recovery"]["groups"][group]["target_ps"], group
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "Functional setup recovery: 'every cell that may change takes the next faster flavor in route.vt_order, and "
-    "the group is timed again' and 'The step stops for a group when it reaches its target'. One step to L reaches "
-    "both targets, but the stage swaps each cell once for every pin of it on the path, so one step takes R to SL"))
 def test_each_cell_takes_only_the_next_faster_flavor(raised, input_facts):
     final = netlist_masters(raised["out"] / "result.v")
     for name in FREE:
@@ -494,10 +487,6 @@ def test_report_that_is_not_a_no_edit_reference_is_bad_input(make, block, no_edi
     refused(capsys, out, str(ref))
 
 
-@pytest.mark.xfail(strict=True, reason=(
-    "Functional setup recovery asks for 'the report.json of a route --no-edit run with groups under no_edit' "
-    "and does not yet say that a group the design lacks is bad input; the stage accepts it and records the group "
-    "with no figures"))
 def test_reference_group_that_the_design_lacks_is_bad_input(block, no_edit, tmp_path, capsys):
     report = copy.deepcopy(no_edit["report"])
     report["route"]["groups"]["no_edit"]["clk_missing"] = 5.0
