@@ -14,9 +14,9 @@ Not built yet
    * - Item
      - Reason
    * - Release 2.0's run
-     - Version 2.0.0 is b5a41e7. Its release run (``make pktbuf-all``,
+     - Version 2.0.0 is 27e2ae4. Its release run (``make pktbuf-all``,
        ``make pktbuf-drop-all`` and ``make parser-all`` side by side in one
-       clean clone of b5a41e7, from an empty build folder, the packet buffer
+       clean clone of 27e2ae4, from an empty build folder, the packet buffer
        at the highest priority because the drop's tool branch waits for its
        route stage) was started and has not finished, so no bar table of
        2.0.0 is recorded. The three blocks' latest full-size figures are the
@@ -256,7 +256,7 @@ Weaknesses
        below the reference; no resizing or buffering is tried. The hold
        check after the swaps and its undo have not been seen to act at full
        size (no swap was undone in the three runs of
-       ``runs/setup-recovery.md``).
+       ``runs/setup-recovery.md``) or in a unit test.
    * - ``route`` with nothing to reroute
      - The stage then skips the detailed route and reports the input's own
        figures: the DRC markers that the flow's detailed route left and the
@@ -301,15 +301,15 @@ Weaknesses
        round, which lengthens the string. The specification test of the
        fewest-cells rule on the final strings fails for this reason and is
        kept as an expected failure.
-   * - Setup recovery in the release run's code
-     - Version 2.0.0 (b5a41e7) kept a cell from swapping by the pin property
-       ``is_clock``, which OpenSTA sets only on a register's clock pin, so a
-       clock buffer or a gate that takes a clock as data could change, and
-       it accepted a reference path group that the design lacks. Both were
-       found by the recovery's specification tests and fixed at b86a12e.
-       No swapped cell in the three route-stage reruns of
-       ``runs/setup-recovery.md`` is a clock cell; the release run's swaps
-       have not been checked yet.
+   * - Setup recovery reruns at earlier code
+     - The route-stage reruns of ``runs/setup-recovery.md`` ran at c330eb6,
+       4a90d99 and d44e523, which kept a cell from swapping by the pin
+       property ``is_clock`` (set by OpenSTA only on a register's clock
+       pin), so a clock buffer or a gate that takes a clock as data could
+       have changed, and which read a worst path's points after replacing
+       cells on it, which aborted OpenROAD on the recovery's test block. The
+       specification tests found both, and 27e2ae4 fixes them. No swapped
+       cell in those reruns is a clock cell, and none of them aborted.
    * - ``route`` retry and blame
      - A DRT-1231 stop is retried in the same session, in a window moved by
        four gcells, and only where the window cannot move with every net of

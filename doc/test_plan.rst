@@ -82,8 +82,9 @@ that needs OpenROAD or a simulator fails when the tool is missing.
        dont-touch and prefixed cells: the no-edit group figures against a
        fresh timing session, swaps against a reference raised above them,
        groups at or above the reference, stuck groups, unchanged wires and
-       placement, and bad input. Three of these are expected failures (see
-       the known issues)
+       placement, and bad input. Not covered there: a latch on a worst
+       path, the undo after a hold failure, the 2,000-swap limit and the
+       endpoint comparison after the swaps
    * - ``tests/unit/routespec``
      - The route stage's promises, written from the specification alone on
        another routed block: failing links fixed on the SI side, fewest
@@ -127,8 +128,11 @@ database, and the no-edit reruns on both routed databases are made by
 ``make pktbuf-all``. ``make pktbuf-drop-all`` does the same for the
 netlist drop, whose tool flow starts from the route stage's SCANDEF and
 the start netlist that ``make pktbuf-all`` leaves, and ``make parser-all``
-for the header parser. Every bar table also lists each functional endpoint
-that fails in the tool's result and passes in the reference. Their figures
+for the header parser. The route stage of each waits for the baseline's
+no-edit rerun and takes its report as the setup reference. Every bar table
+also lists each functional endpoint that fails in the tool's result and
+passes in the reference, and the route stage's setup recovery by path
+group. Their figures
 are recorded in ``runs/``.
 
 The header parser's start and baseline are made by ``make

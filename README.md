@@ -105,14 +105,14 @@ It does not:
 
 ## Status
 
-Second release, version 2.0.0 (b5a41e7). Its release run (`make
+Second release, version 2.0.0 (27e2ae4). Its release run (`make
 pktbuf-all`, `make pktbuf-drop-all` and `make parser-all` side by side in
-one clean clone of b5a41e7) was started and has not finished, so these
+one clean clone of 27e2ae4) was started and has not finished, so these
 tables come from the latest full-size runs of each block, named in each
-row, and are not yet the release's. Figures on this page were written at
-0c1dc41; the tool code of every rerun below is that of d44e523 or
-b5a41e7, which differ only in a rule that no rerun met (a cell counted once
-a pass).
+row, and are not yet the release's. The route-stage reruns below ran at
+c330eb6, 4a90d99 and d44e523; the fixes to the setup recovery after them
+(clock-network cells, stale path points) changed nothing that those runs
+met (see the known issues).
 
 | Bar | Packet buffer (start 5) | Its netlist drop | Header parser |
 |---|---|---|---|
