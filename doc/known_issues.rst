@@ -112,8 +112,28 @@ Open targets
        the stage's timing read the SDC before the parasitics, so the
        input budgets took another reference pin and clk_in read 12.6 ps
        better than sign-off on start 5's reference. The release run of
-       2.0.0 has not judged the drop yet. Three new functional hold misses
-       at FF (worst -7.2 ps) are listed by the bar table and not traced.
+       2.0.0 has not judged the drop yet.
+   * - New functional hold misses on the drop
+     - Drop run 1: three endpoints fail hold at FF in the tool's result and
+       pass in the reference. The run record "Packet buffer netlist drop:
+       traces of the new functional hold misses at the fast corner" gives
+       their arithmetic. The synchronizer pairs
+       ``g_egress[1].u_eg_fifo.u_sync_read.q[5]`` D (-7.2 ps against
+       +21.7) and ``u_reset_eg.u_sync.q`` D (-2.0 against +20.1) sit on
+       clock leaves that the stock tree builder chose apart, so 9.5 and
+       6.6 ps less common-path pessimism is removed and the launch is 16.8
+       and 16.1 ps earlier. Their nets are dont-touch, and no tool cell or
+       latch is on their clock paths.
+       ``u_banks.g_bank[0].u_ram/wd_in[14]`` (-3.1 against +8.3 ps) comes
+       from the tool's flow. The cts stage's order ends chain 3 at the
+       launching flop, whose 128 um link to the port buffer of
+       ``scan_out[3]`` reaches the stock post-tree repair unbuffered. The
+       repair counted its 23 fF load, put one hold buffer on the path and
+       stopped at an estimated +30.3 ps. Once global routing had buffered
+       the link the estimate was +14.4 ps, above the repair's 10 ps margin,
+       and routing took the path to -3.1 ps. Not fixed. Bar 4's hold
+       figures are met all the same (worst -7.2 against -12.9 ps, 3 against
+       8 misses).
    * - Header parser's core clock against the reference
      - The first full-size ``make parser-all`` stopped in its reports:
        ``flow/endpoint_report.tcl`` read ``ADDITIONAL_LIBS``, which a block
