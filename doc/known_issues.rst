@@ -330,6 +330,16 @@ Weaknesses
        cells on it, which aborted OpenROAD on the recovery's test block. The
        specification tests found both, and 27e2ae4 fixes them. No swapped
        cell in those reruns is a clock cell, and none of them aborted.
+   * - Messages found by a new user
+     - Trying the user guide on a block configured from scratch found
+       messages that do not say what to do: ``cts`` on a database that the
+       place stage did not stitch reports a SCANDEF piece joined at an
+       instance not in the design instead of naming the wrong input; a
+       pattern that matches nothing does not show the escaped form in which
+       the database stores bus bits; a bus name given as a scan port is
+       reported missing without pointing to its bit names. A stage prints
+       nothing when it succeeds, and an existing ``--out`` folder is reused
+       with the older files other than the results left in it.
    * - ``route`` retry and blame
      - A DRT-1231 stop is retried in the same session, in a window moved by
        four gcells, and only where the window cannot move with every net of
