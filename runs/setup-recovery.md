@@ -134,3 +134,25 @@ reference's -12.9 ps, 8 and 48.2 ps) and on one SRAM data pin in shift mode
 (-3.1 ps, not a scan endpoint). Every setup group of the drop is at or
 above its reference in this rerun. These are route-stage reruns on earlier
 databases; the release run judges the drop again with every step.
+
+## Start 5 again, at the release commit
+
+The route stage of 27e2ae4 (version 2.0.0: a cell swapped once a pass,
+clock-network cells read from the clocks at their pins, the SPEF read
+before the SDC) was run again on the repeat's databases before the release
+run reached its own route stage, as a check that the fixed recovery runs at
+full size. Reference no-edit 176 s, route stage 513 s on a loaded machine.
+The reference's groups now read as sign-off reads them (clk_in +110.7 ps
+where the first rerun read +123.3):
+
+    Functional setup recovery (worst slack by path group, ps)
+      group                 reference     before      after
+      clk_core                   87.0      102.1      102.1
+      clk_eg                     71.7       97.6       97.6
+      clk_in                    110.7      152.9      152.9
+      path delay                104.7       99.8      118.7
+      28 cells swapped to a faster flavor (21 to _L, 7 to _SL), 0 swaps undone for hold, guard 2.0 ps
+
+The same 118.7 ps is reached with 28 swaps instead of 49, since no cell
+now takes two flavors in one pass. No endpoint got worse than the no-edit
+rerun. Sign-off was not run on this result.
