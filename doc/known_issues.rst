@@ -177,14 +177,12 @@ Open targets
        (``SYNTH_ARGS = -noabc``), and a plain Yosys count with ABC gives
        47,891. No reduction was found that is not a cut of real function.
    * - CI time within 20 minutes
-     - The rehearsal of ``.ci/run`` at 5bc46a0, which adds the netlist drop's
-       start, its place stage and its two planted bugs, took 21.2 minutes
-       with the drop's full-size flow and two other flows on the same
-       machine (load about 20 on 15 cores), over the 20 minutes. The last
-       idle rehearsal, at 6aa33ce, took 12.8 minutes, and the drop adds
-       about two minutes of start to the first phase, so an idle run is
-       expected near 15 minutes; that was not rehearsed
-       (``runs/pktbuf-reduced-ci.md``).
+     - The rehearsal of ``.ci/run`` at ca9851d passed in 20.9 minutes beside
+       the release run of three full-size blocks (load about 28 on 15
+       cores), over the 20 minutes; CI itself took 17.3 minutes at the
+       previous landing. The reduced flow is the critical path, its detailed
+       route 395 s of it under that load. An idle rehearsal of this version
+       was not run (``runs/pktbuf-reduced-ci.md``).
 
 Weaknesses
 ----------

@@ -225,3 +225,19 @@ built only in the last phase; the start moved into `ci-start`.
 The time is not that of an idle machine. The rehearsal at 6aa33ce took
 765 s idle, and the drop adds its start to the first phase (128 s here:
 synthesis 37 s, floorplan 49 s, global placement 42 s, under load).
+
+## Rehearsal at ca9851d (version 2.0.0 with the setup recovery's tests)
+
+`.ci/run` in a fresh clone of ca9851d, with an empty HOME, `CI=true` and a
+route-slot folder of its own (`ROUTE_SLOT_DIR`, since the release run on
+the same machine held the shared slots), passed in 1,252 s (20.9 minutes)
+beside the release run of three full-size blocks and a helper's flow, load
+about 28 on 15 cores. The unit tests, 579 passed with 1 expected failure,
+took 472 s beside the reduced flow and are not its critical path; the
+flow's detailed route took 395 s of it. The planted bugs F1 to F7 were all
+caught. The route stage, the checks of both results and the reduced drop
+read as in the rehearsal at 5bc46a0 (`check` PASS with 8 chains of 1,459
+bits and 3 latches, 83 and 81 added instances for the two structure
+checks, `shiftsim` PASS; the drop 1,035 matched by name and 365 by
+connection, 400 links kept). CI's run at the last landing
+took 1,040 s. An idle rehearsal was not run.
