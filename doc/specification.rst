@@ -248,7 +248,8 @@ The block configuration is a TOML file. An unknown key is an error.
    * - ``cells.link_buffer``
      - string
      - buffer master put on every link that meets a dont-touch net or
-       instance (see Synchronizers)
+       instance (see Synchronizers), and on every long link from a net with
+       functional loads (see Isolation of long links)
    * - ``cells.hold``
      - list of strings
      - hold-cell candidates (delay cells and small buffers in every flavor)
@@ -277,6 +278,10 @@ The block configuration is a TOML file. An unknown key is an error.
      - float
      - on a netlist drop, the wire that a kept piece may add over the fresh
        order's over the same elements, as a fraction (default 0.05)
+   * - ``cts.isolate_link_um``
+     - float
+     - length above which ``cts`` puts an isolation buffer on a link whose
+       source net has a functional load (default 20.0, at least 0)
    * - ``margins.shift_hold_uncertainty_ps``
      - float
      - hold uncertainty of the scan clock in the shift SDC (at most 10)
@@ -433,6 +438,9 @@ of the buffer's input and sets it again at once.
      - ``<prefix>sync<n>_exit``
    * - link ``k`` of a chain elsewhere (counted from 0 at the scan-in port)
      - ``<prefix><chain>_link<k>``
+   * - isolation buffer of link ``k`` of a chain, made at ``cts`` (see
+       Isolation of long links)
+     - ``<prefix><chain>_iso<k>``, with ``_<n>`` added where the name is taken
 
 A later stage that must delay such a link puts its hold cells between the
 buffer's output pin and the net that holds the sink: the buffer drives a
@@ -790,6 +798,22 @@ Margins and sizes
        and latches took 13.9 um2 on the packet buffer (the tool run record,
        run 5), which leaves room for about 1,350 HB4xp67 cells (0.102 um2
        each)
+   * - link isolation limit
+     - 20 um
+     - A link left on a functional net can lose its load after the
+       post-tree hold repair has counted it, when a later repair buffers the
+       link or routing shortens it, and the functional paths then lose
+       the clock-to-output delay that the repair sized its buffers for. The
+       run record "Packet buffer netlist drop: traces of the new functional
+       hold misses at the fast corner" found 4.9 ps more fast-corner clock
+       to output on a flop whose net kept about 45 um of link wire, about
+       0.11 ps a micron. A link of 20 um can take about 2.2 ps from a
+       functional path, a fifth of the flow's 10 ps hold repair margin. On
+       the packet buffer's full-size cts stages (the release run's repeat
+       at 9489e4d and drop run 1) 70 and 107 links are above 20 um with a
+       functional load on their source net, which take 5.1 and 7.8 um2 of
+       buffers, about 0.1% of the standard-cell area. The counts are 145
+       and 294 above 10 um and 21 and 26 above 45 um
    * - run time
      - ``place`` 3, ``cts`` 5, ``route`` 20 minutes
      - one ECO detailed route at this size takes about 15 minutes
@@ -818,8 +842,10 @@ kept. The cost is the wire length plus 25 um for each hold cell that a link
 would need, a figure chosen from a sweep of 0 to 100 um on the packet buffer
 that gave the fewest failing links for the least wire. Latches stay between
 the same pieces and are re-created on the right leaf net where their source
-changed. Links whose predicted hold deficit is larger than the estimation
-error get their hold cells here, so that the stock router routes them, and
+changed. Long links from nets with functional loads then get their
+isolation buffers (see Isolation of long links). Links whose predicted hold
+deficit is larger than the estimation error get their hold cells next, so
+that the stock router routes them, and
 links within the estimation error are left to ``route`` with the reason
 ``within the estimation error, left to route``. A string behind a link
 buffer is put on the site grid just left of the buffer, or further left
@@ -833,6 +859,86 @@ before and after the reorder and after the hold cells.
 
 With ``--facts``, the stage also needs the two sessions' results, under the
 key ``timing`` of the facts file.
+
+Isolation of long links
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's scan flops have only a QN output, so a scan link leaves its
+source on the net that also feeds the source's functional logic. A long
+link is then a large load on a functional driver. The stock hold repair
+after the tree counts that load when it sizes the hold buffers of the
+functional paths, and when a later repair buffers the link or routing
+shortens it, those paths lose the clock-to-output delay that the repair
+counted on. After the reorder, and before hold cells are chosen, every such
+link gets an isolation buffer of master ``cells.link_buffer``, so that its
+wire hangs on a net of its own.
+
+A link is isolated when all of these hold:
+
+- its source is a scan element, not a scan-in port, a lockup latch or an
+  entry buffer;
+- its source net is not dont-touch and has a functional load;
+- its length is above ``cts.isolate_link_um``;
+- the pin that moves onto the buffer's output is not on a dont-touch
+  instance, and is not a scan-out port on a net of its own name;
+- the buffer fits within the added-area cap.
+
+The source net is the net that the source drives the link from, behind the
+netlist's own buffers and inverters on the link, up to the first cell with
+the reserved prefix. A functional load is any load other than an SI pin, a
+latch data pin, a scan-out port, an instance with the reserved prefix, or a
+buffer or inverter whose own loads are all such loads. The length is the
+link's length in the report, the link cost of the Place stage between the
+centres of the source and sink cells. Where a prefixed cell already sits on the
+link, the length is the link cost from the source to that cell, so a link
+that already starts at a link buffer keeps it and gets no other.
+
+The buffer's input is connected to the source net, and its output drives a
+new net that takes over the next load of the link: the SI pin, the latch
+data pin, the scan-out port or its port buffer, a segment's entry buffer or
+a link buffer. The buffer is placed just right of the cell that drives the
+source net, as a lockup latch is placed beside its source, and is legalized
+with the other new cells. Its name (see Synchronizers) makes it a link
+buffer to the later stages, so hold cells of the link go behind it, on the
+sink side, and never between it and the source. The stage that makes the
+buffer places the link's hold cells before the sink, as on a link with no
+link buffer, and a later stage places them beside the buffer, as behind any
+link buffer. The buffer is never moved, removed or swapped, and a later
+reorder keeps it with its source. It counts as added area and as a scan
+load.
+
+Links are taken from the longest down, so that the cap leaves out the
+shortest. Every link above the limit with a functional load on its source
+net that is not isolated is listed with one of these reasons: ``source is
+not a scan element``, ``source net is dont-touch``, ``sink is
+dont-touch``, ``port net cannot be split`` and ``added-area cap reached``.
+
+The predicted hold slack of an isolated link takes the source's load term
+(see the hold prediction above) over the wire to the buffer only, and adds
+the buffer's fast-corner delay read from Liberty as a hold cell's is, at
+20 ps of input slew and twice the largest SI pin capacitance. On the link's
+wire the buffer is slower than that, so the prediction errs toward more
+hold cells.
+
+The report adds an ``isolation`` section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``limit_um``, ``master``
+     - the limit and the buffer master
+   * - ``buffers``
+     - every isolation buffer: ``name``, ``chain``, ``source``, ``sink``,
+       ``length_um``, the source net (``net``) and its functional loads
+       (``functional_loads``, each pin as ``instance/pin`` or a port name)
+   * - ``count``, ``area_um2``
+     - the number of isolation buffers and their area
+   * - ``left``
+     - every link above the limit with a functional load that was not
+       isolated: ``chain``, ``source``, ``sink``, ``length_um`` and
+       ``reason``
 
 Route stage
 -----------
@@ -1343,6 +1449,15 @@ The following differ from the architecture as first planned:
 - The place stage may connect the unconnected SI pin of a dont-touch
   element, since that connection is the stitching and no stage can stitch
   the element otherwise.
+- A link whose source net feeds functional logic and that is longer than
+  ``cts.isolate_link_um`` gets an isolation buffer at ``cts`` (Isolation
+  of long links). The plan let a scan link share its source's functional
+  net, and on the drop's full-size run the cts stage's order ended a chain
+  with a 128 um link from a flop that also drives an SRAM's write data
+  (drop run 1). The stock post-tree repair counted that link's 23 fF, put
+  one hold buffer on the functional path and stopped, and once the link
+  had been buffered and routed the path failed hold at the fast corner by
+  3.1 ps.
 - The route stage may swap functional cells to a faster flavor of the same
   footprint (Functional setup recovery). The plan changed nothing off the
   scan paths after routing, but the bar on functional setup compares the
