@@ -927,8 +927,9 @@ The report adds an ``isolation`` section:
 
    * - Key
      - Content
-   * - ``limit_um``, ``master``
-     - the limit and the buffer master
+   * - ``limit_um``, ``master``, ``delay_ps``
+     - the limit, the buffer master and the delay that the prediction
+       takes for it
    * - ``buffers``
      - every isolation buffer: ``name``, ``chain``, ``source``, ``sink``,
        ``length_um``, the source net (``net``) and its functional loads

@@ -39,6 +39,7 @@ class Config:
     seed: int = 1
     keep_link_multiple: float = 3.0
     keep_wire_fraction: float = 0.05
+    isolate_link_um: float = 20.0
     shift_hold_uncertainty_ps: float | None = None
     hold_target_ps: float | None = None
     setup_margin_ps: float | None = None
@@ -106,6 +107,7 @@ _KEYS = {
     "place.seed": ("seed", int, False),
     "place.keep_link_multiple": ("keep_link_multiple", float, False),
     "place.keep_wire_fraction": ("keep_wire_fraction", float, False),
+    "cts.isolate_link_um": ("isolate_link_um", float, False),
     "margins.shift_hold_uncertainty_ps": ("shift_hold_uncertainty_ps", float, False),
     "margins.hold_target_ps": ("hold_target_ps", float, False),
     "margins.setup_margin_ps": ("setup_margin_ps", float, False),
@@ -223,6 +225,8 @@ def load(path):
         raise InputError(path, "place.keep_link_multiple must be above 0")
     if config.keep_wire_fraction < 0:
         raise InputError(path, "place.keep_wire_fraction must not be negative")
+    if config.isolate_link_um < 0:
+        raise InputError(path, "cts.isolate_link_um must not be negative")
     if config.shift_hold_uncertainty_ps is not None and not 0 <= config.shift_hold_uncertainty_ps <= 10:
         raise InputError(path, "margins.shift_hold_uncertainty_ps must be between 0 and 10")
     if not 0 < config.added_area_fraction <= 1:

@@ -31,7 +31,8 @@ RC_SCRIPT = "$FLOW_HOME/platforms/asap7/setRC.tcl"
 SCRIPT = Path(__file__).resolve().parent / "tcl" / "clock_arrival.tcl"
 WITHIN_ERROR = "within the estimation error, left to route"
 PORT_NET_SHARED = "port net cannot be split"
-LINK_BUFFER_NAME = re.compile(r"sync\d+_(entry|exit|link\d+)|chain\d+_link\d+")
+ISOLATION_NAME = re.compile(r"chain\d+_iso\d+(_\d+)?")
+LINK_BUFFER_NAME = re.compile(r"sync\d+_(entry|exit|link\d+)|chain\d+_link\d+|" + ISOLATION_NAME.pattern)
 # added cells keep this far from every dont-touch instance
 DONT_TOUCH_CLEARANCE_UM = 0.5
 
@@ -107,6 +108,23 @@ class LinkRecord:
     reason: str | None = None
     hold_cells: list = field(default_factory=list)
     hold_delay: float = 0.0
+    index: int = 0
+    ends: tuple | None = None
+    isolation: object | None = None
+
+
+@dataclass
+class Isolation:
+    """A buffer between a link's source net and the rest of the link. load
+    is the pin that moves onto net, the buffer's output."""
+
+    name: str
+    master: str
+    source_net: str
+    net: str
+    load: tuple
+    length: float
+    functional: list
 
 
 @dataclass
@@ -132,6 +150,7 @@ class CtsResult:
     scandef: object
     summary: dict
     timings: dict = field(default_factory=dict)
+    isolation: dict = field(default_factory=dict)
 
 
 def _terminal_name(terminal):
@@ -327,6 +346,9 @@ class Wiring:
             return False
         cell = self.cell(instance)
         return cell is not None and cell.kind == "buffer"
+
+    def isolation_buffer(self, instance):
+        return self.link_buffer(instance) and ISOLATION_NAME.fullmatch(instance[len(self.prefix):]) is not None
 
     def location(self, terminal):
         instance, pin = terminal
@@ -612,9 +634,14 @@ class HoldModel:
             self.common[key] = value
         return value
 
-    def slack(self, source, sink):
+    def slack(self, source, sink, isolated=None):
+        """isolated is (centre, delay) of an isolation buffer that takes the
+        link's wire off the source."""
         length = _manhattan(source.point, sink.point)
-        delay = self.per_um * length + source.load * (length - source.branch)
+        driven = length if isolated is None else _manhattan(source.point, isolated[0])
+        delay = self.per_um * length + source.load * (driven - source.branch)
+        if isolated is not None:
+            delay += isolated[1]
         if sink.kind == "latch":
             # a lockup latch is clocked from the leaf net of its source
             required = source.latency + sink.hold + self.uncertainty - self.crpr(source.clock, source.clock)
@@ -1218,9 +1245,11 @@ def port_anchor(netlist, name):
     return x, y0 + math.floor((y - y0) / height + EPSILON) * height
 
 
-def stitch(netlist, library, config, design, chains, wiring, nets, cost, options, original, timing, estimation_error):
-    """Latches whose source changed, hold cells on links predicted to fail
-    by more than the estimation error, and every SI connection that moved."""
+def stitch(netlist, library, config, design, chains, wiring, nets, cost, options, original, timing, estimation_error,
+           isolation_delay=0.0):
+    """Latches whose source changed, isolation buffers on long links from
+    functional nets, hold cells on links predicted to fail by more than the
+    estimation error, and every SI connection that moved."""
     prefix = config.prefix
     elements = design.elements
     model, sources, sinks = cost.model, cost.sources, cost.sinks
@@ -1274,7 +1303,7 @@ def stitch(netlist, library, config, design, chains, wiring, nets, cost, options
     links = []
     places = {}
     for chain in chains:
-        for source, sink in link_pairs(chain):
+        for position, (source, sink) in enumerate(link_pairs(chain)):
             if source.kind == "buffer":
                 # an entry buffer between pieces is the link buffer of the link into the segment
                 record = links[-1]
@@ -1287,7 +1316,7 @@ def stitch(netlist, library, config, design, chains, wiring, nets, cost, options
             terminal = wiring.sink_terminal(sink)
             first, second = sources[source.key], sinks[sink.key]
             record = LinkRecord(chain.name, source, sink, terminal, [], cost.geometry.cost(first.place, second.place),
-                                model.slack(first, second))
+                                model.slack(first, second), index=position, ends=(first, second))
             before = ((source.kind, renamed.get(source.name, source.name)), (sink.kind, renamed.get(sink.name, sink.name)))
             if before in original["pairs"]:
                 record.timed_hold = (fast_sinks.get(_terminal_name(terminal)) or {}).get("hold")
@@ -1300,11 +1329,16 @@ def stitch(netlist, library, config, design, chains, wiring, nets, cost, options
 
     follow_sinks(links, places, wiring, nets, library, anchors, changes)
 
-    # hold cells, worst link first, within the added-area cap
-    held = [instance for name, instance in netlist.instances.items() if wiring.dont_touch(name)]
     total_area, tool_area = _areas(netlist, library, prefix)
     cap = config.added_area_fraction * total_area
     used = tool_area - removed_area + sum(library.cell(latch.master).area for latch in latches if latch.replaces)
+
+    isolation = isolate(links, places, wiring, nets, library, config, cost, dont_touch, namer, changes, cap - used,
+                        isolation_delay)
+    used += isolation["area_um2"]
+
+    # hold cells, worst link first, within the added-area cap
+    held = [instance for name, instance in netlist.instances.items() if wiring.dont_touch(name)]
     hold_area = 0.0
     hold_count = 0
     masters_of = {}
@@ -1348,17 +1382,20 @@ def stitch(netlist, library, config, design, chains, wiring, nets, cost, options
     # connections
     for record in links:
         place = places[id(record)]
+        source_net = nets[record.source.key]
+        if record.isolation is not None and record.isolation.load == record.terminal:
+            source_net = record.isolation.net
         if not record.hold_cells:
-            _connect(changes, wiring, record.terminal, nets[record.source.key])
+            _connect(changes, wiring, record.terminal, source_net)
         elif place.buffer is not None:
             _behind(changes, namer, (place.buffer, wiring.cell(place.buffer).output_pin), place.net,
                     [(name, library.cell(masters_of[name])) for name in record.hold_cells])
-            _connect(changes, wiring, record.terminal, nets[record.source.key])
+            _connect(changes, wiring, record.terminal, source_net)
         elif place.driver is not None:
             _behind(changes, namer, place.driver, place.net,
                     [(name, library.cell(masters_of[name])) for name in record.hold_cells])
         else:
-            net = place.net
+            net = source_net if record.isolation is not None else place.net
             for name in record.hold_cells:
                 cell = library.cell(masters_of[name])
                 changes.connect(name, cell.input_pin, net)
@@ -1379,7 +1416,102 @@ def stitch(netlist, library, config, design, chains, wiring, nets, cost, options
         "tool_area_um2": round(used + hold_area, 5),
         "hold_cell_delays_ps": {option[3][0]: round(option[2], 3) for option in options if option[0] == 1},
     }
-    return links, latches, changes, summary
+    return links, latches, changes, summary, isolation
+
+
+def scan_load(wiring, terminal, scan_out, seen=None):
+    """An SI pin, a latch data pin, a scan-out port, a tool cell, or a buffer
+    or inverter whose own loads are all scan loads."""
+    instance, pin = terminal
+    if instance == PORT:
+        return pin in scan_out
+    if wiring.prefix and instance.startswith(wiring.prefix):
+        return True
+    element = wiring.design.elements.get(instance)
+    if element is not None:
+        return pin == element.scan_in_pin
+    cell = wiring.cell(instance)
+    if cell is None:
+        return False
+    if cell.kind == "latch":
+        return pin == cell.latch.data_pin
+    if cell.kind not in ("buffer", "inverter") or pin != cell.input_pin:
+        return False
+    seen = set() if seen is None else seen
+    output = wiring.netlist.instances[instance].pins.get(cell.output_pin)
+    record = wiring.netlist.nets.get(output) if output is not None else None
+    if record is None or not record.loads or output in seen:
+        return False
+    seen.add(output)
+    return all(scan_load(wiring, load, scan_out, seen) for load in record.loads)
+
+
+def isolate(links, places, wiring, nets, library, config, cost, dont_touch, namer, changes, room, delay):
+    """An isolation buffer on every link above the limit whose source net
+    also feeds functional logic, longest first, within room um2."""
+    netlist = wiring.netlist
+    prefix = config.prefix
+    master = config.link_buffer
+    cell = library.cell(master)
+    candidates = []
+    for record in links:
+        cells, path = wiring.behind(nets[record.source.key])
+        first = next((position for position, name in enumerate(cells) if name.startswith(prefix)), len(cells))
+        source_net = path[first]
+        if first < len(cells):
+            load = (cells[first], wiring.cell(cells[first]).input_pin)
+            length = cost.geometry.cost(record.ends[0].place, netlist.instances[cells[first]].center())
+        else:
+            load = record.terminal
+            length = record.length
+        if length <= config.isolate_link_um + EPSILON:
+            continue
+        functional = [terminal for terminal in netlist.nets[source_net].loads
+                      if not scan_load(wiring, terminal, config.scan_out)]
+        if functional:
+            candidates.append((length, record, source_net, load, functional))
+
+    buffers = []
+    left = []
+    area = 0.0
+    for length, record, source_net, load, functional in sorted(candidates, key=lambda item: -item[0]):
+        reason = None
+        if record.source.kind != "element":
+            reason = "source is not a scan element"
+        elif source_net in dont_touch:
+            reason = "source net is dont-touch"
+        elif wiring.dont_touch(load[0]):
+            reason = "sink is dont-touch"
+        elif named_after_port(wiring, load) or places[id(record)].reason == PORT_NET_SHARED:
+            reason = PORT_NET_SHARED
+        elif area + cell.area > room + EPSILON:
+            reason = "added-area cap reached"
+        if reason is not None:
+            left.append((record, length, reason))
+            continue
+
+        driver = netlist.nets[source_net].drivers[0][0]
+        name = namer(f"{prefix}{record.chain}_iso{record.index}")
+        net = namer(f"{name}_y")
+        point = _beside(netlist, library, driver, master, after=True)
+        changes.add_instance(name, master, *_to_dbu(netlist, point))
+        changes.add_net(net)
+        changes.connect(name, cell.input_pin, source_net)
+        changes.connect(name, cell.output_pin, net)
+        if load != record.terminal:
+            _connect(changes, wiring, load, net)
+        wiring.added[name] = master
+        area += cell.area
+
+        height = (netlist.site or {}).get("height") or 0.27
+        centre = (point[0] + _width(library, master, netlist) / 2, point[1] + height / 2)
+        record.predicted = cost.model.slack(*record.ends, isolated=(centre, delay))
+        record.cells = [name] + record.cells
+        record.isolation = Isolation(name, master, source_net, net, load, length,
+                                     [_terminal_name(terminal) for terminal in functional])
+        buffers.append(record)
+    return {"limit_um": config.isolate_link_um, "master": master, "delay_ps": delay, "buffers": buffers,
+            "left": left, "area_um2": area}
 
 
 def follow_sinks(links, places, wiring, nets, library, anchors, changes):
@@ -1391,6 +1523,8 @@ def follow_sinks(links, places, wiring, nets, library, anchors, changes):
         buffer = places[id(record)].buffer
         sink = record.terminal[0]
         if buffer is None or sink in (PORT, buffer) or wiring.net_of(record.terminal) == nets[record.source.key]:
+            continue
+        if wiring.isolation_buffer(buffer):
             continue
         instance = netlist.instances[buffer]
         reference = anchors.get(sink) or netlist.instances[sink].location
@@ -1576,6 +1710,10 @@ def reorder(netlist, library, fast_library, config, scandef, timing, clock=time.
     load = 2 * max(loads) if loads else 0.0
     tables = delay_tables(fast_library, config.hold)
     options = hold_options(tables, {master: library.cell(master).area for master in config.hold}, load)
+    buffer = library.cell(config.link_buffer)
+    if buffer is None or buffer.kind != "buffer":
+        raise InputError(config.link_buffer, "cells.link_buffer is not a buffer in the Liberty files")
+    isolation_delay = delay_tables(fast_library, [config.link_buffer])[config.link_buffer].delay(load)
 
     model = HoldModel(netlist, library, timing, uncertainty)
     sources, sinks = build_endpoints(chains, model, wiring, design, nets)
@@ -1607,8 +1745,8 @@ def reorder(netlist, library, fast_library, config, scandef, timing, clock=time.
     after = predict(chains, cost)
     lap("reorder_s")
 
-    links, latches, changes, summary = stitch(netlist, library, config, design, chains, wiring, nets, cost, options,
-                                              original, timing, estimation_error)
+    links, latches, changes, summary, isolation = stitch(netlist, library, config, design, chains, wiring, nets, cost,
+                                                         options, original, timing, estimation_error, isolation_delay)
     result_scandef = write_scandef(config, chains, wiring)
     lap("stitch_s")
 
@@ -1626,7 +1764,7 @@ def reorder(netlist, library, fast_library, config, scandef, timing, clock=time.
         "below_zero_after_hold_cells": sum(1 for value in remaining if value < 0),
         "below_estimation_error_after_hold_cells": sum(1 for value in remaining if value < -estimation_error),
     })
-    return CtsResult(design, chains, links, latches, changes, result_scandef, summary, timings)
+    return CtsResult(design, chains, links, latches, changes, result_scandef, summary, timings, isolation)
 
 
 def format_changes(changes, netlist):
@@ -1675,6 +1813,23 @@ def cts_report(config, library, result, inputs, runtime):
             "state": link.state,
             "reason": link.reason,
         })
+    isolation = result.isolation
+    buffers = [{
+        "name": record.isolation.name,
+        "chain": record.chain,
+        "source": _stop_label(record.source, result, False),
+        "sink": _stop_label(record.sink, result, True),
+        "length_um": round(record.isolation.length, 3),
+        "net": record.isolation.source_net,
+        "functional_loads": record.isolation.functional,
+    } for record in isolation.get("buffers", [])]
+    left = [{
+        "chain": record.chain,
+        "source": _stop_label(record.source, result, False),
+        "sink": _stop_label(record.sink, result, True),
+        "length_um": round(length, 3),
+        "reason": reason,
+    } for record, length, reason in isolation.get("left", [])]
     counts = result.changes.counts()
     added = result.changes.added_area(library)
     removed = result.summary["removed_area_um2"]
@@ -1689,6 +1844,11 @@ def cts_report(config, library, result, inputs, runtime):
         "links": links,
         "excluded": [{"name": item.name, "master": item.master, "reason": item.reason} for item in result.design.excluded],
         "changes": {"counts": counts, "added_area_um2": round(added - removed, 5)},
+        "isolation": {
+            "limit_um": isolation.get("limit_um"), "master": isolation.get("master"),
+            "delay_ps": round(isolation.get("delay_ps", 0.0), 3), "count": len(buffers),
+            "area_um2": round(isolation.get("area_um2", 0.0), 5), "buffers": buffers, "left": left,
+        },
         "hold": result.summary,
         "step_times_s": result.timings,
     }
@@ -1721,6 +1881,20 @@ def format_report(report):
                  f" frozen pieces {hold['frozen_pieces']}")
     lines.append(f"  wire delay {hold['wire_delay_ps_per_um']} ps/um, driver load {hold['driver_load_ps_per_um']} ps/um,"
                  f" penalty {hold['hold_cell_penalty_um']} um a hold cell")
+    lines.append("")
+
+    isolation = report["isolation"]
+    lines.append(f"Isolation of links above {isolation['limit_um']} um from functional nets")
+    lines.append(f"  {isolation['count']} buffers ({isolation['master']}), {isolation['area_um2']} um2;"
+                 f" {len(isolation['left'])} links left")
+    for item in isolation["buffers"]:
+        loads = ", ".join(item["functional_loads"][:4])
+        more = f" and {len(item['functional_loads']) - 4} more" if len(item["functional_loads"]) > 4 else ""
+        lines.append(f"  {item['name']} {item['chain']} {item['source']} -> {item['sink']} {item['length_um']:.2f} um,"
+                     f" net {item['net']} also feeds {loads}{more}")
+    for item in isolation["left"]:
+        lines.append(f"  left {item['chain']} {item['source']} -> {item['sink']} {item['length_um']:.2f} um"
+                     f" ({item['reason']})")
     lines.append("")
 
     states = {}

@@ -52,7 +52,7 @@ def synthetic_timing(netlist, library, config, scan_def, latency=None, crpr=10.0
     netlist.connect_terminals(library)
     design = find_scan_design(netlist, library, config)
     chains = cts.build_chains(scandef_model.read(scan_def), design, netlist, library, config)
-    wiring = cts.Wiring(netlist, library, design)
+    wiring = cts.Wiring(netlist, library, design, config.prefix)
     nets = cts.scan_nets(chains, wiring)
     requests = cts.timing_requests(chains, design, netlist, library, wiring, nets)
     feeds = {}
