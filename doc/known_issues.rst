@@ -131,7 +131,13 @@ Open targets
        repair counted its 23 fF load, put one hold buffer on the path and
        stopped at an estimated +30.3 ps. Once global routing had buffered
        the link the estimate was +14.4 ps, above the repair's 10 ps margin,
-       and routing took the path to -3.1 ps. Not fixed. Bar 4's hold
+       and routing took the path to -3.1 ps. The cts stage now puts an
+       isolation buffer on every link above 20 um whose source net feeds
+       functional logic (the specification's Isolation of long links). Run
+       on drop run 1's cts-stage input as design facts with that stage's
+       own shift timing, it reproduces the run's order and isolates this
+       link (130.4 um) among 107. The flow after the stage has not been run
+       at full size with it, so the miss is not shown closed. Bar 4's hold
        figures are met all the same (worst -7.2 against -12.9 ps, 3 against
        8 misses).
    * - Header parser's core clock against the reference

@@ -72,7 +72,15 @@ that needs OpenROAD or a simulator fails when the tool is missing.
        shift simulation
    * - ``tests/unit/cts``
      - The cts stage's parts and the stage on small placed blocks with a
-       built tree
+       built tree, and the isolation of long links from functional nets on
+       the core's small block: the limit and the functional loads, the
+       buffer beside its source with the next load moved onto its net, an
+       entry link, the reasons for links left, the area cap from the
+       shortest link up, hold cells behind the buffer and its prediction,
+       a second run that keeps the buffer, the report section, the
+       structure check passing on the result and failing with a functional
+       load behind a buffer, and the route stage taking the buffer for a
+       link buffer
    * - ``tests/unit/routestage``
      - The route stage's parts (site search, string choice, margin
        refusals, regression blame, reasons) and the stage on a small routed

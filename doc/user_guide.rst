@@ -539,7 +539,7 @@ may be left out until that stage runs, which then names the missing key.
      - string
      - required
      - buffer master put on every link that meets a dont-touch net or
-       instance
+       instance, and by ``cts`` on every long link from a functional net
    * - ``cells.hold``
      - list of strings
      - empty, required at ``cts`` and ``route``
@@ -575,6 +575,11 @@ may be left out until that stage runs, which then names the missing key.
      - 0.05
      - on a netlist drop, the wire that a kept piece may add over the fresh
        order's over the same elements, as a fraction, at least 0
+   * - ``cts.isolate_link_um``
+     - float
+     - 20.0
+     - length above which ``cts`` puts an isolation buffer on a link whose
+       source net also feeds functional logic, at least 0
    * - ``margins.shift_hold_uncertainty_ps``
      - float
      - none, required at ``cts`` and ``route``
@@ -1056,7 +1061,15 @@ bits, latches, wirelength and clock groups in order, the balance, the lockup
 latches, the excluded cells, the change counts with the added cell area,
 and every link with its state. ``report.json`` holds the same facts under
 the keys listed in the specification's Report section. The cts stage adds a
-``hold`` section and the route stage a ``route`` section.
+``hold`` section and an ``isolation`` section, and the route stage a
+``route`` section.
+
+The ``isolation`` section lists every link longer than
+``cts.isolate_link_um`` whose source net also feeds functional logic. Each
+took an isolation buffer (``<prefix><chain>_iso<k>``) beside its source, so
+that the stock post-tree hold repair times the functional paths of that net
+without the link's wire. A link that could not take one is listed under
+``left`` with its reason.
 
 A link runs from one scan output (or the scan-in port) to the next scan
 sink: an SI pin, a latch's data pin or the scan-out port. Its state is
