@@ -137,7 +137,13 @@ Open targets
        on drop run 1's cts-stage input as design facts with that stage's
        own shift timing, it reproduces the run's order and isolates this
        link (130.4 um) among 107. The flow after the stage has not been run
-       at full size with it, so the miss is not shown closed. Bar 4's hold
+       at full size with it, so the miss is not shown closed. An isolated
+       link's wire counts in full as scan-connection wire: on the reduced
+       block the seven isolated links counted 108.0 um against 49.2 um
+       without isolation, and the block 3.0% more (run record "cts stage:
+       isolation of long links from functional nets"), so bar 3 has to be
+       judged again at full size, where the drop holds it at 15.5% below its
+       baseline. Bar 4's hold
        figures are met all the same (worst -7.2 against -12.9 ps, 3 against
        8 misses).
    * - Header parser's core clock against the reference

@@ -813,7 +813,10 @@ Margins and sizes
        at 9489e4d and drop run 1) 70 and 107 links are above 20 um with a
        functional load on their source net, which take 5.1 and 7.8 um2 of
        buffers, about 0.1% of the standard-cell area. The counts are 145
-       and 294 above 10 um and 21 and 26 above 45 um
+       and 294 above 10 um and 21 and 26 above 45 um. An isolated link no
+       longer shares its source net's route, so its wire counts in full as
+       scan-connection wire, and a lower limit costs scan wire as well as
+       area
    * - run time
      - ``place`` 3, ``cts`` 5, ``route`` 20 minutes
      - one ECO detailed route at this size takes about 15 minutes
