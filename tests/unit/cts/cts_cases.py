@@ -87,11 +87,19 @@ def synthetic_timing(netlist, library, config, scan_def, latency=None, crpr=10.0
         else:
             sinks.append(_name(rest))
 
+    def feed(name):
+        if name in feeds:
+            return feeds[name]
+        # a scan-out port behind its port buffer is fed as the buffer is
+        driver, pin = netlist.nets[netlist.ports[name].net].drivers[0]
+        inputs = [item for item, net in netlist.instances[driver].pins.items() if net and item != pin]
+        return feeds[f"{driver}/{inputs[0]}"]
+
     # a sink is reached one picosecond after its source, and its hold check
     # is the late latency, 5 ps of hold and the uncertainty, less the CRPR
     for name in sinks:
         instance = name.rsplit("/", 1)[0] if "/" in name else PORT
-        arrival = fast["sources"][feeds[name]] + 1.0
+        arrival = fast["sources"][feed(name)] + 1.0
         required = leaf_latency(instance) + 20.0 + 5.0 + 10.0 - crpr if instance in design.elements else 100.0
         fast["sinks"][name] = {"arrival": arrival, "hold": arrival - required, "setup": 3500.0}
     slow = json.loads(json.dumps(fast))
