@@ -327,6 +327,11 @@ Weaknesses
        round, which lengthens the string. The specification test of the
        fewest-cells rule on the final strings fails for this reason and is
        kept as an expected failure.
+   * - ``cts.isolate_link_um`` of nan
+     - The configuration takes nan for the limit, which is not at least 0,
+       and the cts stage then isolates every link with a functional load
+       and writes the limit to ``report.json`` as ``NaN``. The
+       specification test of bad limits keeps it as an expected failure.
    * - Setup recovery reruns at earlier code
      - The route-stage reruns of ``runs/setup-recovery.md`` ran at c330eb6,
        4a90d99 and d44e523, which kept a cell from swapping by the pin

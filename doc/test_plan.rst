@@ -80,7 +80,18 @@ that needs OpenROAD or a simulator fails when the tool is missing.
        a second run that keeps the buffer, the report section, the
        structure check passing on the result and failing with a functional
        load behind a buffer, and the route stage taking the buffer for a
-       link buffer
+       link buffer. The same rule is tested from the specification alone on
+       three hand-stitched chains and a routed block: the buffer's name,
+       master, nets and place beside the driver of the source net (behind a
+       netlist buffer too), no buffer below the limit, on scan loads only,
+       from a dont-touch net, a scan-in port or a latch, into a dont-touch
+       sink or a port on a net of its own name, or where a prefixed cell
+       already starts the link, a taken name, the limit and its default,
+       the report section, hold cells behind the buffer, the cap from the
+       longest link down and before hold cells, bad limits, the replay, both
+       checks on an OpenROAD result and the route stage's hold cells behind
+       a routed buffer. Not covered there: the link number after a lockup
+       latch or an entry buffer, a later reorder, and ``measure``
    * - ``tests/unit/routestage``
      - The route stage's parts (site search, string choice, margin
        refusals, regression blame, reasons) and the stage on a small routed

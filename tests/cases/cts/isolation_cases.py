@@ -21,9 +21,6 @@ ROUTE_FUNCTIONAL_SDC = HERE / "isolation_route_functional.sdc"
 ROUTE_BUILD = CASES / "spec" / "link_route_build.tcl"
 RCX_RULES = "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"
 
-# areas from the kit's Liberty (the cells are one row of 0.27 um high)
-AREA = {"BUFx3_ASAP7_75t_R": 0.08748, "HB1xp67_ASAP7_75t_R": 0.05832}
-
 WIDTH = 110.0
 HEIGHT = 40.0
 ROW = {"a": 12.15, "b": 21.87, "c": 31.59}
