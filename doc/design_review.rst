@@ -7,8 +7,8 @@ the reason for none, and the test or run that covers it with its result. The
 change of R23 was worked through the same way, against the requirements and
 the specification alone, and R24 to R36 are what that found. R37 to R41
 come from the same review of the second release's plan (the netlist drop
-and the header parser), and R42 to R44 from the full-size runs of the
-second release, reviewed the same way.
+and the header parser), and R42 to R45 from the full-size runs of the
+second release and their traces, reviewed the same way.
 
 A unit test is named by file and function, and its result is that of the
 whole unit-test suite on the revision that last changed this table. A run is
@@ -518,3 +518,19 @@ so, and a serious case is then also listed in the known issues.
      - ``tests/unit/checks/test_shift_simulation.py::test_long_stream_compiles_in_icarus``;
        ``shiftsim`` in both modes on the parser's route stage result
        (parser tool record)
+   * - R45
+     - Release 2. The cts stage's order can end a chain at a flop whose QN
+       also feeds functional logic, with a long link to the scan-out port
+       on the same net. The stock hold repair after the tree counts the
+       link's load, sizes too few hold buffers for the functional paths,
+       and they fail hold once the link is buffered and routed (the drop's
+       ``wd_in[14]``, -3.1 ps at FF against +8.3 in the reference).
+     - minor
+     - A link above ``cts.isolate_link_um`` whose source net has a
+       functional load gets an isolation buffer beside its source at
+       ``cts``, from version 2.1.0 on.
+     - ``tests/unit/cts/test_cts_isolation_spec.py`` and
+       ``tests/unit/cts/test_cts_isolation.py``; the reduced packet
+       buffer's tool flow with and without it (isolation record). Not yet
+       run through a full-size flow, so the drop's miss is not shown
+       closed (see the known issues)

@@ -133,7 +133,8 @@ Open targets
        the link the estimate was +14.4 ps, above the repair's 10 ps margin,
        and routing took the path to -3.1 ps. The cts stage now puts an
        isolation buffer on every link above 20 um whose source net feeds
-       functional logic (the specification's Isolation of long links). Run
+       functional logic (the specification's Isolation of long links),
+       from version 2.1.0 on; release 2.0.0 (27e2ae4) does not. Run
        on drop run 1's cts-stage input as design facts with that stage's
        own shift timing, it reproduces the run's order and isolates this
        link (130.4 um) among 107. The flow after the stage has not been run
@@ -331,11 +332,6 @@ Weaknesses
        round, which lengthens the string. The specification test of the
        fewest-cells rule on the final strings fails for this reason and is
        kept as an expected failure.
-   * - ``cts.isolate_link_um`` of nan
-     - The configuration takes nan for the limit, which is not at least 0,
-       and the cts stage then isolates every link with a functional load
-       and writes the limit to ``report.json`` as ``NaN``. The
-       specification test of bad limits keeps it as an expected failure.
    * - Setup recovery reruns at earlier code
      - The route-stage reruns of ``runs/setup-recovery.md`` ran at c330eb6,
        4a90d99 and d44e523, which kept a cell from swapping by the pin

@@ -225,8 +225,8 @@ def load(path):
         raise InputError(path, "place.keep_link_multiple must be above 0")
     if config.keep_wire_fraction < 0:
         raise InputError(path, "place.keep_wire_fraction must not be negative")
-    if config.isolate_link_um < 0:
-        raise InputError(path, "cts.isolate_link_um must not be negative")
+    if not config.isolate_link_um >= 0:
+        raise InputError(path, "cts.isolate_link_um must be a number of at least 0")
     if config.shift_hold_uncertainty_ps is not None and not 0 <= config.shift_hold_uncertainty_ps <= 10:
         raise InputError(path, "margins.shift_hold_uncertainty_ps must be between 0 and 10")
     if not 0 < config.added_area_fraction <= 1:

@@ -244,7 +244,7 @@ def test_report_lists_each_isolation_buffer(timed_facts, stitched, tmp_path, cap
 def test_negative_limit_is_bad_input(tmp_path):
     path = tmp_path / "negative.toml"
     path.write_text(small_config_text("\n[cts]\nisolate_link_um = -1.0\n"))
-    with pytest.raises(InputError, match="cts.isolate_link_um must not be negative"):
+    with pytest.raises(InputError, match="cts.isolate_link_um must be a number of at least 0"):
         config_model.load(path)
 
 

@@ -502,14 +502,11 @@ def test_isolation_buffers_count_against_the_cap_before_hold_cells(main_stage, c
 
 # bad values
 
-NOT_A_LIMIT = ('the specification gives cts.isolate_link_um as a float "(default 20.0, at least 0)", and nan is '
-               'not at least 0; the stage takes it and isolates every link with a functional load')
-
 
 @pytest.mark.parametrize("text", [
     pytest.param("isolate_link_um = -1.0", id="negative"),
     pytest.param("isolate_link_um = -inf", id="minus-infinity"),
-    pytest.param("isolate_link_um = nan", id="nan", marks=pytest.mark.xfail(strict=True, reason=NOT_A_LIMIT)),
+    pytest.param("isolate_link_um = nan", id="nan"),
     pytest.param('isolate_link_um = "20"', id="string"),
     pytest.param("isolate_link_um = true", id="boolean"),
     pytest.param("isolate_link_um = [20.0]", id="list"),
