@@ -528,7 +528,7 @@ so, and a serious case is then also listed in the known issues.
      - minor
      - A link above ``cts.isolate_link_um`` whose source net has a
        functional load gets an isolation buffer beside its source at
-       ``cts``, from version 2.1.0 on.
+       ``cts``.
      - ``tests/unit/cts/test_cts_isolation_spec.py`` and
        ``tests/unit/cts/test_cts_isolation.py``; the reduced packet
        buffer's tool flow with and without it (isolation record). Not yet

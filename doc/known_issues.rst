@@ -14,13 +14,16 @@ Not built yet
    * - Item
      - Reason
    * - Release 2.0's run
-     - Version 2.0.0 is 27e2ae4. Its release run (``make pktbuf-all``,
-       ``make pktbuf-drop-all`` and ``make parser-all`` side by side in one
-       clean clone of 27e2ae4, from an empty build folder, the packet buffer
-       at the highest priority because the drop's tool branch waits for its
-       route stage) was started and has not finished, so no bar table of
-       2.0.0 is recorded. The three blocks' latest full-size figures are the
-       earlier runs and the route-stage reruns of ``runs/setup-recovery.md``.
+     - Its run (``make pktbuf-all``, ``make pktbuf-drop-all`` and ``make
+       parser-all`` side by side in one clean clone of the release commit,
+       from an empty build folder, the packet buffer at the highest priority
+       because the drop's tool branch waits for its route stage) was started
+       and has not finished, so no bar table of 2.0.0 is recorded. The
+       release record (``runs/release-2.0.md``) names the commit and the
+       attempts before it, one of which lost the packet buffer's baseline
+       route to the kernel's out-of-memory killer. The three blocks' latest
+       full-size figures are the earlier runs and the route-stage reruns of
+       ``runs/setup-recovery.md``.
 
 Open targets
 ------------
@@ -134,7 +137,7 @@ Open targets
        and routing took the path to -3.1 ps. The cts stage now puts an
        isolation buffer on every link above 20 um whose source net feeds
        functional logic (the specification's Isolation of long links),
-       from version 2.1.0 on; release 2.0.0 (27e2ae4) does not. Run
+       in version 2.0.0. Run
        on drop run 1's cts-stage input as design facts with that stage's
        own shift timing, it reproduces the run's order and isolates this
        link (130.4 um) among 107. The flow after the stage has not been run
@@ -339,7 +342,7 @@ Weaknesses
        pin), so a clock buffer or a gate that takes a clock as data could
        have changed, and which read a worst path's points after replacing
        cells on it, which aborted OpenROAD on the recovery's test block. The
-       specification tests found both, and 27e2ae4 fixes them. No swapped
+       specification tests found both, and 27e2ae4 fixed them. No swapped
        cell in those reruns is a clock cell, and none of them aborted.
    * - Messages found by a new user
      - Trying the user guide on a block configured from scratch found

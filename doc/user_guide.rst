@@ -25,8 +25,7 @@ and the shared settings in ``flow/asap7.mk``. The specification
 Installation
 ------------
 
-This guide describes package version 2.1.0, the second release (2.0.0)
-with the cts stage's isolation of long links: the tool
+This guide describes the second release (package version 2.0.0): the tool
 on any flat ASAP7 block, with the packet buffer, its netlist drop and the
 header parser as the worked examples. The package
 needs Python 3.11 or later and has no Python dependencies. It is installed from the checkout::

@@ -96,12 +96,12 @@ Version 2.0.0, the second release, adds:
   changed;
 - the header parser as a second test block (`make parser-all`).
 
-Version 2.1.0 adds isolation of long links at `cts`: a link longer than
-`cts.isolate_link_um` (20 um) whose source net also feeds functional logic
-gets a link buffer beside its source, so that the stock hold repair after
-the tree no longer counts the scan wire as functional load. It ran on the
-reduced packet buffer and on the full-size cts inputs as design facts
-(`runs/cts-isolation.md`), not yet through a full-size flow.
+- isolation of long links at `cts`: a link longer than
+  `cts.isolate_link_um` (20 um) whose source net also feeds functional
+  logic gets a link buffer beside its source, so that the stock hold repair
+  after the tree no longer counts the scan wire as functional load. It ran
+  on the reduced packet buffer and on the full-size cts inputs as design
+  facts (`runs/cts-isolation.md`), not yet through a full-size flow.
 
 It does not:
 - read hierarchical netlists, time capture with the scan clock, or take
@@ -112,9 +112,10 @@ It does not:
 
 ## Status
 
-Second release, version 2.0.0 (27e2ae4); main is at 2.1.0. The release run (`make
-pktbuf-all`, `make pktbuf-drop-all` and `make parser-all` side by side in
-one clean clone of 27e2ae4) was started and has not finished, so these
+Second release, version 2.0.0. Its release run (`make pktbuf-all`, `make
+pktbuf-drop-all` and `make parser-all` side by side in one clean clone of
+the release commit, named in `doc/known_issues.rst`) was started and has
+not finished, so these
 tables come from the latest full-size runs of each block, named in each
 row, and are not yet the release's. The route-stage reruns below ran at
 c330eb6, 4a90d99 and d44e523; the fixes to the setup recovery after them
