@@ -344,6 +344,15 @@ Weaknesses
        cells on it, which aborted OpenROAD on the recovery's test block. The
        specification tests found both, and 27e2ae4 fixed them. No swapped
        cell in those reruns is a clock cell, and none of them aborted.
+   * - Route slots
+     - ``flow/route_slot.sh`` lets two detailed routes or route stages run
+       at once on the machine, whatever their size. The parser's route
+       stage (under 3 minutes) waited about 40 minutes behind the packet
+       buffer's two detailed routes in the 27e2ae4 attempt of the release
+       run, and the slots do not count flows that do not use them, such as
+       a second clone's or a CI rehearsal with its own ``ROUTE_SLOT_DIR``:
+       with such flows beside the release, one packet-buffer route was
+       killed for memory (``runs/release-2.0.md``).
    * - Messages found by a new user
      - Trying the user guide on a block configured from scratch found
        messages that do not say what to do: ``cts`` on a database that the
