@@ -347,9 +347,9 @@ Weaknesses
    * - Route slots
      - ``flow/route_slot.sh`` lets two detailed routes or route stages run
        at once on the machine, whatever their size. The parser's route
-       stage (under 3 minutes) waited about 40 minutes behind the packet
-       buffer's two detailed routes in the 27e2ae4 attempt of the release
-       run, and the slots do not count flows that do not use them, such as
+       stage (under 3 minutes) waited for a slot behind the packet buffer's
+       two detailed routes, of about an hour each, in the 27e2ae4 attempt of
+       the release run, and the slots do not count flows that do not use them, such as
        a second clone's or a CI rehearsal with its own ``ROUTE_SLOT_DIR``:
        with such flows beside the release, one packet-buffer route was
        killed for memory (``runs/release-2.0.md``).
