@@ -193,9 +193,10 @@ Open targets
        (``SYNTH_ARGS = -noabc``), and a plain Yosys count with ABC gives
        47,891. No reduction was found that is not a cut of real function.
    * - CI time within 20 minutes
-     - The rehearsal of ``.ci/run`` at ca9851d passed in 20.9 minutes beside
-       the release run of three full-size blocks (load about 28 on 15
-       cores), over the 20 minutes; CI itself took 17.3 minutes at the
+     - The rehearsals of ``.ci/run`` at ca9851d and at bc850ca (the release
+       commit's code) passed in 20.9 minutes each beside the release run
+       of three full-size blocks (load 20 to 28 on 15 cores), over the 20
+       minutes; CI itself took 17.3 minutes at the
        previous landing. The reduced flow is the critical path, its detailed
        route 395 s of it under that load. An idle rehearsal of this version
        was not run (``runs/pktbuf-reduced-ci.md``).

@@ -241,3 +241,15 @@ bits and 3 latches, 83 and 81 added instances for the two structure
 checks, `shiftsim` PASS; the drop 1,035 matched by name and 365 by
 connection, 400 links kept). CI's run at the last landing
 took 1,040 s. An idle rehearsal was not run.
+
+## Rehearsal at bc850ca (isolation of long links)
+
+The same rehearsal of bc850ca, whose code is the release commit 9acd86d's
+but for the version string, passed in 1,251 s (20.9 minutes) beside the
+release run's first phase, load about 20 to 26. The unit tests, 639 passed
+with 1 expected failure, took 572 s beside the reduced flow. The cts stage
+isolated the reduced block's long links, so the route stage's result holds
+90 added instances against 83 before; `check`, `check --structure`,
+`measure` and `shiftsim` pass on both results, F1 to F7 are caught (F4 now
+by an isolation test, its planted line moved to 1128), and the reduced drop
+reads as before.
