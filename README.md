@@ -94,8 +94,7 @@ Version 2.0.0, the second release, adds:
   brought back by swapping combinational cells on its worst path to a
   faster flavor of the same footprint, with no cell added and no wire
   changed;
-- the header parser as a second test block (`make parser-all`).
-
+- the header parser as a second test block (`make parser-all`);
 - isolation of long links at `cts`: a link longer than
   `cts.isolate_link_um` (20 um) whose source net also feeds functional
   logic gets a link buffer beside its source, so that the stock hold repair
@@ -112,15 +111,15 @@ It does not:
 
 ## Status
 
-Second release, version 2.0.0. Its release run (`make pktbuf-all`, `make
-pktbuf-drop-all` and `make parser-all` side by side in one clean clone of
-the release commit, named in `doc/known_issues.rst`) was started and has
-not finished, so these
-tables come from the latest full-size runs of each block, named in each
-row, and are not yet the release's. The route-stage reruns below ran at
-c330eb6, 4a90d99 and d44e523; the fixes to the setup recovery after them
-(clock-network cells, stale path points) changed nothing that those runs
-met (see the known issues).
+Second release, version 2.0.0, release commit 9acd86d. Its release run
+(`make pktbuf-all`, `make pktbuf-drop-all` and `make parser-all` side by
+side in one clean clone of 9acd86d, `runs/release-2.0.md`) was started and
+has not finished, so this table comes from the latest full-size runs of
+each block, named below, and is not yet the release's. The route-stage
+reruns ran at c330eb6, 4a90d99 and d44e523; the fixes to the setup
+recovery after them (clock-network cells, stale path points) changed
+nothing that those runs met (see the known issues). None of these runs has
+the isolation of long links, which the release commit has.
 
 | Bar | Packet buffer (start 5) | Its netlist drop | Header parser |
 |---|---|---|---|
@@ -146,7 +145,8 @@ packet buffer's and the drop's three functional hold misses at FF each,
 which the reference's misses outweigh (see the known issues). The drop
 baseline's clk_in ends at 10.7% of its period, above the 5 to 10% window,
 and its period has not been derived again. CI passed in 1,040 s at its
-last landing.
+last landing, and rehearsals of the release commit's code passed in 20.9
+minutes beside the release run (`runs/pktbuf-reduced-ci.md`).
 
 ### Release 1.0
 
