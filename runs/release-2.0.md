@@ -44,3 +44,12 @@ reached its final database, and the drop's baseline its detailed route.
 The memory budget of two slots holds the release's own flows (two
 packet-buffer routes of about 20 GB each), not other flows beside them, so
 nothing else of that size runs on the machine while the release runs.
+
+## Memory during the release run
+
+With the parser's two routes finished, the packet buffer's two detailed
+routes would start together beside the drop's tree repair and the
+parser's reports, about the load that the 27e2ae4 attempt lost a route
+to. From 07:48 the second route slot is held by a process outside the
+flow (`flock /tmp/lulua-route-slots/slot2`), so that the packet buffer's
+and then the drop's detailed routes run one at a time.
