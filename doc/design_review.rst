@@ -7,7 +7,7 @@ the reason for none, and the test or run that covers it with its result. The
 change of R23 was worked through the same way, against the requirements and
 the specification alone, and R24 to R36 are what that found. R37 to R41
 come from the same review of the second release's plan (the netlist drop
-and the header parser), and R42 to R45 from the full-size runs of the
+and the header parser), and R42 to R46 from the full-size runs of the
 second release and their traces, reviewed the same way.
 
 A unit test is named by file and function, and its result is that of the
@@ -496,8 +496,9 @@ so, and a serious case is then also listed in the known issues.
      - ``tests/unit/routestage/test_route_setup_recovery.py`` (the swaps,
        their limits and bad input) and
        ``tests/unit/checks/test_structure_flavors.py``; the route-stage
-       reruns on start 5, the drop and the parser (setup recovery record),
-       every group at or above its reference
+       reruns on start 5, the drop and the parser (setup recovery record)
+       and the release run of 2.0.0 (release 2.0 record), every group at
+       or above its reference
    * - R43
      - Release 2. The route stage's sessions read the SDC before the
        parasitics, and an input budget whose reference pin follows the
@@ -531,6 +532,21 @@ so, and a serious case is then also listed in the known issues.
        ``cts``.
      - ``tests/unit/cts/test_cts_isolation_spec.py`` and
        ``tests/unit/cts/test_cts_isolation.py``; the reduced packet
-       buffer's tool flow with and without it (isolation record). Not yet
-       run through a full-size flow, so the drop's miss is not shown
-       closed (see the known issues)
+       buffer's tool flow with and without it (isolation record); the
+       release run of 2.0.0, where the drop's link into ``scan_out[3]``
+       (130.4 um) is isolated among 107 and ``wd_in[14]`` no longer fails
+       hold (release 2.0 record)
+   * - R46
+     - Release 2. On the packet buffer the tool's flow ends with six SRAM
+       write-data pins failing hold at FF by 0.1 to 3.8 ps that pass in the
+       reference by 10 to 28 ps, with no tool cell on their paths: the stock
+       hold repair put one hold buffer on each where it put four to seven
+       in the baseline's flow, and the SRAMs' clock arrives 4 to 8 ps
+       later. With the synchronizer miss, 7 endpoints fail against the
+       reference's 4, and bar 4's hold count is missed.
+     - serious
+     - None yet. The route stage adds cells only on scan paths and swaps
+       only to faster flavors, and these paths hold minimum-size RVT cells.
+       Listed in the known issues.
+     - The release run of 2.0.0 (release 2.0 record) and its trace
+       (release 2.0 hold trace record): not met

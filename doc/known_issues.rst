@@ -8,22 +8,9 @@ them.
 Not built yet
 -------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Reason
-   * - Release 2.0's run
-     - Its run (``make pktbuf-all``, ``make pktbuf-drop-all`` and ``make
-       parser-all`` side by side in one clean clone of the release commit,
-       from an empty build folder, the packet buffer at the highest priority
-       because the drop's tool branch waits for its route stage) was started
-       and has not finished, so no bar table of 2.0.0 is recorded. The
-       release record (``runs/release-2.0.md``) names the commit and the
-       attempts before it, one of which lost the packet buffer's baseline
-       route to the kernel's out-of-memory killer. The three blocks' latest
-       full-size figures are the earlier runs and the route-stage reruns of
-       ``runs/setup-recovery.md``.
+Nothing of the plan is left unbuilt since the release run of 2.0.0
+finished (``runs/release-2.0.md``); what that run missed is under Open
+targets.
 
 Open targets
 ------------
@@ -49,49 +36,39 @@ Open targets
        buffer it, and 16 pins over the 0.32 ns slew limit at the fast
        corner (worst 0.335 ns). Routing, clocks, constrained, exceptions,
        sdc, corners and parasitics pass.
-   * - Functional setup of the crossings group against the reference
-     - Release 1.0's run and its repeat at 9489e4d: +99.8 ps against the
-       reference's +104.7 ps. The trace (``runs/pktbuf-crossings-trace.md``)
-       found no tool cell, latch clock pin or changed scan load on or beside
-       the group's worst paths, which sit above the flow's 85 ps repair
-       margin in both layouts. The route stage's setup recovery (first
-       attempt, ``runs/setup-recovery.md``) swapped 49 cells to faster
-       flavors in a rerun of the route stage on the repeat's databases and
-       took the group to +118.7 ps as sign-off reads it, with every other
-       figure unchanged. The bar is met in that rerun; the release run of
-       2.0.0 has not judged it yet.
    * - New functional hold misses at the fast corner
-     - Release run and its repeat: three endpoints fail hold in the tool's
-       result and pass in the reference (``flow/bars.py`` now lists such
-       endpoints for setup at SS and hold at every corner). Their
-       arithmetic is in ``runs/pktbuf-crossings-trace.md``.
-       ``g_ingress[2].u_fifo.u_sync_read.q[3]`` D, -5.1 ps against
-       +21.0 ps: the two synchronizer stages sit 3.3 um apart but on clock
-       leaves that share only the root, so 18.2 ps less common-path
-       pessimism is removed and the launch is 9.4 ps earlier. The net into
-       the D pin lies between two stages and is dont-touch, so nothing may
-       buffer it. No tool cell is on either clock path. SRAM pins
-       ``u_banks.g_bank[3].u_ram/wd_in[9]`` (-1.8 ps against +16.6) and
-       ``g_bank[2].u_ram/wd_in[23]`` (-0.7 against +27.8): the stock
-       repair after the tree put no hold buffer or one on these paths
-       where it put three or four in the reference, because their
-       estimated slack was above its 10 ps margin, and routing took the
-       rest. The tool added no cell beside them, and its route stage
-       closes scan links only. A route-stage step that closes functional
-       hold misses the stock repair left on nets that are not dont-touch
-       would fix the two SRAM pins. Bar 4's hold figures are met all the
-       same (worst -5.1 against -35.2 ps, 3 against 4 misses, 7.7 against
-       81.3 ps in all).
+     - Release run of 2.0.0 on the packet buffer: functional hold at FF is
+       not met on the count of failing endpoints, 7 against the
+       reference's 4, while the worst slack (-4.6 against -35.2 ps) and the
+       total (13.5 against 81.3 ps) are better. All seven pass in the
+       reference. The trace (``runs/pktbuf-release2-hold-trace.md``):
+       ``g_ingress[2].u_fifo.u_sync_read.q[3]`` D (-4.6 against +21.0 ps)
+       is release 1.0's synchronizer miss, two dont-touch stages that the
+       stock tree put on different branches (18.3 ps less common-path
+       pessimism removed). Six SRAM write-data pins of banks 2 and 3 (-3.8
+       to -0.1 ps against +10.4 to +27.8) have no tool cell on their
+       paths: their clock arrives 4.4 to 8.0 ps later than in the
+       reference through the same leaf buffers, and the stock hold repair
+       put one HB4xp67 on each path where it put four to seven BUFx2 in the
+       baseline's flow, 25 to 35 ps less delay. The route stage's timing
+       has the same seven slacks before its first edit. In release 1.0's
+       repeat, without the isolation of long links, one of the six was at
+       -0.7 ps and the others at +1.2 to +30.0 ps; whether the isolation
+       moved them below zero was not run apart. The route stage may add
+       cells only on scan paths and swap only to faster flavors, and these
+       paths hold RVT cells of minimum size, so no tool step reaches them.
+       No attempt at a fix has been made; sign-off's timing views of the
+       SRAM are typical only, so its figures on these pins are estimates.
    * - Signoff of the tool's database
-     - Release run, on the route stage's result
+     - Release run of 2.0.0, on the packet buffer's route-stage result
        (``--only timing,routing,placement,structure,crossings,equiv``): 12
        of 13 checks pass, electrical and crossings among them. Slack fails
-       on three functional hold misses at FF (worst -5.1 ps, 7.7 ps in all:
-       one synchronizer D pin and two SRAM write-data pins, see New
-       functional hold misses) and on the same two SRAM data pins in shift
-       mode (worst -1.8 ps, not scan endpoints). Run 5's
-       layout also failed electrical on 35 slew pins at the fast corner;
-       the release run's, which differs from the cts stage on, has none.
+       on the seven functional hold misses at FF (see New functional hold
+       misses at the fast corner) and on the six SRAM write-data pins in
+       shift mode (worst -3.8 ps, 8.9 ps in all; not scan endpoints). The
+       baseline and the reference fail crossings, slack and electrical. On
+       the drop, slack fails on all three databases, the tool's result on
+       its two synchronizer misses; the parser passes all 13 checks run.
    * - Header parser size of about 25,000 cells
      - The flow's synthesis gives 27,808 cells (6,121 registers), 11% over
        the plan. The size follows from the function (a 96-byte frame
@@ -102,73 +79,34 @@ Open targets
        packet buffer, because the frame buffer and the L3 window do not
        shrink with the line word. Its tool flow took 22 minutes on 4 cores
        on a shared machine (``runs/parser-reduced.md``); it is not in CI.
-   * - Functional setup on the drop against its reference
-     - Drop run 1 (``runs/pktbuf-drop.md``): clk_core +87.7 against
-       +96.8 ps, clk_in +112.8 against +116.8 ps and the crossings group
-       +97.5 against +113.3 ps. The cause is the one of start 5's crossings
-       group: the worst paths lie above the flow's 85 ps repair margin in
-       both layouts, and clk_core's is only 2.7 ps above it, where the
-       repair stopped. A rerun of the route stage with the setup recovery
-       on drop run 1's databases took clk_core to +99.6, clk_in to +120.1
-       and the crossings to +118.0 ps (127 swaps), every group at or above
-       the reference (``runs/setup-recovery.md``). It needed a second fix:
-       the stage's timing read the SDC before the parasitics, so the
-       input budgets took another reference pin and clk_in read 12.6 ps
-       better than sign-off on start 5's reference. The release run of
-       2.0.0 has not judged the drop yet.
    * - New functional hold misses on the drop
-     - Drop run 1: three endpoints fail hold at FF in the tool's result and
-       pass in the reference. The run record "Packet buffer netlist drop:
-       traces of the new functional hold misses at the fast corner" gives
-       their arithmetic. The synchronizer pairs
-       ``g_egress[1].u_eg_fifo.u_sync_read.q[5]`` D (-7.2 ps against
-       +21.7) and ``u_reset_eg.u_sync.q`` D (-2.0 against +20.1) sit on
-       clock leaves that the stock tree builder chose apart, so 9.5 and
-       6.6 ps less common-path pessimism is removed and the launch is 16.8
-       and 16.1 ps earlier. Their nets are dont-touch, and no tool cell or
-       latch is on their clock paths.
-       ``u_banks.g_bank[0].u_ram/wd_in[14]`` (-3.1 against +8.3 ps) comes
-       from the tool's flow. The cts stage's order ends chain 3 at the
-       launching flop, whose 128 um link to the port buffer of
-       ``scan_out[3]`` reaches the stock post-tree repair unbuffered. The
-       repair counted its 23 fF load, put one hold buffer on the path and
-       stopped at an estimated +30.3 ps. Once global routing had buffered
-       the link the estimate was +14.4 ps, above the repair's 10 ps margin,
-       and routing took the path to -3.1 ps. The cts stage now puts an
-       isolation buffer on every link above 20 um whose source net feeds
-       functional logic (the specification's Isolation of long links),
-       in version 2.0.0. Run
-       on drop run 1's cts-stage input as design facts with that stage's
-       own shift timing, it reproduces the run's order and isolates this
-       link (130.4 um) among 107. The flow after the stage has not been run
-       at full size with it, so the miss is not shown closed. An isolated
-       link's wire counts in full as scan-connection wire: on the reduced
-       block the seven isolated links counted 108.0 um against 49.2 um
-       without isolation, and the block 3.0% more (run record "cts stage:
-       isolation of long links from functional nets"), so bar 3 has to be
-       judged again at full size, where the drop holds it at 15.5% below its
-       baseline. Bar 4's hold
-       figures are met all the same (worst -7.2 against -12.9 ps, 3 against
-       8 misses).
-   * - Header parser's core clock against the reference
-     - The first full-size ``make parser-all`` stopped in its reports:
-       ``flow/endpoint_report.tcl`` read ``ADDITIONAL_LIBS``, which a block
-       without macros does not set, and Icarus refused ``shiftsim``'s
-       24,496-bit literals (a token over its 16 KiB buffer). Both are
-       fixed (7bbaf4b), and the reports and ``shiftsim`` in both modes were
-       then run on that run's databases: every bar is met except functional
-       setup of clk_core, +75.5 ps against the reference's +79.7 ps
-       (``runs/setup-recovery.md``). The route stage's setup recovery,
-       rerun on the same databases, took clk_core to +83.3 ps with ten
-       swaps, and sign-off timing, equiv, structure and placement passed.
-       The release run of 2.0.0 has not judged it yet.
+     - Release run of 2.0.0: two endpoints fail hold at FF in the tool's
+       result and pass in the reference, the synchronizer pairs
+       ``g_egress[1].u_eg_fifo.u_sync_read.q[5]`` D (-6.1 against +21.7
+       ps) and ``u_reset_eg.u_sync.q`` D (-1.7 against +20.1 ps). Drop run
+       1's trace (run record "Packet buffer netlist drop: traces of the new
+       functional hold misses at the fast corner") put both on clock leaves
+       that the stock tree builder chose apart; their nets are dont-touch,
+       and no tool cell or latch is on their clock paths. The bar is met
+       (2 misses by 7.8 ps against the reference's 8 by 48.2 ps). Drop run
+       1's third miss, ``u_banks.g_bank[0].u_ram/wd_in[14]``, which the
+       tool's flow caused through a 128 um chain-end link, is gone: the
+       cts stage's isolation of long links put a buffer on that link
+       (130.4 um) among 107.
    * - Drop baseline's clk_in within 5 to 10% of its period
-     - Drop run 1 (``runs/pktbuf-drop-baseline.md``): clk_core +96.8 ps
-       (6.9%) and clk_eg +73.4 ps (6.1%) are within it, clk_in ends at
-       +116.8 ps, 10.7% of 1.09 ns. Its period must be derived again once
-       for the drop, which needs an SDC of the drop's own and a new start
-       and baseline; not done. Start 5's clk_in also ends above the window
-       (10.2%).
+     - Drop run 1 and the release run of 2.0.0
+       (``runs/pktbuf-drop-baseline.md``, ``runs/release-2.0.md``):
+       clk_core +96.8 ps (6.9%) and clk_eg +73.4 ps (6.1%) are within it,
+       clk_in ends at +116.8 ps, 10.7% of 1.09 ns. Its period must be
+       derived again once for the drop, which needs an SDC of the drop's
+       own and a new start, baseline and tool flow (about four hours of
+       the machine with the other blocks idle); not done. Start 5's clk_in
+       also ends above the window (10.2%). The stock repair works every
+       path to its 85 ps margin and the routed slack of clk_in's worst
+       path stays near 110 to 117 ps at 1.09 and 1.125 ns. A period over
+       about 1.17 ns would put that slack under 10% but take the clock
+       further from its limit; a shorter one lands in the window only where
+       the repair no longer reaches its margin, which no run has found.
    * - Renamed share of the drop
      - The revision renames 1,405 of start 5's 7,218 flops (19.5%, with 4
        more that synthesis names otherwise), about twice the tenth of the
@@ -285,13 +223,24 @@ Weaknesses
        sign-off's ``flow/clock_report.tcl`` does.
    * - Setup recovery's cost and reach
      - The swaps raise leakage, which no bar judges and no report gives in
-       watts; the report counts them by flavor (49 on start 5, 127 on the
-       drop). A group whose worst path holds only flops, dont-touch cells,
+       watts; the report counts them by flavor (28 on start 5, 104 on the
+       drop and 7 on the parser in the release run of 2.0.0). A group whose worst path holds only flops, dont-touch cells,
        clock cells or cells of the fastest flavor is reported stuck and left
        below the reference; no resizing or buffering is tried. The hold
        check after the swaps and its undo have not been seen to act at full
        size (no swap was undone in the three runs of
-       ``runs/setup-recovery.md``) or in a unit test.
+       ``runs/setup-recovery.md`` or in the release run) or in a unit
+       test.
+   * - Isolation's scan wire
+     - An isolated link's wire counts in full as scan-connection wire, and
+       the buffer adds a short stub. In the release run of 2.0.0 the
+       packet buffer's scan wire is 32.6% below its baseline's against
+       34.1% in release 1.0's repeat (70 links isolated), the drop's 13.4%
+       against drop run 1's 15.5% (107), the parser's 17.8% against 18.2%
+       (3); each block's layout also differs from the cts stage on, so the
+       isolation's own share was not run apart. A link whose source net is
+       dont-touch is left unisolated (one of 49.7 um on the packet buffer,
+       a synchronizer stage's).
    * - ``route`` with nothing to reroute
      - The stage then skips the detailed route and reports the input's own
        figures: the DRC markers that the flow's detailed route left and the

@@ -4,7 +4,8 @@ Test plan
 The tool is tested at three levels. Unit tests run the algorithms and checks
 on small inputs written for them, mostly through the command line and the
 documented file formats. CI runs the tool end to end on the reduced packet
-buffer. Full-size runs, outside CI, judge the bars on the packet buffer.
+buffer. Full-size runs, outside CI, judge the bars on the packet buffer,
+its netlist drop and the header parser.
 
 Unit tests
 ----------
@@ -152,7 +153,8 @@ no-edit rerun and takes its report as the setup reference. Every bar table
 also lists each functional endpoint that fails in the tool's result and
 passes in the reference, and the route stage's setup recovery by path
 group. Their figures
-are recorded in ``runs/``.
+are recorded in ``runs/``; a release runs all three in one clean clone of
+its commit (``runs/release-2.0.md`` for 2.0.0).
 
 The header parser's start and baseline are made by ``make
 parser-baseline``, and the reduced parser runs through the tool's flow and

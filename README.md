@@ -98,9 +98,10 @@ Version 2.0.0, the second release, adds:
 - isolation of long links at `cts`: a link longer than
   `cts.isolate_link_um` (20 um) whose source net also feeds functional
   logic gets a link buffer beside its source, so that the stock hold repair
-  after the tree no longer counts the scan wire as functional load. It ran
-  on the reduced packet buffer and on the full-size cts inputs as design
-  facts (`runs/cts-isolation.md`), not yet through a full-size flow.
+  after the tree no longer counts the scan wire as functional load. In
+  the release run it isolated 70 links on the packet buffer, 107 on the
+  drop (closing drop run 1's hold miss at `wd_in[14]`) and 3 on the
+  parser (`runs/release-2.0.md`).
 
 It does not:
 - read hierarchical netlists, time capture with the scan clock, or take
@@ -112,41 +113,68 @@ It does not:
 ## Status
 
 Second release, version 2.0.0, release commit 9acd86d. Its release run
-(`make pktbuf-all`, `make pktbuf-drop-all` and `make parser-all` side by
-side in one clean clone of 9acd86d, `runs/release-2.0.md`) was started and
-has not finished, so this table comes from the latest full-size runs of
-each block, named below, and is not yet the release's. The route-stage
-reruns ran at c330eb6, 4a90d99 and d44e523; the fixes to the setup
-recovery after them (clock-network cells, stale path points) changed
-nothing that those runs met (see the known issues). None of these runs has
-the isolation of long links, which the release commit has.
+(`runs/release-2.0.md`) ran `make pktbuf-all`, `make pktbuf-drop-all` and
+`make parser-all` side by side in one clean clone of 9acd86d from an empty
+build folder; it was ended once by the end of a working session and went
+on from its stamps in the same clone, and all three ended with exit 0.
+Every figure below is from that run, judged by `flow/bars.py` from
+sign-off's parasitics and sign-off's checks in fresh processes, the tool's
+flow against the no-edit rerun of each block's own baseline (the
+reference).
 
-| Bar | Packet buffer (start 5) | Its netlist drop | Header parser |
-|---|---|---|---|
-| shift hold zero at the fast corner | met: 0 of 7,229 (release 1.0) | met: 0 of 7,343 (drop run 1) | met: 0 of 6,130, worst +6.0 ps (first parser run) |
-| a latch at every group change, chains within 2% | met: 3 of 3, 0.083% | met: 3 of 3, 0.055% | met: 1 of 1, 0.049% |
-| scan wire 10% below the baseline's | met: 34.1% below | met: 15.5% below | met: 18.2% below (6,055 against 7,402 um) |
-| functional setup, every clock's group | met | met after the route-stage rerun: clk_core +99.6 against +96.8 ps, clk_in +120.1 against +116.8, clk_eg +94.6 against +73.4 (drop run 1 missed clk_core and clk_in) | met after the route-stage rerun: clk_core +83.3 against +79.7 ps (the first run missed it at +75.5), clk_line +62.9 against +55.9 |
-| functional setup, crossings group | met after the route-stage rerun: +118.7 against +104.7 ps (release 1.0: +99.8, not met) | met after the rerun: +118.0 against +113.3 ps | met: +160.2 against +132.7 ps |
-| functional hold, DRC, overflow | met (FF: 3 misses, 7.7 ps in all, against 4 and 81.3) | met (FF: 3 misses, 12.3 ps against 8 and 48.2) | met (no miss at any corner) |
-| added area within 2% | met: 0.31% | met: 0.33% | met: 0.08% |
-| equivalence, cells only on scan paths, shiftsim | met | met | met |
-| stage run times (3, 5, 20 minutes) | met: 19.7, 38.7, 301.6 s; 589.8 s for the rerun with recovery, on a loaded machine | met: 30.1, 56.8, 246.7 s; 328 s for the rerun | met: 6.0, 30.2, 68.0 s; 158 s for the rerun |
+Met on the header parser and on the packet buffer's drop: every bar. Not
+met on the packet buffer: functional hold at the fast corner, on the count
+of failing endpoints (7 against the reference's 4), with a better worst
+slack and total.
 
-The runs: release 1.0 (`runs/pktbuf-release.md`, its repeat at 9489e4d),
-drop run 1 (`runs/pktbuf-drop.md`, at feade4c), the parser's first
-`make parser-all` on its frozen start and baseline with its reports run at
-7bbaf4b, and the route-stage reruns with setup recovery on those three
-runs' databases (`runs/setup-recovery.md`), judged by sign-off timing,
-equiv, structure and placement and by `flow/clock_report.tcl` on sign-off's
-parasitics. The reruns change only functional setup; every other figure in
-the table is the earlier run's. Sign-off's slack check still fails on the
-packet buffer's and the drop's three functional hold misses at FF each,
-which the reference's misses outweigh (see the known issues). The drop
-baseline's clk_in ends at 10.7% of its period, above the 5 to 10% window,
-and its period has not been derived again. CI passed in 1,040 s at its
-last landing, and rehearsals of the release commit's code passed in 20.9
-minutes beside the release run (`runs/pktbuf-reduced-ci.md`).
+Header parser:
+
+| Bar | State |
+|---|---|
+| shift hold zero at the fast corner | met: 0 of 6,130, worst +6.3 ps |
+| a latch at every group change, chains within 2% | met: 1 of 1, 0.049% |
+| scan wire 10% below the baseline's | met: 6,085 against 7,402 um, 17.8% below |
+| functional setup, every clock's group and the crossings | met: clk_core +88.9 against +79.7 ps, clk_line +60.1 against +55.9, crossings +161.0 against +132.7 |
+| functional hold, DRC, overflow | met: no hold miss at any corner; 0 DRC, 0 overflow |
+| added area within 2% | met: 0.08%, 50 cells |
+| equivalence, cells only on scan paths, shiftsim | met |
+| stage run times (3, 5, 20 minutes) | met: 5.5, 33.7, 128.9 s |
+
+Packet buffer, start 5:
+
+| Bar | State |
+|---|---|
+| shift hold zero at the fast corner | met: 0 of 7,229, worst +6.8 ps (baseline 2 failing, -35.2 ps) |
+| a latch at every group change, chains within 2% | met: 3 of 3, 0.083% |
+| scan wire 10% below the baseline's | met: 12,571 against 18,665 um, 32.6% below |
+| functional setup, every clock's group and the crossings | met: clk_core +92.0 against +87.0 ps, clk_in +149.4 against +110.7, clk_eg +94.8 against +71.7, crossings +107.7 against +104.7 (release 1.0: +99.8, not met) |
+| functional hold | **not met** at FF: 7 misses by 13.5 ps in all, worst -4.6 ps, against the reference's 4 by 81.3 ps, worst -35.2 ps; met at SS and TT (`runs/pktbuf-release2-hold-trace.md`) |
+| DRC, overflow | met: 0 and 0 |
+| added area within 2% | met: 0.38%, 386 cells |
+| equivalence, cells only on scan paths, shiftsim | met |
+| stage run times (3, 5, 20 minutes) | met: 11.3, 55.9, 372.1 s |
+
+Packet buffer's netlist drop, with the earlier order kept where it holds:
+
+| Bar | State |
+|---|---|
+| shift hold zero at the fast corner | met: 0 of 7,343, worst +5.2 ps (baseline 5 failing, -13.8 ps) |
+| a latch at every group change, chains within 2% | met: 3 of 3, 0.055% |
+| scan wire 10% below the baseline's | met: 17,086 against 19,730 um, 13.4% below |
+| functional setup, every clock's group and the crossings | met: clk_core +105.0 against +96.8 ps, clk_in +121.8 against +116.8, clk_eg +96.5 against +73.4, crossings +119.2 against +113.3 |
+| functional hold, DRC, overflow | met: FF 2 misses by 7.8 ps against 8 by 48.2 ps; 0 DRC, 0 overflow |
+| added area within 2% | met: 0.43%, 450 cells |
+| equivalence, cells only on scan paths, shiftsim | met |
+| stage run times (3, 5, 20 minutes; under 30 together) | met: 19.3, 45.7, 312.9 s |
+| earlier order kept | 977 of 6,837 eligible earlier links kept in 763 pieces |
+
+Sign-off's slack check fails on the tool's result of the packet buffer and
+of the drop, on the hold misses above, and on every baseline and reference
+of the two. The drop baseline's clk_in ends at 10.7% of its period, above
+the 5 to 10% window, and its period has not been derived again. CI passed
+in 1,040 s at its last landing, and rehearsals of the release commit's
+code passed in 20.9 minutes beside the release run
+(`runs/pktbuf-reduced-ci.md`). Every open item is in the known issues.
 
 ### Release 1.0
 
