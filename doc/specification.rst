@@ -590,7 +590,8 @@ these kinds, in this order:
    * - swap master
      - instance and new master: only the route stage writes it, for a
        functional cell that takes a faster flavor of the same cell (see
-       Functional setup recovery). A link buffer is never swapped.
+       Functional setup recovery) or a slower one (see Functional hold
+       recovery). A link buffer is never swapped.
 
 Every line names its objects by their full names, so the script replays on
 any copy of the input. Each instance and net that the tool adds carries the
@@ -718,7 +719,7 @@ element's scan output, or from the latch's output. The check fails when:
   only scan-out ports. No instance of the checked netlist is new unless it
   has the prefix, and no base instance changed its master other than to
   another flavor of ``route.vt_order`` (the same name with another suffix),
-  which the route stage's setup recovery may make. Filler, tap and
+  which the route stage's setup and hold recovery may make. Filler, tap and
   other instances with no signal pin are left out of the comparison.
 
 ``measure`` gives chain lengths and balance, the latches at every group
@@ -977,7 +978,8 @@ baseline's routed database, whose chains the tool did not make; its report
 then lists no links and no ``scan.def`` is written. The stage writes the
 stage outputs, with ``result.odb`` routed and filled. ``changes.tcl`` holds
 the cell changes only (add instance, add net, connect, disconnect, and the
-master swaps of Functional setup recovery), and its
+master swaps of Functional setup recovery and Functional hold recovery),
+and its
 replay reproduces ``result.v``. The wires come from the ECO route.
 
 An input database with a signal net of two or more pins and no wire is bad
@@ -1184,6 +1186,58 @@ and whether it was stuck (``groups``, each with ``reference_ps``,
 ``target_ps``, ``before_ps``, ``after_ps`` and ``stuck``), with the swaps
 kept by flavor (``by_flavor``, ``swaps``) and those undone (``undone``).
 The leakage of a faster flavor is higher, which no bar judges.
+
+Functional hold recovery
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stock hold repair of the flow works each functional path to its own
+margin on its own estimates, and routing can take a path that it left
+just above the margin below zero at the fast corner (six SRAM write-data
+pins of the packet buffer in the release run of 2.0.0, with no tool cell
+on their paths). With ``--setup-reference``, after the setup recovery, the
+stage closes such misses with no cell added and no wire changed, by a
+slower flavor on the path.
+
+It takes the fast-corner functional timing of the result so far (after
+the setup recovery's swaps, or of the last ECO round when there were none)
+and every functional endpoint below 0 ps in it. The endpoint's worst hold
+path is read from the endpoint back: its data part runs to the first
+sequential instance (the launching register) and stops there, or at a
+port. Its cells are tried in order, the launching register first and then
+the cells from it toward the endpoint, and the first that may change takes
+the next slower flavor in ``route.vt_order`` (the flavor before its own).
+A cell may change when the fast Liberty holds its master with that
+suffix, it is not dont-touch, it does not carry the tool's prefix, it is
+not the endpoint's own instance and it is not a macro, a clock gate or a
+tie cell. A flop may change here, because a slower launch only adds delay
+to every hold check it starts, its own scan link's among them. Each
+endpoint gives at most one swap, and a cell is swapped once. The timer's
+names lack the database's escapes before brackets; an instance is matched
+by its name with them removed.
+
+The swaps are replayed on the database of the result so far and the result
+is timed in all four sessions with the final round's parasitics. They
+fail when a functional path group ends below its floor at the slow corner,
+the floor being its slack before the hold swaps or, where lower, its
+target of Functional setup recovery (reference plus 2 ps) for a group that
+the reference names and 0 ps for one it does not; when a functional or
+shift endpoint at the slow corner below 0 is more than 1 ps worse than
+before; or when an endpoint fails hold as in Functional setup recovery
+(functional below 0, scan below the hold target, more than 1 ps worse than
+before). A setup failure undoes every hold swap; a hold failure undoes
+the swaps on the worst hold path of each failing functional endpoint, or
+every swap when a scan endpoint fails; the result is timed again, and
+swaps that still leave a failure after a second undo are all dropped. The
+swaps that stand are added to ``changes.tcl`` as ``swap_master`` entries,
+the endpoint comparison with the no-edit rerun is made again, and
+``route.hold_recovery`` records the failing functional endpoints at the
+fast corner before and after (``endpoints_before``, ``endpoints_after``),
+the worst slack before and after (``worst_before_ps``,
+``worst_after_ps``), the swaps kept (``swaps``) and undone (``undone``),
+and each kept swap with its endpoint and that endpoint's slack before and
+after (``cells``: ``instance``, ``from``, ``to``, ``endpoint``,
+``before_ps``, ``after_ps``). ``route.groups`` and ``route.timing`` gain
+``hold_recovered``. Without ``--setup-reference`` the step does not run.
 
 Judging the bars
 ----------------
@@ -1468,6 +1522,12 @@ The following differ from the architecture as first planned:
   tool's own global placement with the reference's, and on both blocks one
   group above the flow's repair margin ended a few picoseconds below the
   reference with no tool cell on or beside its paths.
+- The route stage may swap a functional cell, a launching flop included, to
+  a slower flavor where a functional endpoint fails hold at the fast corner
+  (Functional hold recovery). The plan left functional hold to the stock
+  repair, but in the release run of 2.0.0 it left six SRAM write-data pins
+  of the packet buffer failing by up to 3.8 ps, with no tool cell on their
+  paths, where the reference passes them.
 
 Routed wire facts
 -----------------

@@ -1087,6 +1087,27 @@ def run(args):
                 _, unexplained = blame(found, links, netlist, final_eco["destroyed"])
             lap("recovery_s")
 
+            # functional hold recovery on the result so far
+            masters = {name: inst.master for name, inst in netlist.instances.items()}
+            masters.update({name: master for name, _, master in recovery.swaps})
+            current_timing = recovery.timing if recovery.swaps else final_timing
+            hold = recover_hold(final_db, current_timing, final_folder, setup_reference,
+                                config, libraries, requests, path_limits, frozen, masters, out / "hold_recovery")
+            route["hold_recovery"] = hold.record
+            if hold.swaps:
+                for name, _, master in hold.swaps:
+                    changes.swap_master(name, master)
+                changes_path.write_text(change_model.format_tcl(changes, netlist))
+                final_db = hold.odb
+                route["timing"]["hold_recovered"] = summarize(hold.timing)
+                route["groups"]["hold_recovered"] = hold.timing["functional_slow"].get("groups", {})
+                for link in links:
+                    link.after = {}
+                link_slacks(links, hold.timing, "after")
+                found = regressions(hold.timing, reference_timing, config)
+                _, unexplained = blame(found, links, netlist, final_eco["destroyed"])
+            lap("hold_recovery_s")
+
         settle(links, config.hold_target_ps)
 
         # the result: the routed database and the replayed netlist
@@ -1261,6 +1282,158 @@ def _apply_swaps(db, swaps, folder):
     path.write_text(change_model.format_tcl(changes))
     odb, _ = openroad.replay(db, path, folder / "result.odb", folder / "result.v", dont_touch_bracket=False)
     return odb
+
+
+# functional hold recovery
+
+def slower_masters(library, vt_order):
+    """Each master and the next slower flavor of the same cell, where the
+    library has one. Macros, clock gates and tie cells are left out."""
+    suffixes = sorted(vt_order, key=len, reverse=True)
+    names = set(library.names())
+    slower = {}
+    for name in sorted(names):
+        suffix = next((item for item in suffixes if name.endswith(item)), None)
+        if suffix is None or suffix == vt_order[0]:
+            continue
+        candidate = name[:-len(suffix)] + vt_order[vt_order.index(suffix) - 1]
+        if candidate in names and library.cell(name).kind not in ("macro", "clock_gate", "tie"):
+            slower[name] = candidate
+    return slower
+
+
+def hold_path_cells(path, masters, library):
+    """The cells of a hold path's data part, the launching register first and
+    then the cells from it toward the endpoint. The path lists pins from the
+    endpoint back to the clock source by the timer's names, which lack the
+    database's escapes before brackets; the data part ends at the first
+    sequential instance, and the pins after it are its clock path. Returns
+    the database's names."""
+    by_timing_name = {name.replace("\\", ""): name for name in masters}
+    cells = []
+    for pin in path[1:]:
+        name = _instance_of(pin) if "/" in pin else None
+        if name is not None and name not in masters:
+            name = by_timing_name.get(name)
+        if name is None:
+            break
+        if not cells or cells[-1] != name:
+            cells.append(name)
+        cell = library.cell(masters[name])
+        if cell is not None and cell.kind in ("flop", "latch", "sequential"):
+            return [name] + list(reversed(cells[:-1]))
+    return list(reversed(cells))
+
+
+def hold_swaps(timing, masters, library, slower, frozen):
+    """One swap for each functional endpoint below 0 at the fast corner: the
+    first cell of its worst hold path's data part, launching register first,
+    that may take a slower flavor. Returns (instance, old, new, endpoint)."""
+    fast = timing["functional_fast"]
+    swaps, taken = [], set()
+    for endpoint, slack in sorted(fast["endpoints"].items(), key=lambda item: (item[1] is None, item[1], item[0])):
+        if slack is None or slack >= 0:
+            continue
+        endpoint_instance = _instance_of(endpoint).replace("\\", "") if "/" in endpoint else None
+        for name in hold_path_cells(fast["paths"].get(endpoint, []), masters, library):
+            master = masters[name]
+            if name in frozen or name.replace("\\", "") == endpoint_instance or master not in slower:
+                continue
+            if name not in taken:
+                taken.add(name)
+                swaps.append((name, master, slower[master], endpoint))
+            break
+    return swaps
+
+
+def _setup_floors(before_groups, reference):
+    """The least slack that each functional path group may keep after the
+    hold swaps: its slack before them, or less down to its target where the
+    setup recovery gave it one, and down to 0 where the reference does not
+    name it."""
+    floors = {}
+    for name, slack in before_groups.items():
+        if slack is None:
+            continue
+        if name in reference:
+            target = reference[name] + RECOVERY_GUARD_PS
+            floors[name] = min(slack, target)
+        else:
+            floors[name] = min(slack, 0.0)
+    return floors
+
+
+def _setup_broken(after, before, floors):
+    """Groups below their floor, and functional or shift endpoints at the slow
+    corner that the hold swaps made fail."""
+    broken = []
+    groups = after["functional_slow"].get("groups", {})
+    for name, floor in floors.items():
+        slack = groups.get(name)
+        if slack is not None and slack < floor:
+            broken.append(name)
+    for key in ("functional_slow", "shift_slow"):
+        for name, slack in after[key]["endpoints"].items():
+            earlier = before[key]["endpoints"].get(name)
+            if slack is not None and earlier is not None and slack < 0 and slack < earlier - WORSE_BY_PS:
+                broken.append(name)
+    return broken
+
+
+def recover_hold(db, timing, folder, reference, config, libraries, requests, path_limits,
+                 frozen, masters, out):
+    """Swap the launching register, or the first cell after it that may
+    change, of each functional endpoint that fails hold at the fast corner to
+    the next slower flavor; keep the swaps that fail nothing else."""
+    out = Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    failing = sorted(name for name, slack in timing["functional_fast"]["endpoints"].items()
+                     if slack is not None and slack < 0)
+    record = {"endpoints_before": len(failing), "endpoints_after": len(failing), "swaps": 0, "undone": 0,
+              "worst_before_ps": _worst(timing["functional_fast"]["endpoints"]), "worst_after_ps": None,
+              "cells": []}
+    record["worst_after_ps"] = record["worst_before_ps"]
+    slower = slower_masters(libraries["fast"], config.vt_order)
+    swaps = hold_swaps(timing, masters, libraries["fast"], slower, frozen)
+    (out / "swaps.txt").write_text("".join(f"{name} {old} {new} {endpoint}\n" for name, old, new, endpoint in swaps))
+    if not swaps:
+        return Recovery(record)
+    floors = _setup_floors(timing["functional_slow"].get("groups", {}), reference)
+    kept = list(swaps)
+    for attempt in (1, 2, 3):
+        if attempt == 3 or not kept:
+            record["undone"] = len(swaps)
+            return Recovery(record)
+        recovered = _apply_swaps(db, [(name, old, new) for name, old, new, _ in kept], out / f"apply{attempt}")
+        after = time_sessions(recovered, config, libraries, {corner: Path(folder) / "parasitics" / f"{corner}.spef"
+                                                             for corner in ("slow", "fast")},
+                              requests, out / f"timing{attempt}", path_limits)
+        broken_hold = _hold_broken(after, timing, config)
+        broken_setup = _setup_broken(after, timing, floors)
+        if not broken_hold and not broken_setup:
+            break
+        if broken_setup:
+            undo = list(kept)
+        else:
+            on_paths = {_instance_of(pin) for name in broken_hold
+                        for pin in after["functional_fast"]["paths"].get(name, []) if "/" in pin}
+            shift = any(name not in after["functional_fast"]["endpoints"] for name in broken_hold)
+            undo = [swap for swap in kept if shift or swap[0].replace("\\", "") in on_paths] or list(kept)
+        kept = [swap for swap in kept if swap not in undo]
+        record["undone"] += len(undo)
+    endpoints = after["functional_fast"]["endpoints"]
+    record["endpoints_after"] = sum(1 for slack in endpoints.values() if slack is not None and slack < 0)
+    record["worst_after_ps"] = _worst(endpoints)
+    record["swaps"] = len(kept)
+    record["cells"] = [{"instance": name, "from": old, "to": new, "endpoint": endpoint,
+                        "before_ps": timing["functional_fast"]["endpoints"].get(endpoint),
+                        "after_ps": endpoints.get(endpoint)} for name, old, new, endpoint in kept]
+    return Recovery(record, [(name, old, new) for name, old, new, _ in kept], recovered, after)
+
+
+def _worst(endpoints):
+    values = [slack for slack in endpoints.values() if slack is not None]
+    return min(values) if values else None
 
 
 def _hold_broken(after, before, config):
@@ -1479,6 +1652,19 @@ def format_report(report):
         flavors = ", ".join(f"{count} to {suffix}" for suffix, count in sorted(recovery["by_flavor"].items()))
         lines.append(f"  {recovery['swaps']} cells swapped to a faster flavor ({flavors or 'none'}),"
                      f" {recovery['undone']} swaps undone for hold, guard {recovery['guard_ps']} ps")
+    hold = route.get("hold_recovery")
+    if hold:
+        lines.append("")
+        lines.append("Functional hold recovery at the fast corner")
+        worst_before = "none" if hold["worst_before_ps"] is None else f"{hold['worst_before_ps']:.1f} ps"
+        worst_after = "none" if hold["worst_after_ps"] is None else f"{hold['worst_after_ps']:.1f} ps"
+        lines.append(f"  failing endpoints {hold['endpoints_before']} before, {hold['endpoints_after']} after;"
+                     f" worst {worst_before} before, {worst_after} after")
+        lines.append(f"  {hold['swaps']} cells swapped to a slower flavor, {hold['undone']} swaps undone")
+        for item in hold["cells"]:
+            before = "-" if item["before_ps"] is None else f"{item['before_ps']:.1f}"
+            after = "-" if item["after_ps"] is None else f"{item['after_ps']:.1f}"
+            lines.append(f"  {item['instance']} {item['from']} -> {item['to']}: {item['endpoint']} {before} -> {after} ps")
         lines.append("")
 
     lines.append("Functional endpoints worse than the no-edit rerun")
