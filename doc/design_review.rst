@@ -545,8 +545,13 @@ so, and a serious case is then also listed in the known issues.
        later. With the synchronizer miss, 7 endpoints fail against the
        reference's 4, and bar 4's hold count is missed.
      - serious
-     - None yet. The route stage adds cells only on scan paths and swaps
-       only to faster flavors, and these paths hold minimum-size RVT cells.
-       Listed in the known issues.
-     - The release run of 2.0.0 (release 2.0 record) and its trace
-       (release 2.0 hold trace record): not met
+     - With ``--setup-reference`` the route stage also swaps the launching
+       register of each functional endpoint that fails hold at the fast
+       corner, or the first cell after it that may change, to the next
+       slower flavor, and undoes swaps that cost setup below a floor or
+       fail another check (Functional hold recovery).
+     - ``tests/unit/routestage/test_route_hold_recovery_spec.py``, passed;
+       the route stage of e7488a0 on the release run's inputs (hold
+       recovery record): 6 swaps, 1 failing endpoint at FF against the
+       reference's 4, met. The release run itself (release 2.0 record)
+       missed it

@@ -56,8 +56,14 @@ Open targets
        -0.7 ps and the others at +1.2 to +30.0 ps; whether the isolation
        moved them below zero was not run apart. The route stage may add
        cells only on scan paths and swap only to faster flavors, and these
-       paths hold RVT cells of minimum size, so no tool step reaches them.
-       No attempt at a fix has been made; sign-off's timing views of the
+       paths hold RVT cells of minimum size. Attempt 1, the route stage's
+       functional hold recovery (e7488a0, ``runs/pktbuf-hold-recovery.md``),
+       swaps each miss's launching flop to a slower flavor; run again on
+       the release run's inputs, it swapped the six ``ram_data`` flops from
+       LVT to RVT and left one miss at FF (the synchronizer pair, -4.6 ps)
+       against the reference's 4, so the bar is met on that rerun. A
+       ``make pktbuf-all`` with it has not been run, and the release's own
+       bar table (9acd86d) stays as run. Sign-off's timing views of the
        SRAM are typical only, so its figures on these pins are estimates.
    * - Signoff of the tool's database
      - Release run of 2.0.0, on the packet buffer's route-stage result
@@ -65,7 +71,9 @@ Open targets
        of 13 checks pass, electrical and crossings among them. Slack fails
        on the seven functional hold misses at FF (see New functional hold
        misses at the fast corner) and on the six SRAM write-data pins in
-       shift mode (worst -3.8 ps, 8.9 ps in all; not scan endpoints). The
+       shift mode (worst -3.8 ps, 8.9 ps in all; not scan endpoints). On
+       the route stage's rerun with the functional hold recovery, slack
+       fails on the synchronizer miss alone (35 of 36 items pass). The
        baseline and the reference fail crossings, slack and electrical. On
        the drop, slack fails on all three databases, the tool's result on
        its two synchronizer misses; the parser passes all 13 checks run.
@@ -130,14 +138,6 @@ Open targets
      - The flow's synthesis gives 57,478 cells with its settings
        (``SYNTH_ARGS = -noabc``), and a plain Yosys count with ABC gives
        47,891. No reduction was found that is not a cut of real function.
-   * - CI time within 20 minutes
-     - The rehearsals of ``.ci/run`` at ca9851d and at bc850ca (the release
-       commit's code) passed in 20.9 minutes each beside the release run
-       of three full-size blocks (load 20 to 28 on 15 cores), over the 20
-       minutes; CI itself took 17.3 minutes at the
-       previous landing. The reduced flow is the critical path, its detailed
-       route 395 s of it under that load. An idle rehearsal of this version
-       was not run (``runs/pktbuf-reduced-ci.md``).
 
 Weaknesses
 ----------
@@ -231,6 +231,17 @@ Weaknesses
        size (no swap was undone in the three runs of
        ``runs/setup-recovery.md`` or in the release run) or in a unit
        test.
+   * - Hold recovery's reach
+     - The functional hold recovery makes one swap per failing endpoint, one
+       flavor step, in one pass, so a miss larger than that step (about 6
+       to 8 ps on a scan flop at the fast corner) stays failing. It adds no
+       delay cell, so a miss whose data path holds only dont-touch cells or
+       cells already of the slowest flavor (the synchronizer pairs of the
+       packet buffer and the drop) is left. A swapped launching flop also
+       launches its scan link later, which the shift sessions time after
+       the swaps. It ran at full size once, on the packet buffer's release
+       inputs, and in specification tests that replace the timer; the
+       undo has not been seen to act outside those tests.
    * - Isolation's scan wire
      - An isolated link's wire counts in full as scan-connection wire, and
        the buffer adds a short stub. In the release run of 2.0.0 the

@@ -104,7 +104,14 @@ that needs OpenROAD or a simulator fails when the tool is missing.
        groups at or above the reference, stuck groups, unchanged wires and
        placement, and bad input. Not covered there: a latch on a worst
        path, the undo after a hold failure, the 2,000-swap limit and the
-       endpoint comparison after the swaps
+       endpoint comparison after the swaps. Functional hold recovery is
+       tested from the specification alone with the replay and the timer
+       replaced by a model of the swaps' effect: the choice of cell along a
+       hold path (launching register first, clock path never, frozen,
+       endpoint, macro, clock-gate, tie and slowest cells passed over,
+       escaped names), the setup floors, the slow-corner and hold undo
+       rules and the record. Not covered there: the stage itself running
+       the step, which only the packet buffer's full-size rerun did
    * - ``tests/unit/routespec``
      - The route stage's promises, written from the specification alone on
        another routed block: failing links fixed on the SI side, fewest

@@ -223,6 +223,16 @@ marked stuck has a worst path on which no cell may change (only flops,
 dont-touch or clock cells, or cells already of the fastest flavor), and
 stays below the reference.
 
+After the setup recovery, the same option turns on the functional hold
+recovery. Each functional endpoint that fails hold at the fast corner gets
+one swap to the next slower flavor, on its launching register where that
+may change and otherwise on the first cell after it that may. Swaps that
+take a path group below its floor, fail a slow-corner endpoint or fail
+another hold check are undone. The report's "Functional hold recovery"
+lines give the failing endpoints before and after and each swap with its
+endpoint's slack. A miss between two dont-touch synchronizer stages has no
+cell that may change and is left as it is.
+
 The functional sessions read the files of ``sdc.functional`` in the order
 given, and the shift sessions those of ``sdc.shift``. Constraints that the
 flow reads on top of the block's own must be listed there too, or the

@@ -103,6 +103,13 @@ Version 2.0.0, the second release, adds:
   drop (closing drop run 1's hold miss at `wd_in[14]`) and 3 on the
   parser (`runs/release-2.0.md`).
 
+Since 2.0.0, on main:
+- functional hold recovery at `route` (with `--setup-reference`): a
+  functional endpoint that fails hold at the fast corner gets its launching
+  register, or the first cell after it that may change, swapped to the next
+  slower flavor, with setup and hold checked after the swaps
+  (`runs/pktbuf-hold-recovery.md`).
+
 It does not:
 - read hierarchical netlists, time capture with the scan clock, or take
   more than one process corner from the extraction rules;
@@ -123,9 +130,13 @@ flow against the no-edit rerun of each block's own baseline (the
 reference).
 
 Met on the header parser and on the packet buffer's drop: every bar. Not
-met on the packet buffer: functional hold at the fast corner, on the count
-of failing endpoints (7 against the reference's 4), with a better worst
-slack and total.
+met on the packet buffer in the release run: functional hold at the fast
+corner, on the count of failing endpoints (7 against the reference's 4),
+with a better worst slack and total. The route stage's functional hold
+recovery, added after the release (e7488a0) and run again on the release
+run's own inputs, leaves 1 failing endpoint against the reference's 4, so
+that bar is met on the rerun (`runs/pktbuf-hold-recovery.md`); a full
+`make pktbuf-all` with it has not been run.
 
 Header parser:
 
@@ -148,7 +159,7 @@ Packet buffer, start 5:
 | a latch at every group change, chains within 2% | met: 3 of 3, 0.083% |
 | scan wire 10% below the baseline's | met: 12,571 against 18,665 um, 32.6% below |
 | functional setup, every clock's group and the crossings | met: clk_core +92.0 against +87.0 ps, clk_in +149.4 against +110.7, clk_eg +94.8 against +71.7, crossings +107.7 against +104.7 (release 1.0: +99.8, not met) |
-| functional hold | **not met** at FF: 7 misses by 13.5 ps in all, worst -4.6 ps, against the reference's 4 by 81.3 ps, worst -35.2 ps; met at SS and TT (`runs/pktbuf-release2-hold-trace.md`) |
+| functional hold | **not met** at FF in the release run: 7 misses by 13.5 ps in all, worst -4.6 ps, against the reference's 4 by 81.3 ps, worst -35.2 ps (`runs/pktbuf-release2-hold-trace.md`); met at FF on the route-stage rerun of e7488a0: 1 miss by 4.6 ps; met at SS and TT |
 | DRC, overflow | met: 0 and 0 |
 | added area within 2% | met: 0.38%, 386 cells |
 | equivalence, cells only on scan paths, shiftsim | met |
@@ -172,9 +183,9 @@ Sign-off's slack check fails on the tool's result of the packet buffer and
 of the drop, on the hold misses above, and on every baseline and reference
 of the two. The drop baseline's clk_in ends at 10.7% of its period, above
 the 5 to 10% window, and its period has not been derived again. CI passed
-in 1,040 s at its last landing, and rehearsals of the release commit's
-code passed in 20.9 minutes beside the release run
-(`runs/pktbuf-reduced-ci.md`). Every open item is in the known issues.
+in 936 s at its last landing, and a rehearsal in a fresh clone after the
+release run passed in 988 s, 16.5 minutes (`runs/pktbuf-reduced-ci.md`).
+Every open item is in the known issues.
 
 ### Release 1.0
 

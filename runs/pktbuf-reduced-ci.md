@@ -253,3 +253,20 @@ isolated the reduced block's long links, so the route stage's result holds
 `measure` and `shiftsim` pass on both results, F1 to F7 are caught (F4 now
 by an isolation test, its planted line moved to 1128), and the reduced drop
 reads as before.
+
+## Rehearsal at 254b256 (after the release run)
+
+`.ci/run` in a fresh clone of 254b256 (the release commit's code with
+documents only added), with an empty HOME, `CI=true` and a route-slot
+folder of its own, passed in 988 s (16.5 minutes). The release run had
+ended, and the machine carried only the packet buffer's route-stage rerun
+with the functional hold recovery and its reports beside it (load 3 to 6
+on 15 cores). The unit tests, 639 passed with 1 expected failure, took
+400 s. F1 to F7 were all caught (`faults: 7 caught, 0 missed`). `check`
+passed on both results (8 chains, 1,459 bits, 3 latches), `check
+--structure` with 90 and 81 added instances, `shiftsim` on both, and the
+reduced drop (1,035 matched by name, 365 by connection) with `ci_drop:
+PASS`. The commits after it add the route stage's functional hold
+recovery, which CI's route stage does not run (it gives no
+`--setup-reference`), and 52 unit tests that replace the timer and take
+under a second.
