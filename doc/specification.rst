@@ -1170,7 +1170,9 @@ for a group when it reaches its target or when its worst path holds no
 cell that may change (the group is reported ``stuck``), and for all groups
 after 2,000 swaps. The flavors share a footprint and pin shapes, so the
 swaps are replayed on the final database by ``swapMaster`` with no new
-placement or routing.
+placement or routing. The timer names an instance without the database's
+escapes before brackets, so a frozen instance is known by either name and
+a swap is written under the database's name.
 
 The result is timed in all four sessions with the final round's
 parasitics. A functional endpoint at the fast corner below 0, or a scan

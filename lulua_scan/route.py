@@ -1070,8 +1070,9 @@ def run(args):
         # functional setup recovery against the reference's path groups
         if setup_reference is not None:
             frozen = held | {name for name in netlist.instances if name.startswith(config.prefix)}
+            database_names = {name.replace("\\", ""): name for name in netlist.instances if "\\" in name}
             recovery = recover_setup(final_db, final_timing, final_folder, setup_reference, config, libraries,
-                                     requests, path_limits, frozen, out / "recovery")
+                                     requests, path_limits, frozen, out / "recovery", database_names)
             route["recovery"] = recovery.record
             if recovery.swaps:
                 for name, _, master in recovery.swaps:
@@ -1194,12 +1195,14 @@ def faster_masters(library, vt_order):
     return faster
 
 
-def recover_setup(db, timing, folder, reference, config, libraries, requests, path_limits, frozen, out):
+def recover_setup(db, timing, folder, reference, config, libraries, requests, path_limits, frozen, out,
+                  database_names=None):
     """Swap cells on the worst paths of each functional path group that ends
     below the reference's to a faster flavor of the same footprint, then undo
     the swaps on any path that they make fail hold."""
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
+    database_names = database_names or {}
     groups = timing["functional_slow"].get("groups", {})
     record = {"guard_ps": RECOVERY_GUARD_PS, "groups": {}, "swaps": 0, "undone": 0, "by_flavor": {}}
     targets = {}
@@ -1213,7 +1216,9 @@ def recover_setup(db, timing, folder, reference, config, libraries, requests, pa
 
     faster = faster_masters(libraries["slow"], config.vt_order)
     (out / "faster.txt").write_text("".join(f"{name} {master}\n" for name, master in sorted(faster.items())))
-    (out / "frozen.txt").write_text("".join(f"{name}\n" for name in sorted(frozen)))
+    # the timer names instances without the database's escapes before brackets
+    frozen_names = set(frozen) | {name.replace("\\", "") for name in frozen}
+    (out / "frozen.txt").write_text("".join(f"{name}\n" for name in sorted(frozen_names)))
     (out / "targets.txt").write_text("".join(f"{value:.3f} {name}\n" for name, value in sorted(targets.items())))
     output = out / "swaps.json"
     if output.exists():
@@ -1235,7 +1240,7 @@ def recover_setup(db, timing, folder, reference, config, libraries, requests, pa
     if not output.is_file():
         raise RuntimeError(f"route_recover.tcl: the session wrote no {output}")
     found = json.loads(output.read_text())
-    swaps = [(name, old, new) for name, old, new, _ in found["swaps"]]
+    swaps = [(database_names.get(name, name), old, new) for name, old, new, _ in found["swaps"]]
     for name, item in found["groups"].items():
         record["groups"][name].update({"target_ps": item["target_ps"], "stuck": item["stuck"]})
     if not swaps:
@@ -1256,7 +1261,7 @@ def recover_setup(db, timing, folder, reference, config, libraries, requests, pa
             break
         on_paths = {_instance_of(pin) for name in broken for pin in after["functional_fast"]["paths"].get(name, [])}
         shift = any(name not in after["functional_fast"]["endpoints"] for name in broken)
-        undo = [swap for swap in kept if shift or swap[0] in on_paths]
+        undo = [swap for swap in kept if shift or swap[0].replace("\\", "") in on_paths]
         if not undo:
             undo = list(kept)
         kept = [swap for swap in kept if swap not in undo]
