@@ -102,7 +102,10 @@ known one (the stock tree's leaves), and the six SRAM write-data pins have
 no tool cell on their paths; their clock arrives 4.4 to 8.0 ps later than
 in the reference and the stock hold repair left 25 to 35 ps less delay on
 their data paths. The route stage's own timing has the same seven slacks
-before its first edit.
+before its first edit. The route stage's functional hold recovery, added after
+the release (e7488a0) and run on this run's inputs, swapped the six
+launching flops to RVT and left the synchronizer miss alone, 1 against 4,
+every bar met (`runs/pktbuf-hold-recovery.md`).
 
 The crossings group, release 1.0's open bar, is met: the recovery took it
 from +67.3 to +107.7 ps with 28 swaps (24 to _L, 4 to _SL), none undone.
