@@ -183,8 +183,9 @@ Sign-off's slack check fails on the tool's result of the packet buffer and
 of the drop, on the hold misses above, and on every baseline and reference
 of the two. The drop baseline's clk_in ends at 10.7% of its period, above
 the 5 to 10% window, and its period has not been derived again. CI passed
-in 936 s at its last landing, and a rehearsal in a fresh clone after the
-release run passed in 988 s, 16.5 minutes (`runs/pktbuf-reduced-ci.md`).
+in 936 s at its last landing, and a rehearsal in a fresh clone of
+c637f0b on an idle machine passed in 925 s, 15.4 minutes
+(`runs/pktbuf-reduced-ci.md`).
 Every open item is in the known issues.
 
 ### Release 1.0

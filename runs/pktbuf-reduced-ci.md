@@ -270,3 +270,11 @@ PASS`. The commits after it add the route stage's functional hold
 recovery, which CI's route stage does not run (it gives no
 `--setup-reference`), and 52 unit tests that replace the timer and take
 under a second.
+
+## Rehearsal at c637f0b (with the functional hold recovery)
+
+The same rehearsal of c637f0b passed in 925 s (15.4 minutes) on an idle
+machine, the first idle rehearsal of version 2.0.0's code. The unit
+tests, 692 passed with 1 expected failure, took 412 s; F1 to F7 were all
+caught, and the route stage, the checks of both results and the reduced
+drop read as at 254b256.
