@@ -122,8 +122,8 @@ It does not:
 Second release, version 2.0.0, release commit 9acd86d. Its release run
 (`runs/release-2.0.md`) ran `make pktbuf-all`, `make pktbuf-drop-all` and
 `make parser-all` side by side in one clean clone of 9acd86d from an empty
-build folder; it was ended once by the end of a working session and went
-on from its stamps in the same clone, and all three ended with exit 0.
+build folder; it was stopped once, when every process on the machine
+was ended, and went on from its stamps in the same clone, and all three ended with exit 0.
 Every figure below is from that run, judged by `flow/bars.py` from
 sign-off's parasitics and sign-off's checks in fresh processes, the tool's
 flow against the no-edit rerun of each block's own baseline (the

@@ -208,7 +208,7 @@ stage's SCANDEF of the same run and the reduced start's netlist as the
 earlier order, then `check` and `tests/ci_drop.py` on the result. A
 rehearsal of `.ci/run` in a fresh clone of 5bc46a0, with an empty HOME and
 `CI=true`, passed in 1,270 s (21.2 minutes) while the drop's full-size
-flow (16 threads) and two helper flows (4 threads each) ran beside it,
+flow (16 threads) and two other flows (4 threads each) ran beside it,
 load about 20 on 15 cores. The rehearsal before it, at 68fa7cb, failed in
 823 s: F6 and F7's catching check found the drop's start missing, because
 the planted bugs run beside the tool flow and the drop's start was then
@@ -231,7 +231,7 @@ synthesis 37 s, floorplan 49 s, global placement 42 s, under load).
 `.ci/run` in a fresh clone of ca9851d, with an empty HOME, `CI=true` and a
 route-slot folder of its own (`ROUTE_SLOT_DIR`, since the release run on
 the same machine held the shared slots), passed in 1,252 s (20.9 minutes)
-beside the release run of three full-size blocks and a helper's flow, load
+beside the release run of three full-size blocks and another flow, load
 about 28 on 15 cores. The unit tests, 579 passed with 1 expected failure,
 took 472 s beside the reduced flow and are not its critical path; the
 flow's detailed route took 395 s of it. The planted bugs F1 to F7 were all

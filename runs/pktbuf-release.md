@@ -248,7 +248,7 @@ The machine was replaced again before the work on the second release, so
 `make pktbuf-all` ran once more, in a clean clone of 9489e4d (version
 1.0.1) with an empty build folder, to give the netlist drop its earlier
 SCANDEF and netlist and the crossings trace its databases. It ended with
-exit 0 after 10,401 s; two helper flows of 4 threads each and, from the
+exit 0 after 10,401 s; two other flows of 4 threads each and, from the
 second hour, the drop's own flow ran beside it on the 15 cores, so its
 stage times are longer than the release run's (detailed route 4,739 s in
 the baseline and 4,806 s in the tool's flow, the route stage 431.8 s,

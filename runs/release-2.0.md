@@ -11,7 +11,7 @@ two slots that every flow on the machine shares (`flow/route_slot.sh`).
 ## Release commit
 
 9acd86d, package version 2.0.0. The run started at 07:09 UTC from an empty
-build folder, was ended at 08:32 by the end of a working session with the
+build folder, was stopped at 08:32, when every process on the machine was ended, with the
 parser at its route stage, the packet buffer in its detailed routes and the
 drop's baseline at its global route, and went on from 08:48 in the same
 clone with `make pktbuf-all`, `make parser-all` and `make pktbuf-drop-all`
@@ -197,7 +197,7 @@ The packet buffer's cts report, isolation section (excerpt):
 - The drop baseline's clk_in ends at 10.7% of its period again (+116.8
   ps of 1.09 ns); its period has not been derived again for the drop.
 - The run is not a single uninterrupted one: it went on from its stamps
-  after the end of a working session.
+  after every process on the machine had been ended.
 - The machine had a 16 GB swap file from 08:45 so that the packet
   buffer's two detailed routes (peaks 19.8 and 19.4 GB) could run
   together without the out-of-memory killer; `free` read no swap in use
@@ -214,7 +214,7 @@ release had to hold.
 | 7e571b0 | 35 min | stopped for the route stage's setup recovery (c330eb6, 4a90d99), which the parser's first bar table showed was needed (`runs/parser-tool.md`) |
 | 4a90d99 | 47 min | stopped: a trial on the drop found the route stage's timing reading the SDC before the parasitics (`runs/setup-recovery.md`), and a cell could take two flavors in one pass |
 | b5a41e7 | 34 min | stopped: the recovery's specification tests aborted OpenROAD on stale path points, and found clock-network cells swappable |
-| 27e2ae4 | 1 h 58 min | the packet buffer's baseline detailed route was killed by the kernel's out-of-memory killer at 06:31 (peak 19.5 GB), with the parser's route, a helper flow of the reduced block, the recovery's tests and the drop's tree repair running beside it; stopped at 07:08 to take in the isolation of long links (`runs/cts-isolation.md`) |
+| 27e2ae4 | 1 h 58 min | the packet buffer's baseline detailed route was killed by the kernel's out-of-memory killer at 06:31 (peak 19.5 GB), with the parser's route, another flow of the reduced block, the recovery's tests and the drop's tree repair running beside it; stopped at 07:08 to take in the isolation of long links (`runs/cts-isolation.md`) |
 
 The 27e2ae4 attempt ran the parser through its route stage and its
 checks. Its route stage, 131.9 s, read the reference as sign-off does and
@@ -244,7 +244,7 @@ parser's reports, about the load that the 27e2ae4 attempt lost a route
 to. From 07:48 the second route slot was held by a process outside the
 flow (`flock /tmp/lulua-route-slots/slot2`), so that the packet buffer's
 and then the drop's detailed routes would run one at a time. That hold
-ended with the session at 08:32. For the rest of the run both slots were
+ended with the stop at 08:32. For the rest of the run both slots were
 free, a 16 GB swap file stood behind the 47 GB of memory, and the drop's
 global route was paused with SIGSTOP from 08:51 to 09:02, so that the
 packet buffer's two detailed routes took the two slots first: they ran
