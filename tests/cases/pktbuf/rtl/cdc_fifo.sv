@@ -58,6 +58,7 @@ module cdc_fifo #(
   logic [ADDR:0] write_gray;
   logic [ADDR:0] read_gray_synced;
   logic          flush_seen;
+  logic          read_busy_seen;
   logic [ADDR:0] write_used;
 
   // read side, which starts the flush handshake
@@ -65,16 +66,17 @@ module cdc_fifo #(
   read_state_t   read_next;
   logic          flush_again;
   logic          flush;
+  logic          read_busy;
   logic [ADDR:0] read_binary;
   logic [ADDR:0] read_gray;
   logic [ADDR:0] write_gray_synced;
   logic          request_seen;
   logic          ack_seen;
 
-  sync2 #(.WIDTH(ADDR + 2)) u_sync_write (
+  sync2 #(.WIDTH(ADDR + 3)) u_sync_write (
     .clk(clk_write),
-    .d  ({flush, read_gray}),
-    .q  ({flush_seen, read_gray_synced})
+    .d  ({flush, read_busy, read_gray}),
+    .q  ({flush_seen, read_busy_seen, read_gray_synced})
   );
 
   sync2 #(.WIDTH(ADDR + 3)) u_sync_read (
@@ -83,8 +85,10 @@ module cdc_fifo #(
     .q  ({request_seen, ack_seen, write_gray_synced})
   );
 
-  // write side
-  assign write_active = (write_state == WRITE_IDLE) && !flush_request && !write_reset;
+  // write side. the end of a flush reopens it only once the read side is
+  // seen idle, since a read-side reset that lands as the acknowledge falls
+  // holds off its own flush until then
+  assign write_active = (write_state == WRITE_IDLE) && !flush_request && !write_reset && !read_busy_seen;
   assign write_used   = write_binary - from_gray(read_gray_synced);
   // a stale read pointer just after a flush can show more than DEPTH used
   assign write_space  = write_used[ADDR] ? '0 : (ADDR + 1)'(DEPTH) - write_used;
@@ -119,8 +123,11 @@ module cdc_fifo #(
       WRITE_FLUSH: begin
         write_next = WRITE_ACK;
       end
-      default: begin
+      WRITE_ACK: begin
         if (!flush_seen) write_next = WRITE_IDLE;
+      end
+      default: begin
+        write_next = flush_seen ? WRITE_FLUSH : WRITE_IDLE;
       end
     endcase
   end
@@ -182,6 +189,7 @@ module cdc_fifo #(
   always_ff @(posedge clk_read) begin
     read_state <= read_next;
     flush      <= read_next == READ_FLUSH;
+    read_busy  <= read_next != READ_IDLE;
     if (read_next == READ_FLUSH) begin
       flush_again <= 1'b0;
     end else if (read_reset) begin

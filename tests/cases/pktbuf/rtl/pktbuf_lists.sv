@@ -11,7 +11,8 @@ module pktbuf_lists
   localparam int PAGE_BITS  = BANK_BITS + SLOT_BITS,
   localparam int PAGES      = BANKS << SLOT_BITS,
   localparam int COUNT_BITS = $clog2(PAGES + 1),
-  localparam int QUEUE_BITS = $clog2(QUEUES)
+  localparam int QUEUE_BITS = $clog2(QUEUES),
+  localparam int WRITERS    = REQUESTERS - READERS
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -51,7 +52,12 @@ module pktbuf_lists
   logic                  page_available;
 
   logic [REQUESTERS-1:0] request;
+  logic [REQUESTERS-1:0] ring_grant;
   logic [REQUESTERS-1:0] grant;
+  logic [WRITERS-1:0]    writer_request;
+  logic [WRITERS-1:0]    writer_masked;
+  logic [WRITERS-1:0]    writer_pick;
+  logic [WRITERS-1:0]    writer_above_last;
 
   list_op_t              kind;
   logic [PAGE_BITS-1:0]  page;
@@ -85,8 +91,25 @@ module pktbuf_lists
     .clk    (clk),
     .reset  (reset),
     .request(request),
-    .grant  (grant)
+    .grant  (ring_grant)
   );
+
+  // with the buffer full, a page is free only just after a reader's release
+  // or pop, when the ring has passed every writer. the writers therefore take
+  // their turns by a pointer of their own, moved only by a writer's grant
+  assign writer_request = request[WRITERS-1:0];
+  assign writer_masked  = writer_request & writer_above_last;
+  assign writer_pick    = (writer_masked != '0) ? (writer_masked & (~writer_masked + 1'b1))
+                                                : (writer_request & (~writer_request + 1'b1));
+  assign grant = (ring_grant[WRITERS-1:0] != '0) ? REQUESTERS'(writer_pick) : ring_grant;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      writer_above_last <= '0;
+    end else if (grant[WRITERS-1:0] != '0) begin
+      writer_above_last <= ~((grant[WRITERS-1:0] << 1) - 1'b1);
+    end
+  end
 
   always_comb begin
     kind  = OP_ALLOC;
