@@ -1288,6 +1288,15 @@ verdicts from the run's reports. The endpoint rule of the route stage
 (1 ps and the setup margin, see ``route``) decides only what the stage
 removes; it does not judge the bar.
 
+The shift hold bar is met when sign-off finds no failing scan endpoint, or
+when every failing endpoint that it lists is the sink of a link that
+``route`` leaves failing with a reason that shows no cell can fix it:
+``sink is dont-touch``, ``driving net is dont-touch`` or ``port net cannot
+be split``. Every other reason names a limit of the search or of the cap,
+not of the link, so its endpoint misses the bar. The scan report counts as
+endpoints the SI pins, the latches' data pins and one scan-out port for
+each chain.
+
 Netlist drop
 ------------
 

@@ -13,6 +13,8 @@ ROUTE_BUDGETS_S = {"place": 180, "cts": 300, "route": 1200}
 AREA_FRACTION = 0.02
 WIRELENGTH_CUT = 0.10
 BALANCE_PERCENT = 2.0
+# reasons that show a link cannot be fixed by any cell
+UNFIXABLE = {"sink is dont-touch", "driving net is dont-touch", "port net cannot be split"}
 
 
 class Missing(Exception):
@@ -64,6 +66,24 @@ def scan_hold(log):
         log, r"shift hold at the fast corner: (\d+) of (\d+) scan endpoints failing, worst (-?[0-9.]+) ps",
         "shift hold line")[-1]
     return int(failing), int(total), float(worst)
+
+
+def failing_scan_endpoints(log):
+    """Names of the failing scan endpoints that a scan report lists; their
+    count must be the one of its summary line."""
+    failing = scan_hold(log)[0]
+    names = re.findall(r"^failing scan endpoint: (\S+) -?[0-9.]+ ps$", Path(log).read_text(), re.MULTILINE)
+    if len(names) != failing:
+        raise Missing(f"{log}: {len(names)} failing scan endpoints listed for {failing} counted")
+    return names
+
+
+def unfixable(names, links):
+    """The failing endpoints matched to no failing link whose reason shows
+    that it cannot be fixed."""
+    shown = {link["sink"].replace("\\", "") for link in links
+             if link["state"] == "failing" and link.get("reason") in UNFIXABLE}
+    return [name for name in names if name.replace("\\", "") not in shown]
 
 
 def clock_setup(log):
@@ -163,6 +183,7 @@ def main():
         shiftsim = search(build / "checks/shiftsim.log", r"^shiftsim: ((?:PASS|FAIL).*)$", "shiftsim verdict")[-1]
         shiftsim_full = search(build / "shiftsim-full.log", r"^shiftsim: ((?:PASS|FAIL).*)$", "shiftsim verdict")[-1]
         hold = {name: scan_hold(reports / f"scan_report_{name}.log") for name in ("baseline", "reference", "tool-route")}
+        failing_names = failing_scan_endpoints(reports / "scan_report_tool-route.log")
         setup = {name: clock_setup(reports / f"clock_report_{name}.log") for name in ("reference", "tool-route")}
         overflows = {name: overflow(logs / f"{name}/5_1_grt.log") for name in ("baseline", "tool")}
         endpoints = {(name, corner): endpoint_slacks(build / f"endpoints-{name}-{corner}.txt")
@@ -204,11 +225,13 @@ def main():
     fixed = [link for link in route_links if link["state"] == "fixed"]
     left = [link for link in route_links if link["state"] not in ("ok", "fixed")]
     reasons = sorted({link["reason"] for link in left if link.get("reason")})
-    rows.append(("1. shift hold zero at the fast corner, bar listed links",
+    unshown = unfixable(failing_names, route_links)
+    rows.append(("1. shift hold zero at the fast corner, bar links shown to be unfixable",
                  f"{failing} of {total} failing, worst {worst:.1f} ps; route fixed {len(fixed)} links "
                  f"and listed {len(left)}"
-                 + (f" ({', '.join(reasons)})" if reasons else ""),
-                 f"{base_failing} of {base_total}, worst {base_worst:.1f} ps", failing == 0 or len(left) >= failing))
+                 + (f" ({', '.join(reasons)})" if reasons else "")
+                 + (f"; not shown unfixable: {', '.join(unshown)}" if unshown else ""),
+                 f"{base_failing} of {base_total}, worst {base_worst:.1f} ps", not unshown))
 
     tool_measure = measures["tool-route"]
     balance = tool_measure["balance"]["deviation_percent"]

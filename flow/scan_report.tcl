@@ -117,17 +117,25 @@ foreach pin $endpoints {
   set worst [expr {min($worst, $slack)}]
   if { $slack < 0 } {
     incr failing
+    puts [format "failing scan endpoint: %s %.1f ps" [get_full_name $pin] $slack]
   }
 }
-foreach port [get_ports [string map {"[{}]" "*" "{}" "*"} $::env(SCAN_OUT_PATTERN)]] {
+set scan_outs [get_ports [string map {"[{}]" "*" "{}" "*"} $::env(SCAN_OUT_PATTERN)]]
+if { [llength $scan_outs] != $::env(SCAN_CHAINS) } {
+  utl::error FLW 942 "[llength $scan_outs] scan-out ports match $::env(SCAN_OUT_PATTERN), for $::env(SCAN_CHAINS) chains"
+}
+foreach port $scan_outs {
   set slack [get_property $port slack_min]
-  if { $slack != "INF" && $slack != "" } {
-    set worst [expr {min($worst, $slack)}]
-    if { $slack < 0 } {
-      incr failing
-    }
+  if { $slack == "INF" || $slack == "" } {
+    incr untimed
+    continue
+  }
+  set worst [expr {min($worst, $slack)}]
+  if { $slack < 0 } {
+    incr failing
+    puts [format "failing scan endpoint: %s %.1f ps" [get_full_name $port] $slack]
   }
 }
 puts [format "shift hold at the fast corner: %d of %d scan endpoints failing, worst %.1f ps, %d untimed" \
-  $failing [expr {[llength $endpoints] + 8}] $worst $untimed]
+  $failing [expr {[llength $endpoints] + [llength $scan_outs]}] $worst $untimed]
 report_checks -path_delay min -to $endpoints -group_path_count 3 -format end
