@@ -1293,9 +1293,12 @@ when every failing endpoint that it lists is the sink of a link that
 ``route`` leaves failing with a reason that shows no cell can fix it:
 ``sink is dont-touch``, ``driving net is dont-touch`` or ``port net cannot
 be split``. Every other reason names a limit of the search or of the cap,
-not of the link, so its endpoint misses the bar. The scan report counts as
-endpoints the SI pins, the latches' data pins and one scan-out port for
-each chain.
+not of the link, so its endpoint misses the bar. An endpoint with no hold
+check in shift mode cannot be judged and misses it too. Endpoints are
+matched to link sinks by name, with the backslashes before brackets that
+the database keeps and the timer drops taken out of both. The scan report
+counts as endpoints the SI pins, the latches' data pins and one scan-out
+port for each chain.
 
 Netlist drop
 ------------

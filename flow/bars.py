@@ -78,6 +78,12 @@ def failing_scan_endpoints(log):
     return names
 
 
+def untimed_scan_endpoints(log):
+    """Scan endpoints with no hold check in the report; the bar cannot be
+    judged on them."""
+    return int(search(log, r"shift hold at the fast corner: .* (\d+) untimed$", "untimed count")[-1])
+
+
 def unfixable(names, links):
     """The failing endpoints matched to no failing link whose reason shows
     that it cannot be fixed."""
@@ -184,6 +190,7 @@ def main():
         shiftsim_full = search(build / "shiftsim-full.log", r"^shiftsim: ((?:PASS|FAIL).*)$", "shiftsim verdict")[-1]
         hold = {name: scan_hold(reports / f"scan_report_{name}.log") for name in ("baseline", "reference", "tool-route")}
         failing_names = failing_scan_endpoints(reports / "scan_report_tool-route.log")
+        untimed = untimed_scan_endpoints(reports / "scan_report_tool-route.log")
         setup = {name: clock_setup(reports / f"clock_report_{name}.log") for name in ("reference", "tool-route")}
         overflows = {name: overflow(logs / f"{name}/5_1_grt.log") for name in ("baseline", "tool")}
         endpoints = {(name, corner): endpoint_slacks(build / f"endpoints-{name}-{corner}.txt")
@@ -230,8 +237,9 @@ def main():
                  f"{failing} of {total} failing, worst {worst:.1f} ps; route fixed {len(fixed)} links "
                  f"and listed {len(left)}"
                  + (f" ({', '.join(reasons)})" if reasons else "")
-                 + (f"; not shown unfixable: {', '.join(unshown)}" if unshown else ""),
-                 f"{base_failing} of {base_total}, worst {base_worst:.1f} ps", not unshown))
+                 + (f"; not shown unfixable: {', '.join(unshown)}" if unshown else "")
+                 + (f"; {untimed} untimed" if untimed else ""),
+                 f"{base_failing} of {base_total}, worst {base_worst:.1f} ps", not unshown and not untimed))
 
     tool_measure = measures["tool-route"]
     balance = tool_measure["balance"]["deviation_percent"]
