@@ -132,8 +132,10 @@ A word is transferred on the line port at a rising edge of ``clk_line``
 where ``in_valid`` and ``in_ready`` are both high. Byte 0 of a word is
 ``in_data[63:56]`` and byte 7 is ``in_data[7:0]``. Every word of a frame is
 full except the last, which has ``in_last`` set and ``in_empty`` unused
-bytes at its end. ``in_ready`` depends only on registers of the block, never
-on ``in_valid``. A frame is at least one byte long.
+bytes at its end. ``in_empty`` is read only with ``in_last``. ``in_ready``
+depends only on registers of the block, never on ``in_valid``. A source may
+withdraw or change a word that has not been taken. A frame is at least one
+byte long.
 
 A descriptor is transferred at a rising edge of ``clk_line`` where
 ``desc_valid`` and ``desc_ready`` are both high. ``desc_valid`` and every
@@ -141,12 +143,13 @@ A descriptor is transferred at a rising edge of ``clk_line`` where
 without waiting for ``desc_ready``, and stays on offer until it is taken,
 unless a reset withdraws it (see Reset of one domain).
 
-The core takes one word a cycle, so the block keeps up with the line port
-while ``clk_core`` is no slower than ``clk_line``. A frame enters the
-pipeline only while the descriptor FIFO, as the core sees it, has more free
-entries than there are descriptors in the pipeline. The core sees a read of
-that FIFO a few cycles late, so a run of very short frames can be held
-back by these credits.
+The core takes one word a cycle. A frame enters the pipeline only while
+the descriptor FIFO, as the core sees it, has more free entries than there
+are descriptors in the pipeline, and the core sees a read of that FIFO a few
+cycles late. In the full configuration, frames of 64 bytes or more are taken
+at line rate while ``clk_core`` is no slower than ``clk_line`` and
+``desc_ready`` stays high, and shorter frames can be held back by these
+credits.
 
 Ports
 -----
@@ -230,9 +233,11 @@ Clock          Period      Registers
 
 The periods are those of ``tests/cases/parser/design.json``, which the
 testbench applies. The two clocks are unrelated, and nothing in the design
-depends on their ratio. Each functional clock reaches its registers through
-its own clock mux (``u_clock_mux_line``, ``u_clock_mux_core``), which
-selects ``scan_clk`` while ``test_mode`` is high. The muxes are the packet
+depends on their ratio. A functional clock may stop outside a reset, and
+the ports of its domain then wait. Each functional clock reaches its
+registers through its own clock mux (``u_clock_mux_line``,
+``u_clock_mux_core``), which selects ``scan_clk`` while ``test_mode`` is
+high. The muxes are the packet
 buffer's, an ``AO22x1`` with an ``INVx1`` on its select. All registers take
 the rising edge of their clock, and none has an asynchronous set or reset.
 
@@ -265,11 +270,12 @@ Signal                                  From          To            Synchronizer
 ``rst_core_n``                          pin           ``clk_core``  ``u_reset_core/u_sync``
 line FIFO write pointer, flush          ``clk_line``  ``clk_core``  ``u_in_fifo/u_sync_read``
 request, flush acknowledge
-line FIFO read pointer, flush           ``clk_core``  ``clk_line``  ``u_in_fifo/u_sync_write``
+line FIFO read pointer, flush, busy     ``clk_core``  ``clk_line``  ``u_in_fifo/u_sync_write``
 line FIFO words                         ``clk_line``  ``clk_core``  read under the synchronized pointer
 descriptor FIFO write pointer, flush    ``clk_core``  ``clk_line``  ``u_desc_fifo/u_sync_read``
 request, flush acknowledge
-descriptor FIFO read pointer, flush     ``clk_line``  ``clk_core``  ``u_desc_fifo/u_sync_write``
+descriptor FIFO read pointer, flush,    ``clk_line``  ``clk_core``  ``u_desc_fifo/u_sync_write``
+busy
 descriptor FIFO words                   ``clk_core``  ``clk_line``  read under the synchronized pointer
 ======================================  ============  ============  ===============================
 
@@ -284,10 +290,12 @@ Reset of one domain
 
 A reset of one domain drops the frames that it cuts, whole. Every frame
 gets exactly one descriptor or none, and descriptors leave in the order in
-which their frames arrived. The line port takes no word and the descriptor
-port offers no descriptor while the line domain is in reset. During a core
-reset both ports stop once the flushes reach them, within the bounds given
-below, and both stay stopped until both flushes have completed after the
+which their frames arrived. The line port takes no word while the line
+domain is in reset, and the descriptor port offers none after the third
+rising edge of ``clk_line`` that follows the fall of ``rst_line_n``, until
+the descriptor FIFO has completed its flush. During a core reset both
+ports stop once the flushes reach them, within the bounds given below, and
+both stay stopped until both flushes have completed after the
 reset ends.
 
 Line reset (``rst_line_n``)
@@ -301,10 +309,11 @@ Line reset (``rst_line_n``)
 
 Core reset (``rst_core_n``)
   The frame buffer and the pipeline are emptied, and both FIFOs are
-  flushed. ``in_ready`` and ``desc_valid`` fall within three cycles of
-  ``clk_core`` and five of ``clk_line`` after ``rst_core_n`` falls. Until
-  then the line port may take words, which are dropped, and the descriptor
-  port may deliver descriptors already on the line side. A descriptor on
+  flushed. ``in_ready`` and ``desc_valid`` are low after the fifth rising
+  edge of ``clk_line`` that follows the third rising edge of ``clk_core``
+  after ``rst_core_n`` falls. Until then the line port may take words,
+  which are dropped, and the descriptor port may deliver descriptors
+  already on the line side. A descriptor on
   offer when the flush reaches the line side is withdrawn. No frame taken
   before the end of the reset is delivered after it. If the flush reaches
   the line port in the middle of a frame, the port takes the rest of that

@@ -79,8 +79,10 @@ Queue *k* of an egress port has a quantum of ``QUANTUM`` × (*k* + 1) words. A
 reader visits the queues of its port in turn. On arriving at a queue that holds
 a packet, it adds the quantum to the queue's deficit counter. It then starts
 packets from that queue while the counter is above zero, and subtracts one for
-every word it reads. An empty queue has its counter cleared. The counter may end
-below zero by up to one packet length, which the next visit makes up for. With
+every word it reads. A queue's counter is cleared whenever the reader finds the
+queue empty, which it checks in the cycle after each pop, or once a flush of its
+egress FIFO is over if the pop falls in one. The counter may end below zero by
+up to one packet length, which the next visit makes up for. With
 queues that stay backlogged, queue *k* therefore receives the share
 (*k* + 1) / (1 + 2 + ... + ``QUEUES_PER_PORT``) of its port's words.
 
@@ -89,8 +91,9 @@ Interfaces
 
 A word is transferred on an ingress port at a rising edge of ``clk_in`` where
 ``in_valid`` and ``in_ready`` are both high. ``in_ready`` depends only on
-registers of the block, never on ``in_valid``. The queue is taken from
-``in_queue`` with the first word of a packet. ``in_last`` marks the last word.
+registers of the block, never on ``in_valid``. A source may withdraw or change
+a word that has not been taken. The queue is taken from ``in_queue`` with the
+first word of a packet. ``in_last`` marks the last word.
 
 The egress outputs are launched on the falling edge of ``clk_eg``. A word is
 transferred at a rising edge of ``clk_eg`` where ``out_valid`` and ``out_ready``
@@ -98,7 +101,9 @@ are both high, so the receiver has half a cycle from the launch to the capture.
 ``out_queue`` gives the queue within the port (queue ``e`` × ``QUEUES_PER_PORT``
 + ``out_queue`` of the block). A packet that a reset cuts on its way out is
 closed by an error word, which has ``out_last`` and ``out_error`` set and
-``out_data`` at zero. The receiver discards such a packet.
+``out_data`` at zero. The receiver discards such a packet. A word on offer,
+an error word included, stays on the outputs, unchanged, until it is taken,
+unless an egress reset withdraws it.
 
 The pages are shared by all queues with no limit for each queue, so an egress
 port that stays held off ends up holding every page, and then every ingress
@@ -178,7 +183,8 @@ Clock          Period      Registers
 
 The periods are those of ``tests/cases/pktbuf/design.json``, which the
 testbench applies. The three clocks are unrelated, and nothing in the design
-depends on their ratio. Every functional clock
+depends on their ratio. A functional clock may stop outside a reset, and the
+ports of its domain then wait. Every functional clock
 reaches its registers through its own clock mux (``u_clock_mux_in``,
 ``u_clock_mux_core``, ``u_clock_mux_eg``), which selects ``scan_clk`` while
 ``test_mode`` is high. Each mux is an ``AO22x1`` with an ``INVx1`` on its
@@ -219,11 +225,11 @@ Signal                                  From          To            Synchronizer
 ``rst_eg_n``                            pin           ``clk_eg``    ``u_reset_eg/u_sync``
 ingress write pointer, flush request,   ``clk_in``    ``clk_core``  ``g_ingress[i].u_fifo/u_sync_read``
 flush acknowledge
-ingress read pointer, flush             ``clk_core``  ``clk_in``    ``g_ingress[i].u_fifo/u_sync_write``
+ingress read pointer, flush, busy       ``clk_core``  ``clk_in``    ``g_ingress[i].u_fifo/u_sync_write``
 ingress FIFO words                      ``clk_in``    ``clk_core``  read under the synchronized pointer
 egress write pointer, flush request,    ``clk_core``  ``clk_eg``    ``g_egress[e].u_fifo/u_sync_read``
 flush acknowledge
-egress read pointer, flush              ``clk_eg``    ``clk_core``  ``g_egress[e].u_fifo/u_sync_write``
+egress read pointer, flush, busy        ``clk_eg``    ``clk_core``  ``g_egress[e].u_fifo/u_sync_write``
 egress FIFO words                       ``clk_core``  ``clk_eg``    read under the synchronized pointer
 ======================================  ============  ============  ===================================
 
@@ -240,22 +246,32 @@ handshake that its read side starts. The write side raises ``flush_request``
 while its own reset is asserted. The read side raises ``flush`` when its own
 reset is asserted or when it sees the request, but only once it sees
 ``flush_acknowledge`` low, so that an acknowledge left from an earlier flush is
-not taken for a new one.
+not taken for a new one. Beside ``flush``, the read side sends a busy bit that
+is high whenever it is not running, and the write side takes no word while it
+sees that bit high.
 
 1. The read side raises ``flush`` and stops reading.
 2. The write side, once its own reset has ended, sees ``flush``, stops writing,
    drops its request, clears its pointer and raises ``flush_acknowledge``.
 3. The read side sees the acknowledge, clears its pointer and, once its own
    reset has ended, drops ``flush``.
-4. The write side sees ``flush`` fall, drops the acknowledge and resumes, unless
-   its request is raised again. The read side sees the acknowledge fall and
-   resumes, or starts the next flush if it sees a request.
+4. The write side sees ``flush`` fall and drops the acknowledge. The read side
+   sees the acknowledge fall and resumes, or starts the next flush if it sees a
+   request or its own reset came while it waited.
+5. The write side sees the busy bit fall and resumes, unless its request is
+   raised again.
+
+A read-side reset that arrives while the acknowledge is still high waits for
+it to fall before it raises ``flush`` again. The busy bit stays high all that
+time, so the write side stays stopped through both flushes.
 
 A write-side reset that arrives while the write side acknowledges does not end
 the acknowledge early. It raises the request again, and a second flush follows
 the first. Neither state machine has a reset, because a reset must take it
 through a flush rather than hold it. Every code of either state, the unused
-one included, finds its way into the handshake, and both states carry
+one included, finds its way into the handshake: the write state's unused code
+goes to the flush while ``flush`` is seen and to idle otherwise, and the read
+state's unused code acts as the drain, and both states carry
 ``fsm_encoding = "none"`` so that synthesis keeps this encoding. A one-hot
 recoding that started from all zeros would never leave that code.
 
@@ -285,20 +301,25 @@ Ingress reset (``rst_in_n``)
   start again at a packet boundary. The core drops every packet whose last word
   had not been stored when the flush reached it: the packet being stored is
   handed back to the free list, and words still in the FIFO are discarded.
-  Packets already stored are delivered.
+  A packet is stored once its last word has left the ingress FIFO, so only a
+  packet whose last word is among the last ``INGRESS_DEPTH`` + 2 words taken on
+  its port can be lost. Packets already stored are delivered.
 
 Core reset (``rst_core_n``)
   Every queue, the free list and every packet in the buffer are dropped, and
-  every ingress and egress FIFO is flushed. ``in_ready`` falls within three
-  cycles of ``clk_core`` and five of ``clk_in`` after ``rst_core_n`` falls, and
+  every ingress and egress FIFO is flushed. ``in_ready`` is low after the fifth
+  rising edge of ``clk_in`` that follows the third rising edge of ``clk_core``
+  after ``rst_core_n`` falls, and
   stays low until the flushes are complete after ``rst_core_n`` rises. Words taken in
   those first cycles are dropped with their packets. If the flush reaches an
   ingress port in the middle of a packet, the port takes the rest of that
   packet after the flush and discards it. An egress port may go on sending
-  words already in its FIFO until the flush reaches it, within four cycles of
-  ``clk_core`` and eight of ``clk_eg``. If it is then in the middle of a packet, it closes that packet
-  with an error word, and it starts no new packet until the flush is
-  complete.
+  words already in its FIFO until the flush reaches it, and launches none after
+  the eighth rising edge of ``clk_eg`` that follows the fourth rising edge of
+  ``clk_core`` after ``rst_core_n`` falls. If it is then in the middle of a
+  packet, it closes that packet with an error word, and it starts no new packet
+  until the flush is complete. A word already on offer when the flush reaches
+  the port stays until it is taken, and the error word follows it.
 
 Egress reset (``rst_eg_n``)
   ``out_valid`` falls on the falling edge of ``clk_eg`` after the second
@@ -365,8 +386,7 @@ its number in its first word and a hash of its number and position in the
 others, so a word from another packet or another position is found at once.
 
 The model follows the rules of a reset of one domain. An ingress reset may
-only lose packets whose last word is among the last ``INGRESS_DEPTH`` + 2 words
-taken on their port, because only those can still wait in the ingress FIFO. A
+only lose the packets that Ingress reset allows. A
 core or egress reset may lose any packet not yet delivered. When a core reset
 ends, every packet taken before it and not yet started at an egress port is
 gone, and must never come out. The egress resets of the ``reset_eg`` run may

@@ -554,7 +554,9 @@ may be left out until that stage runs, which then names the missing key.
      - list of strings
      - empty, required at ``cts`` and ``route``
      - hold-cell candidates (delay cells and small buffers in every
-       flavor)
+       flavor). The tool applies no dont-use list, so these may be cells
+       that the flow bars from its own repair steps. They count in the
+       added cell area like every cell that the tool adds.
    * - ``cells.prefix``
      - string
      - ``lulua_``
@@ -716,10 +718,12 @@ Example
     threads = 8
 
 The hold list names the HB1 to HB4 delay cells and BUFx2 in all three
-flavors. The synchronizer patterns are also dont-touch patterns, because
-the flow flags those flops only after routing, and the tool must treat them
-as dont-touch from the place stage on. The setup margin is 5% of the
-shortest functional period (``clk_in``, 1,090 ps). The margins are derived
+flavors. The HB cells match the flow's dont-use pattern ``*xp*_ASAP7*``, so
+the stock repair steps never use them. The synchronizer patterns are also
+dont-touch patterns, because the flow flags those flops only after
+routing, and the tool must treat them as dont-touch from the place stage
+on. The setup margin is 5% of the shortest functional period (``clk_in``,
+1,090 ps). The margins are derived
 in the specification's Margins and sizes section. The functional mode
 reads two files, the block's functional SDC and then the constraints of the
 crossings that only the chains make.
