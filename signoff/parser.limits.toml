@@ -54,8 +54,8 @@ reason = "the last flop of each scan chain, of either domain, drives its scan-ou
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_fifo.flush", "u_in_fifo.flush_ack", "u_in_fifo.flush_request", "u_in_fifo.read_gray", "u_in_fifo.write_gray", "u_desc_fifo.flush", "u_desc_fifo.flush_ack", "u_desc_fifo.flush_request", "u_desc_fifo.read_gray", "u_desc_fifo.write_gray", "u_desc_fifo.write_binary[2]"]
-reason = "Gray-coded FIFO pointers and the flush handshake, each through a two-stage sync2; synthesis merged the descriptor FIFO write pointer's top Gray bit with its binary twin"
+from = ["u_in_fifo.flush", "u_in_fifo.flush_ack", "u_in_fifo.flush_request", "u_in_fifo.read_busy", "u_in_fifo.read_gray", "u_in_fifo.write_gray", "u_desc_fifo.flush", "u_desc_fifo.flush_ack", "u_desc_fifo.flush_request", "u_desc_fifo.read_busy", "u_desc_fifo.read_gray", "u_desc_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, the flush handshake and the read side's busy bit, each through a two-stage sync2"
 
 [[crossing]]
 scheme = "qualified"

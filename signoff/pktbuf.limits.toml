@@ -53,8 +53,8 @@ reason = "each domain's reset is asynchronous and has its own two-stage synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_egress[*].u_fifo.flush", "g_egress[*].u_fifo.flush_ack", "g_egress[*].u_fifo.flush_request", "g_egress[*].u_fifo.read_gray", "g_egress[*].u_fifo.write_gray", "g_ingress[*].u_fifo.flush", "g_ingress[*].u_fifo.flush_ack", "g_ingress[*].u_fifo.flush_request", "g_ingress[*].u_fifo.read_gray", "g_ingress[*].u_fifo.write_gray", "g_ingress[2].u_fifo.read_binary[3]"]
-reason = "Gray-coded FIFO pointers and the flush handshake, each through a two-stage sync2; synthesis merged one pointer's top Gray bit with its binary twin"
+from = ["g_egress[*].u_fifo.flush", "g_egress[*].u_fifo.flush_ack", "g_egress[*].u_fifo.flush_request", "g_egress[*].u_fifo.read_busy", "g_egress[*].u_fifo.read_gray", "g_egress[*].u_fifo.write_gray", "g_ingress[*].u_fifo.flush", "g_ingress[*].u_fifo.flush_ack", "g_ingress[*].u_fifo.flush_request", "g_ingress[*].u_fifo.read_busy", "g_ingress[*].u_fifo.read_gray", "g_ingress[*].u_fifo.write_gray", "g_egress[1].u_fifo.read_binary[3]", "g_ingress[1].u_fifo.write_binary[3]"]
+reason = "Gray-coded FIFO pointers, the flush handshake and the read side's busy bit, each through a two-stage sync2; synthesis merged two pointers' top Gray bits with their binary twins"
 
 [[crossing]]
 scheme = "qualified"
