@@ -17,6 +17,13 @@ module pktbuf_tb;
   localparam int MAX_PACKETS     = 1 << 14;
   localparam int FLOWS           = INGRESS_PORTS * QUEUES;
   localparam int WEIGHT_WINDOW   = 640;
+  localparam int SHARE_PORT      = 0;
+  localparam int IDLE_PORT       = EGRESS_PORTS - 1;
+  // with the buffer full, each port's share of these words may miss a
+  // quarter by four one-page packets
+  localparam int SHARE_WINDOW    = 2048;
+  localparam int SHARE_SLACK     = 64;
+  localparam int RACE_STEPS      = 16;
 
   // the ports stop this long after a reset input falls, at most
   localparam int  IN_RESET_CYCLES   = 3;
@@ -98,6 +105,7 @@ module pktbuf_tb;
   int          reset_kind    = 0;
   bit          weights_test  = 1'b0;
   bit          fill_test     = 1'b0;
+  bit          races_test    = 1'b0;
 
   // packets
   fate_t       fate          [MAX_PACKETS];
@@ -105,6 +113,7 @@ module pktbuf_tb;
   int          packet_queue  [MAX_PACKETS];
   int          packet_words  [MAX_PACKETS];
   int          packet_end    [MAX_PACKETS];
+  bit          packet_probe  [MAX_PACKETS];
   int          expected      [FLOWS][$];
   int          next_id       = 0;
   int          completed     = 0;
@@ -120,8 +129,11 @@ module pktbuf_tb;
   int          sent          [INGRESS_PORTS];
   int          taken         [INGRESS_PORTS];
   bit          ready_seen    [INGRESS_PORTS];
+  int          probe_queue   [INGRESS_PORTS];
   bit          push_now      = 1'b0;
   bit          sending_done  = 1'b0;
+  bit          sources_held  = 1'b0;
+  bit          sharing       = 1'b0;
 
   // egress sinks
   int          receive_id    [EGRESS_PORTS];
@@ -131,16 +143,28 @@ module pktbuf_tb;
   bit          measuring     = 1'b0;
   int          measured      = 0;
   int          quiet_cycles  = 0;
+  int          words_out     = 0;
   bit          pull_now      = 1'b0;
   bit          stalled       = 1'b0;
 
   // reset bookkeeping
   int          in_low_cycles = 0;
   realtime     core_fall     = 0.0;
+  realtime     core_rise     = 0.0;
+  int          core_edges    = 3;
+  realtime     core_third    = 0.0;
+  int          in_edges      = 5;
+  bit          core_closed_seen = 1'b0;
+  bit          core_flagged  = 1'b0;
+  int          closed_words  = 0;
+  realtime     reopen_after  = 0.0;
+  string       race_note     = "";
   int          eg_low_cycles = 0;
   int          open_windows  = 0;
   bit          in_reset_hold = 1'b0;
   bit          eg_reset_hold = 1'b0;
+  bit          source_reset  = 1'b0;
+  bit          sink_reset    = 1'b0;
 
   function automatic int unsigned random_next();
     random_state ^= random_state << 13;
@@ -189,6 +213,31 @@ module pktbuf_tb;
   function automatic bit core_held(real span);
     return !rst_core_n && $realtime - core_fall >= span;
   endfunction
+
+  // the ingress ports stay shut from the bound until the core reset has ended
+  function automatic bit core_closed();
+    return in_edges >= IN_AFTER_CORE && (!rst_core_n || $realtime - core_rise < 2.0 * core_period);
+  endfunction
+
+  task automatic core_reset_falls();
+    rst_core_n   = 1'b0;
+    core_fall    = $realtime;
+    core_edges   = 0;
+    in_edges     = 0;
+    core_flagged = 1'b0;
+  endtask
+
+  // the bound of a core reset on the ingress ports, in edges of both clocks
+  always @(posedge core_side) begin
+    if (core_edges < CORE_TO_IN) begin
+      core_edges++;
+      core_third = $realtime;
+    end
+  end
+
+  always @(posedge in_side) begin
+    if (core_edges >= CORE_TO_IN && $realtime > core_third && in_edges < IN_AFTER_CORE) in_edges++;
+  end
 
   function automatic int flow_of(int id);
     return packet_src[id] * QUEUES + packet_queue[id];
@@ -279,6 +328,7 @@ module pktbuf_tb;
     reset_kind       = 0;
     weights_test     = 1'b0;
     fill_test        = 1'b0;
+    races_test       = 1'b0;
     case (test_name)
       "traffic": ;
       "stalls": begin
@@ -330,6 +380,14 @@ module pktbuf_tb;
         packets_per_port = 100;
         out_rate         = 70;
       end
+      "races": begin
+        races_test       = 1'b1;
+        packets_per_port = MAX_PACKETS;
+        min_words        = PAGE_WORDS;
+        max_words        = PAGE_WORDS;
+        in_rate          = 100;
+        out_rate         = 100;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s seed %0d periods %.3f %.3f %.3f ns", test_name, seed, core_period, in_period, eg_period);
@@ -348,6 +406,7 @@ module pktbuf_tb;
       if (in_valid[i] && ready_seen[i]) begin
         automatic int id = send_id[i];
         taken[i]++;
+        if (core_closed_seen) closed_words++;
         if (send_word[i] == 0) begin
           packet_src[id]   = i;
           send_may[i]      = open_windows > 0;
@@ -357,7 +416,8 @@ module pktbuf_tb;
           send_id[i] = -1;
           dropped++;
         end else if (in_last[i]) begin
-          fate[id] = (send_may[i] || open_windows > 0) ? MAY : MUST;
+          // a probe is taken only after the resets of its race have acted
+          fate[id] = (!packet_probe[id] && (send_may[i] || open_windows > 0)) ? MAY : MUST;
           expected[flow_of(id)].push_back(id);
           packet_end[id] = taken[i];
           completed++;
@@ -374,21 +434,31 @@ module pktbuf_tb;
       end
 
       if (in_ready[i] && in_low_cycles >= IN_RESET_CYCLES) fail($sformatf("ingress %0d ready in its own reset", i));
-      if (in_ready[i] && core_held(CORE_TO_IN * core_period + IN_AFTER_CORE * in_period)) begin
-        fail($sformatf("ingress %0d ready in core reset", i));
+      if (in_ready[i] && core_closed() && !core_flagged) begin
+        fail($sformatf("ingress %0d ready in core reset, %.2f ns after rst_core_n fell%s", i, $realtime - core_fall, race_note));
+        core_flagged = 1'b1;
       end
       ready_seen[i] = in_ready[i];
 
-      if (!rst_in_n) begin
+      if (!rst_in_n || source_reset) begin
         // the source is reset with the ingress domain and drops its packet
         send_id[i]  = -1;
         in_valid[i] = 1'b0;
-      end else if (!in_valid[i] && (push_now || chance(in_rate))) begin
-        if (send_id[i] < 0 && sent[i] < packets_per_port && next_id < MAX_PACKETS) begin
+      end else if (!in_valid[i] && (push_now || chance(in_rate) || probe_queue[i] >= 0)) begin
+        if (send_id[i] < 0 && probe_queue[i] >= 0 && next_id < MAX_PACKETS) begin
           automatic int id = next_id++;
           send_id[i]       = id;
           send_word[i]     = 0;
-          packet_queue[id] = weights_test ? weighted_queue() : random_range(0, QUEUES - 1);
+          packet_queue[id] = probe_queue[i];
+          packet_words[id] = 1;
+          packet_probe[id] = 1'b1;
+          fate[id]         = UNSENT;
+          probe_queue[i]   = -1;
+        end else if (send_id[i] < 0 && !sources_held && sent[i] < packets_per_port && next_id < MAX_PACKETS) begin
+          automatic int id = next_id++;
+          send_id[i]       = id;
+          send_word[i]     = 0;
+          packet_queue[id] = weights_test ? weighted_queue() : races_test ? race_queue() : random_range(0, QUEUES - 1);
           packet_words[id] = random_range(min_words, max_words);
           fate[id]         = UNSENT;
         end
@@ -404,8 +474,15 @@ module pktbuf_tb;
     push_now = 1'b0;
     sending_done = 1'b1;
     for (int i = 0; i < INGRESS_PORTS; i++) begin
-      if (sent[i] < packets_per_port || send_id[i] >= 0) sending_done = 1'b0;
+      if ((sent[i] < packets_per_port && !sources_held) || send_id[i] >= 0 || probe_queue[i] >= 0) sending_done = 1'b0;
     end
+
+    // words taken while the ports should be shut are counted until the core reset is over
+    if (started && core_closed_seen && !core_closed() && closed_words > 0) begin
+      fail($sformatf("%0d words taken in core reset after the bound%s", closed_words, race_note));
+    end
+    if (!core_closed_seen && core_closed()) closed_words = 0;
+    core_closed_seen = core_closed();
     in_low_cycles      = rst_in_n ? 0 : in_low_cycles + 1;
   end
 
@@ -413,7 +490,7 @@ module pktbuf_tb;
   always @(posedge eg_side) begin
     for (int e = 0; e < EGRESS_PORTS && started; e++) begin
       if (out_valid[e] && eg_low_cycles >= EG_RESET_CYCLES) fail($sformatf("egress %0d valid in its own reset", e));
-      if (out_valid[e] && out_ready[e] && rst_eg_n) begin
+      if (out_valid[e] && out_ready[e] && rst_eg_n && !sink_reset) begin
         automatic logic [31:0] data  = out_data[e*32 +: 32];
         automatic int          queue = e * QUEUES_PER_PORT + int'(out_queue[e*LOCAL_BITS +: LOCAL_BITS]);
         if (receive_id[e] < 0) begin
@@ -453,6 +530,7 @@ module pktbuf_tb;
               if (measured == WEIGHT_WINDOW) measuring = 1'b0;
             end
             receive_word[e]++;
+            words_out++;
             if (out_last[e]) begin
               retire(id, 1'b1);
               receive_id[e] = -1;
@@ -462,7 +540,7 @@ module pktbuf_tb;
       end
 
       // the sink is reset with the egress domain and drops its packet
-      if (!rst_eg_n && receive_id[e] >= 0) begin
+      if ((!rst_eg_n || sink_reset) && receive_id[e] >= 0) begin
         retire(receive_id[e], 1'b0);
         receive_id[e] = -1;
       end
@@ -531,10 +609,10 @@ module pktbuf_tb;
       2: begin
         @(negedge core_side);
         start_window(kind);
-        rst_core_n = 1'b0;
-        core_fall  = $realtime;
+        core_reset_falls();
         repeat (cycles) @(negedge core_side);
         rst_core_n = 1'b1;
+        core_rise  = $realtime;
         if (linger == 0) drop_buffered();
         @(negedge in_side);
         push_now = 1'b1;
@@ -566,14 +644,16 @@ module pktbuf_tb;
       packet_queue[id] = 0;
       packet_words[id] = 0;
       packet_end[id]   = 0;
+      packet_probe[id] = 1'b0;
     end
     for (int i = 0; i < INGRESS_PORTS; i++) begin
-      send_id[i]    = -1;
-      send_word[i]  = 0;
-      send_may[i]   = 1'b0;
-      sent[i]       = 0;
-      taken[i]      = 0;
-      ready_seen[i] = 1'b0;
+      send_id[i]     = -1;
+      send_word[i]   = 0;
+      send_may[i]    = 1'b0;
+      sent[i]        = 0;
+      taken[i]       = 0;
+      ready_seen[i]  = 1'b0;
+      probe_queue[i] = -1;
     end
     for (int e = 0; e < EGRESS_PORTS; e++) begin
       receive_id[e]    = -1;
@@ -633,6 +713,7 @@ module pktbuf_tb;
       measuring = 1'b1;
       stalled   = 1'b0;
     end
+    if (races_test) run_races();
     release_done = 1'b1;
   end
 
@@ -704,6 +785,290 @@ module pktbuf_tb;
         fail($sformatf("queue %0d got %0d of %0d words, not about %0d", k, queue_words[k], WEIGHT_WINDOW, share));
       end
     end
+  endtask
+
+  // the share of each ingress port with the buffer full, then pairs of resets
+  // in which the second lands near the end of the first one's flush
+  task automatic run_races();
+    sharing = 1'b1;
+    check_shares();
+
+    // a core reset empties the buffer
+    sharing      = 1'b0;
+    sources_held = 1'b1;
+    reset_pulse(2, 20.0 * core_period);
+    race_settle(1);
+
+    // spacings swept across the end of the first flush
+    min_words = 1;
+    max_words = PAGE_WORDS;
+    in_rate   = 80;
+    out_rate  = 90;
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      automatic real place = real'(step) / (RACE_STEPS - 1);
+      race_egress_egress(5.0 + 5.0 * place);
+      race_core_egress(5.5 + 6.0 * place);
+      race_core_core(3.0 + 6.0 * place, step % 2 == 0 ? 20.0 : 1.25);
+      race_ingress_core(7.0 + 6.0 * place);
+    end
+    sources_held = 1'b1;
+    race_note    = "";
+  endtask
+
+  // with the buffer full, the writers that wait for a freed page take turns
+  task automatic check_shares();
+    int    start  [INGRESS_PORTS];
+    int    share  [INGRESS_PORTS];
+    int    total  = 0;
+    int    low    = 0;
+    int    high   = 0;
+    int    waited = 0;
+    bit    fair   = 1'b1;
+    string list   = "";
+    while (stored_words() < (PAGES - 2 * INGRESS_PORTS) * PAGE_WORDS && waited < 4000) begin
+      @(negedge core_side);
+      waited++;
+    end
+    if (waited >= 4000) fail($sformatf("the buffer holds only %0d words", stored_words()));
+    repeat (200) @(negedge core_side);
+
+    start = taken;
+    while (total < SHARE_WINDOW) begin
+      @(negedge in_side);
+      total = 0;
+      for (int i = 0; i < INGRESS_PORTS; i++) begin
+        share[i] = taken[i] - start[i];
+        total += share[i];
+      end
+    end
+    low  = total / INGRESS_PORTS - SHARE_SLACK;
+    high = total / INGRESS_PORTS + SHARE_SLACK;
+    for (int i = 0; i < INGRESS_PORTS; i++) begin
+      list = {list, $sformatf(" %0d", share[i])};
+      if (share[i] < low || share[i] > high) fair = 1'b0;
+    end
+    $display("ingress shares with the buffer full:%s of %0d words", list, total);
+    if (!fair) fail($sformatf("with the buffer full the ingress ports took%s of %0d words, not %0d to %0d each", list, total, low, high));
+  endtask
+
+  function automatic int stored_words();
+    int words = -words_out;
+    for (int i = 0; i < INGRESS_PORTS; i++) words += taken[i];
+    return words;
+  endfunction
+
+  function automatic int race_queue();
+    if (sharing) return SHARE_PORT * QUEUES_PER_PORT + random_range(0, QUEUES_PER_PORT - 1);
+    return random_range(0, IDLE_PORT * QUEUES_PER_PORT - 1);
+  endfunction
+
+  function automatic realtime later(realtime a, realtime b);
+    return a > b ? a : b;
+  endfunction
+
+  // a reset input held low for a time, at any phase of its clock
+  task automatic reset_pulse(int kind, real low_time);
+    realtime fall = $realtime;
+    start_window(kind);
+    case (kind)
+      1: begin
+        in_reset_hold = 1'b1;
+        rst_in_n      = 1'b0;
+        source_reset  = 1'b1;
+      end
+      2: core_reset_falls();
+      default: begin
+        eg_reset_hold = 1'b1;
+        rst_eg_n      = 1'b0;
+        sink_reset    = 1'b1;
+      end
+    endcase
+    #(low_time);
+
+    // a pulse this short can end before the domain's own reset starts, so the
+    // sources and sinks follow the domain, which leaves reset two edges later
+    case (kind)
+      1: begin
+        in_reset_hold = 1'b0;
+        rst_in_n      = 1'b1;
+        reopen_after  = later(reopen_after, later(fall + IN_RESET_CYCLES * in_period, $realtime + 2.0 * in_period));
+        repeat (2) @(posedge in_side);
+        source_reset  = 1'b0;
+        push_now      = 1'b1;
+      end
+      2: begin
+        rst_core_n   = 1'b1;
+        core_rise    = $realtime;
+        push_now     = 1'b1;
+        reopen_after = later(reopen_after, $realtime + 2.0 * core_period);
+        // a short one may end before its flush reaches the egress FIFOs
+        if (low_time >= CORE_TO_EG * core_period + EG_AFTER_CORE * eg_period) drop_buffered();
+      end
+      default: begin
+        eg_reset_hold = 1'b0;
+        rst_eg_n      = 1'b1;
+        reopen_after  = later(reopen_after, $realtime + 2.0 * eg_period);
+        repeat (2) @(posedge eg_side);
+        sink_reset    = 1'b0;
+        pull_now      = 1'b1;
+      end
+    endcase
+  endtask
+
+  // a race is over once every ingress port has been ready after the bounds
+  // and ends of its resets, and whatever is taken from then on must arrive
+  task automatic race_settle(int windows);
+    bit [INGRESS_PORTS-1:0] seen = '0;
+    while (seen != '1) begin
+      @(negedge in_side);
+      if ($realtime >= reopen_after && in_edges >= IN_AFTER_CORE) seen |= in_ready;
+    end
+    open_windows -= windows;
+  endtask
+
+  task automatic race_traffic();
+    sources_held = 1'b0;
+    repeat (60) @(negedge core_side);
+  endtask
+
+  // every packet taken after the race must come out before the next one
+  task automatic race_drain();
+    int missing = 0;
+    int first   = -1;
+    sources_held = 1'b1;
+    for (int n = 0; n < 2000 && (still_open() || !sources_idle()); n++) @(negedge core_side);
+    for (int f = 0; f < FLOWS; f++) begin
+      foreach (expected[f][k]) begin
+        if (fate[expected[f][k]] == MUST) begin
+          if (first < 0) first = expected[f][k];
+          fate[expected[f][k]] = MAY;
+          missing++;
+        end
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("%0d packets taken after the resets were not delivered, packet %0d of ingress %0d queue %0d first%s",
+                     missing, first, packet_src[first], packet_queue[first], race_note));
+    end
+  endtask
+
+  function automatic bit sources_idle();
+    for (int i = 0; i < INGRESS_PORTS; i++) if (send_id[i] >= 0 || probe_queue[i] >= 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // one-word packets for the idle egress port, one on every ingress port
+  task automatic offer_probes();
+    for (int i = 0; i < INGRESS_PORTS; i++) probe_queue[i] = IDLE_PORT * QUEUES_PER_PORT + i % QUEUES_PER_PORT;
+  endtask
+
+  task automatic check_probes(int first);
+    for (int n = 0; n < 1000; n++) begin
+      automatic bit done = sources_idle();
+      for (int id = first; id < next_id; id++) if (packet_probe[id] && fate[id] != DONE) done = 1'b0;
+      if (done) break;
+      @(negedge core_side);
+    end
+    for (int id = first; id < next_id; id++) begin
+      if (packet_probe[id] && fate[id] != DONE) begin
+        fail($sformatf("packet %0d of ingress %0d for idle egress %0d never delivered%s", id, packet_src[id], IDLE_PORT, race_note));
+        fate[id] = MAY;
+      end
+    end
+  endtask
+
+  // an ingress reset, then a core reset that falls near the end of its flush
+  task automatic race_ingress_core(real spacing);
+    race_traffic();
+    race_note = $sformatf(" (core reset %.2f clk_in cycles after an ingress reset)", spacing);
+    @(posedge in_side);
+    #(0.1 * in_period);
+    fork
+      reset_pulse(1, 1.25 * in_period);
+      begin
+        #(spacing * in_period);
+        reset_pulse(2, 20.0 * core_period);
+      end
+    join
+    race_settle(2);
+    race_drain();
+  endtask
+
+  // a short core reset, then another one near the end of its flush
+  task automatic race_core_core(real spacing, real second);
+    race_traffic();
+    race_note = $sformatf(" (core reset of %.2f cycles %.2f clk_core cycles after a short one)", second, spacing);
+    @(posedge core_side);
+    #(0.1 * core_period);
+    fork
+      reset_pulse(2, 1.25 * core_period);
+      begin
+        #(spacing * core_period);
+        reset_pulse(2, second * core_period);
+      end
+    join
+    race_settle(2);
+    race_drain();
+  endtask
+
+  // a short egress reset, then a long one near the end of its flush, with
+  // packets for an idle egress port taken once the second one has acted
+  task automatic race_egress_egress(real spacing);
+    int first;
+    race_traffic();
+    race_note = $sformatf(" (egress reset %.2f clk_eg cycles after a short one)", spacing);
+    sources_held = 1'b1;
+    while (!sources_idle()) @(negedge in_side);
+    first = next_id;
+    @(posedge eg_side);
+    #(0.1 * eg_period);
+    fork
+      reset_pulse(3, 1.25 * eg_period);
+      begin
+        #(spacing * eg_period);
+        fork
+          reset_pulse(3, 40.0 * eg_period);
+          begin
+            repeat (2) @(posedge eg_side);
+            offer_probes();
+          end
+        join
+      end
+    join
+    race_settle(2);
+    check_probes(first);
+    race_drain();
+  endtask
+
+  // a short core reset, then a long egress reset near the end of the egress
+  // FIFOs' flush, with packets for the idle egress port as above
+  task automatic race_core_egress(real spacing);
+    int first;
+    race_traffic();
+    race_note = $sformatf(" (egress reset %.2f clk_core cycles after a short core reset)", spacing);
+    sources_held = 1'b1;
+    while (!sources_idle()) @(negedge in_side);
+    first = next_id;
+    @(posedge core_side);
+    #(0.1 * core_period);
+    fork
+      reset_pulse(2, 1.25 * core_period);
+      begin
+        #(spacing * core_period);
+        fork
+          reset_pulse(3, 40.0 * eg_period);
+          begin
+            repeat (2) @(posedge eg_side);
+            // words taken before the core reset's bound would be lost with it
+            while (in_edges < IN_AFTER_CORE) @(posedge in_side);
+            offer_probes();
+          end
+        join
+      end
+    join
+    race_settle(2);
+    check_probes(first);
+    race_drain();
   endtask
 
 endmodule
