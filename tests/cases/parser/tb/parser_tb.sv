@@ -10,10 +10,10 @@ module parser_tb;
   localparam int HEADER      = 96;
   localparam int WINDOW      = 74;
 
-  // the ports stop this long after a reset input falls, at most
-  localparam int  LINE_RESET_CYCLES = 3;
-  localparam real CORE_TO_LINE      = 3.0;
-  localparam real LINE_AFTER_CORE   = 5.0;
+  // the ports stop this many rising edges after a reset input falls, at most
+  localparam int LINE_RESET_CYCLES = 3;
+  localparam int CORE_STOP_EDGES   = 3;
+  localparam int LINE_STOP_EDGES   = 5;
 
   typedef enum int {
     UNSENT,
@@ -187,6 +187,12 @@ module parser_tb;
   // reset bookkeeping
   int          line_low_cycles = 0;
   realtime     core_fall       = 0.0;
+  bit          core_fall_seen  = 1'b0;
+  int          core_fall_edges = 0;
+  int          line_fall_edges = 0;
+  bit          core_stop_seen  = 1'b0;
+  logic [1:0]  core_reset_age  = 2'b11;
+  logic [2:0]  line_reset_age  = 3'b111;
   int          open_windows    = 0;
   bit          line_reset_hold = 1'b0;
 
@@ -205,13 +211,20 @@ module parser_tb;
     return int'(random_next() % 100) < percent;
   endfunction
 
+  // $finish takes effect at the end of the time step, so a second failure in
+  // the same step must not report again
+  bit finished = 1'b0;
+
   task automatic fail(string message);
+    if (finished) return;
     errors++;
     $display("ERROR %.3f ns: %s", $realtime, message);
     if (errors >= 10) finish_test();
   endtask
 
   task automatic finish_test();
+    if (finished) return;
+    finished = 1'b1;
     $display("FIGURE packets_delivered %0d", delivered);
     $display("FIGURE packets_dropped %0d", dropped);
     $display("FIGURE packets_completed %0d", completed);
@@ -667,6 +680,11 @@ module parser_tb;
         packets      = 600;
         out_rate     = 70;
       end
+      "line_then_core": begin
+        reset_events = 36;
+        reset_kind   = 3;
+        packets      = 1400;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s seed %0d periods %.3f %.3f ns", test_name, seed, core_period, line_period);
@@ -686,8 +704,30 @@ module parser_tb;
     end
   endtask
 
-  function automatic bit core_held(real span);
-    return !rst_core_n && $realtime - core_fall >= span;
+  task automatic fall_core();
+    rst_core_n      = 1'b0;
+    core_fall       = $realtime;
+    core_fall_seen  = 1'b1;
+    core_fall_edges = 0;
+    line_fall_edges = 0;
+  endtask
+
+  // each reset as the block sees it, from the second rising edge after the
+  // input falls to the second after it rises, and the edges counted since the
+  // core reset input fell
+  always @(posedge core_side) begin
+    core_reset_age <= {core_reset_age[0], !rst_core_n};
+    if (core_fall_edges < CORE_STOP_EDGES) core_fall_edges++;
+  end
+
+  always @(posedge line_side) begin
+    line_reset_age <= {line_reset_age[1:0], !rst_line_n};
+    if (core_fall_edges >= CORE_STOP_EDGES && line_fall_edges < LINE_STOP_EDGES) line_fall_edges++;
+  end
+
+  // past the bound of a core reset and before the reset ends
+  function automatic bit core_stopped();
+    return core_fall_seen && line_fall_edges >= LINE_STOP_EDGES && (!rst_core_n || core_reset_age[1]);
   endfunction
 
   // a descriptor arrives: packets skipped on the way must be ones that a reset may have lost
@@ -727,6 +767,10 @@ module parser_tb;
   // line side: the handshakes at the rising edge just past are settled on the falling edge
   always @(negedge line_side) begin
     if (started && in_valid && ready_seen) begin
+      if (core_stop_seen) begin
+        fail($sformatf("word %0d of packet %0d taken in a core reset, %.3f ns after rst_core_n fell",
+                       send_word, send_id, $realtime - 0.5 * line_period - core_fall));
+      end
       if (send_word == 0) send_may = open_windows > 0;
       if (in_last && fate[send_id] == DROPPED) begin
         dropped++;
@@ -757,15 +801,19 @@ module parser_tb;
       end
       if (in_ready && line_low_cycles >= LINE_RESET_CYCLES) fail("in_ready in a line reset");
       if (desc_valid && line_low_cycles >= LINE_RESET_CYCLES) fail("desc_valid in a line reset");
-      if (in_ready && core_held(CORE_TO_LINE * core_period + LINE_AFTER_CORE * line_period)) fail("in_ready in a core reset");
-      if (desc_valid && core_held(CORE_TO_LINE * core_period + LINE_AFTER_CORE * line_period)) fail("desc_valid in a core reset");
+      if (in_ready && core_stopped()) begin
+        fail($sformatf("in_ready in a core reset, %.3f ns after rst_core_n fell", $realtime - core_fall));
+      end
+      if (desc_valid && core_stopped()) fail("desc_valid in a core reset");
     end
-    ready_seen  = in_ready;
-    offer_valid = desc_valid;
-    offer       = seen;
+    ready_seen     = in_ready;
+    core_stop_seen = core_stopped();
+    offer_valid    = desc_valid;
+    offer          = seen;
 
-    if (!rst_line_n) begin
-      // the source is reset with the line domain and drops its packet
+    // the source is reset with the line domain and drops its packet, also when
+    // the domain's reset takes effect after a short pulse has ended
+    if (!rst_line_n || (line_reset_age[1] && !line_reset_age[2])) begin
       send_id  = -1;
       in_valid = 1'b0;
     end else if (started && !in_valid && (push_now || chance(in_rate))) begin
@@ -832,8 +880,7 @@ module parser_tb;
     end else begin
       @(negedge core_side);
       start_window();
-      rst_core_n = 1'b0;
-      core_fall  = $realtime;
+      fall_core();
       repeat (cycles) @(negedge core_side);
       rst_core_n = 1'b1;
       if (hold_sink) stalled = 1'b0;
@@ -844,6 +891,39 @@ module parser_tb;
       repeat (linger) @(negedge core_side);
       open_windows--;
     end
+  endtask
+
+  // a line reset of one cycle, then a core reset that falls the given number of
+  // line cycles later and lands in the line reset's flush handshake
+  task automatic line_then_core(real spacing, bit hold_sink);
+    realtime line_fall;
+    if (hold_sink) begin
+      stalled = 1'b1;
+      repeat (50) @(negedge line_side);
+    end
+    @(posedge line_side);
+    #(0.1 * line_period);
+    start_window();
+    line_fall       = $realtime;
+    line_reset_hold = 1'b1;
+    rst_line_n      = 1'b0;
+    #(1.25 * line_period);
+    line_reset_hold = 1'b0;
+    rst_line_n      = 1'b1;
+    push_now        = 1'b1;
+    pull_now        = 1'b1;
+
+    #(line_fall + spacing * line_period - $realtime);
+    start_window();
+    fall_core();
+    #(20 * core_period);
+    rst_core_n = 1'b1;
+    if (hold_sink) stalled = 1'b0;
+    drop_buffered();
+    @(negedge line_side);
+    push_now     = 1'b1;
+    pull_now     = 1'b1;
+    open_windows -= 2;
   endtask
 
   // main sequence
@@ -866,6 +946,12 @@ module parser_tb;
     wait (started);
     for (int n = 0; n < reset_events; n++) begin
       automatic int kind = reset_kind != 0 ? reset_kind : random_range(1, 2);
+      if (kind == 3) begin
+        // spacings of 6 to 15 line cycles, with the clocks' phases left to chance
+        repeat (random_range(150, 350)) @(negedge core_side);
+        line_then_core(6.0 + 0.25 * n + 0.001 * random_range(0, 249), n % 2 == 1);
+        continue;
+      end
       repeat (random_range(300, 1500)) @(negedge core_side);
       pulse_reset(kind, random_range(30, 80), 0, n % 2 == 1);
 
