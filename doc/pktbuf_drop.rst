@@ -3,16 +3,16 @@ Packet buffer netlist drop
 
 The drop is a revision of the packet buffer's RTL that adds an express queue
 to the output scheduler and renames about a fifth of the registers, as a
-revision of a real block would. Everything else is start 5's: ports,
+revision of a real block would. Everything else is start 6's: ports,
 parameters, clocks, constraints, SRAMs, floorplan and flow settings, so
-that the drop's start and baseline differ from start 5's by the netlist
+that the drop's start and baseline differ from start 6's by the netlist
 alone. The packet buffer's specification (Packet buffer) holds for the drop
 except where this document says otherwise.
 
 The files that change are in ``tests/cases/pktbuf_drop/rtl/`` and keep
 their module names. ``tests/cases/pktbuf_drop/rtl_files.txt`` lists them
-with the unchanged files of start 5, which are read from
-``tests/cases/pktbuf/rtl/``. No start 5 file is changed.
+with the unchanged files of start 6, which are read from
+``tests/cases/pktbuf/rtl/``. No start 6 file is changed.
 
 Express queue
 -------------
@@ -36,7 +36,7 @@ changed, so bit 31 of the first word tells a receiver that the packet came
 from the express queue. Packets from one ingress port to the express queue
 are delivered in the order they arrived. An express packet may overtake
 ordinary packets that arrived before it. Bit 31 of the first word was
-ordinary data in start 5, so a sender that does not use the express queue
+ordinary data in start 6, so a sender that does not use the express queue
 must keep it low.
 
 Renamed registers
@@ -45,7 +45,7 @@ Renamed registers
 .. list-table::
    :header-rows: 1
 
-   * - Start 5
+   * - Start 6
      - Drop
      - Registers
      - Flops
@@ -53,7 +53,7 @@ Renamed registers
      - ``g_egress[e].u_eg_fifo``
      - the egress FIFO instance with all its registers, among them the
        synchronizers ``u_sync_read`` and ``u_sync_write``
-     - 1,264
+     - 1,276
    * - ``g_egress[e].u_reader.deficit[k]``
      - ``g_egress[e].u_reader.credit[k]``
      - deficit counters, a two-dimensional array (queue, bit) of the same
@@ -72,19 +72,19 @@ Renamed registers
      - capture enable of the read data register
      - 12
 
-The renames move 1,405 flops, 19.5% of start 5's 7,218. This is about twice
+The renames move 1,417 flops, 19.6% of start 6's 7,245. This is about twice
 the tenth that the requirements name for a drop, because the egress FIFO
 instance stands in the loop over the egress ports, so renaming it renames
-all four FIFOs (1,264 flops) at once.
+all four FIFOs (1,276 flops) at once.
 
-The eight ``sync2`` instances under ``u_eg_fifo`` (88 flops) keep their own
+The eight ``sync2`` instances under ``u_eg_fifo`` (96 flops) keep their own
 names, so the synchronizer patterns ``*u_sync*.stage*`` and ``*u_sync*.q*``
-match every synchronizer of the drop, 182 flops as in start 5. The flow's
+match every synchronizer of the drop, 198 flops as in start 6. The flow's
 ``SYNC_INSTANCES`` and the rules of the block configuration are therefore
 unchanged. The crossing entries of the sign-off limits that name the egress
 FIFO are renamed. The SRAM instances (``u_banks.g_bank[b].u_ram``) keep
-their names, so the macro placement script of start 5 puts every SRAM at
-its start 5 site.
+their names, so the macro placement script of start 6 puts every SRAM at
+its start 6 site.
 
 Flop counts
 -----------
@@ -92,36 +92,41 @@ Flop counts
 The counts compare the flop instances of the two netlists after synthesis
 (``1_2_yosys.v`` of ``make pktbuf-start`` and ``make pktbuf_drop-start``),
 by name with the suffix that Yosys adds (``$_DFF_P_`` and the like) taken
-off.
+off. ``flow/flop_compare.py`` makes the comparison and prints these figures::
+
+    python3 flow/flop_compare.py build/pktbuf/results/asap7/pktbuf/start/1_2_yosys.v \
+      build/pktbuf_drop/results/asap7/pktbuf_drop/start/1_2_yosys.v
 
 .. list-table::
    :header-rows: 1
 
    * - Flops
      - Count
-   * - start 5
-     - 7,218
+   * - start 6
+     - 7,245
    * - drop
-     - 7,332
+     - 7,359
    * - same name in both
-     - 5,765
+     - 5,782
    * - renamed by the revision (table above)
-     - 1,405
-   * - renamed by synthesis
-     - 4
-   * - left unnamed by synthesis (start 5, drop)
+     - 1,417
+   * - renamed by synthesis alone
+     - 2
+   * - left unnamed by synthesis (start 6, drop)
      - 44, 45
    * - added
      - 113
    * - removed
      - 0
 
-The four flops renamed by synthesis are the top bits of ingress FIFO
-pointers. The Gray and binary forms of a pointer share their top bit, so
-synthesis keeps one flop and gives it either name, and the two syntheses
-chose differently on ``g_ingress[0]``, ``g_ingress[2]`` and
-``g_ingress[3]``. The unnamed flops (``_106059_`` and the like in start 5)
-are numbered afresh by every synthesis, so none of their names match.
+The Gray and binary forms of a pointer share their top bit, so synthesis
+keeps one flop and gives it either name. The two syntheses chose differently
+on the write pointer of ``g_ingress[1]`` and the read pointer of
+``g_ingress[2]``, the two flops renamed by synthesis alone. They also chose
+differently on five top bits of the egress FIFOs (``g_egress[1]`` to
+``g_egress[3]``), which are counted with the revision's renames. The
+unnamed flops (``_106454_`` and the like in start 6) are numbered afresh by
+every synthesis, so none of their names match.
 
 The 113 added flops are:
 
@@ -143,7 +148,7 @@ The 113 added flops are:
 
 Synthesis maps the queue counts of ``u_lists`` and the credits of port 0's
 reader as memories of 16 and 4 entries, the next powers of two above the 9
-queues and 3 counters that the RTL declares. Start 5's sizes were powers of
+queues and 3 counters that the RTL declares. Start 6's sizes were powers of
 two already. The extra entries are never written, and their 68 flops stay
 in the netlist as scan elements like the rest.
 
@@ -156,32 +161,32 @@ Flow and settings
    * - Setting
      - Drop
    * - ``tests/cases/pktbuf_drop/flow/config.mk``
-     - start 5's values, with the nickname ``pktbuf_drop`` and the drop's
-       sources; start 5's SDC, ``pins.tcl`` and ``macros.tcl``
+     - start 6's values, with the nickname ``pktbuf_drop`` and the drop's
+       sources; start 6's SDC, ``pins.tcl`` and ``macros.tcl``
    * - ``tests/cases/pktbuf_drop/flow/config_reduced.mk``
-     - start 5's reduced settings with the nickname ``pktbuf_drop_reduced``
+     - start 6's reduced settings with the nickname ``pktbuf_drop_reduced``
        and ``tests/cases/pktbuf_drop/params_reduced.txt``, which holds start
-       5's reduced parameters
+       6's reduced parameters
    * - ``tests/cases/pktbuf_drop/scan.toml``
-     - start 5's block configuration, unchanged, since none of its patterns
+     - start 6's block configuration, unchanged, since none of its patterns
        or constraint files names a renamed instance
    * - ``signoff/pktbuf-drop.limits.toml``
-     - start 5's limits with the egress FIFO's crossing entries renamed, and
-       the merged pointer bits of the drop's synthesis in place of start 5's
+     - start 6's limits with the egress FIFO's crossing entries renamed, and
+       the merged pointer bits of the drop's synthesis in place of start 6's
 
 ``make pktbuf_drop-start`` and ``make pktbuf_drop-baseline`` build the
-drop's start and baseline in ``build/pktbuf_drop`` as the targets of start 5
+drop's start and baseline in ``build/pktbuf_drop`` as the targets of start 6
 do, on 8 threads unless ``PKTBUF_DROP_CORES`` says otherwise.
 ``make pktbuf_drop_reduced-start`` and the other ``pktbuf_drop_reduced``
 targets build the reduced configuration. ``make pktbuf-drop-freeze`` writes
 ``runs/pktbuf-drop-freeze.sha256``, which covers the drop's folder, the
-start 5 files that the drop uses and ``flow/``, and which the full-size
+start 6 files that the drop uses and ``flow/``, and which the full-size
 targets check first.
 
 Verification
 ------------
 
-The testbench is start 5's with these changes:
+The testbench is start 6's with these changes:
 
 - One packet in ten (``EXPRESS_PERCENT``) is an express packet, sent with a
   random ``in_queue``.
@@ -197,14 +202,15 @@ The flows are kept in an array of queues whose size is a power of two,
 because Verilator 5.046 loses pushes onto an array of queues of any other
 size.
 
-All eleven runs of start 5 are kept, with their plusargs, among them a
-reset of each domain alone in mid-traffic and an access in the first cycle
-after each reset ends. In the sign-off run ``pktbuf-drop-baseline`` of the
-design, bench and coverage checks (signoff 1.6d,
-``signoff run signoff/pktbuf-drop.toml --only design,bench,coverage``),
-every run passed, and the runs covered 99.4 % of the RTL's lines (335 of
-337) and 99.4 % of its branches (172 of 173). The branch not reached is
-start 5's, a flush that arrives while a writer waits for a link operation.
+All twelve runs of start 6 are kept, with their plusargs, among them a
+reset of each domain alone in mid-traffic, an access in the first cycle
+after each reset ends and the ``races`` run. The sign-off run
+``pktbuf-drop-baseline`` of the design, bench and coverage checks (signoff
+1.6d, ``signoff run signoff/pktbuf-drop.toml --only design,bench,coverage``)
+ran on start 5's RTL and its eleven runs. Every run passed, and the runs
+covered 99.4 % of the RTL's lines (335 of 337) and 99.4 % of its branches
+(172 of 173). The branch not reached is start 5's, a flush that arrives
+while a writer waits for a link operation.
 The ``weights`` run counted 112, 192 and 336 words against shares of 106,
 213 and 320. The runs of that sign-off run printed these figures:
 
