@@ -340,7 +340,7 @@ Registers                       Count   Derivation
 ==============================  ======  ==============================================================
 line FIFO storage               544     8 words × (64 data + last + 3 empty)
 descriptor FIFO storage         1,904   4 descriptors × 476 bits
-FIFO pointers, handshakes       80      44 for the line FIFO and 36 for the descriptor FIFO,
+FIFO pointers, handshakes       86      47 for the line FIFO and 39 for the descriptor FIFO,
                                         synchronizers included
 frame buffer                    818     the word register (69), 96 bytes less 5 that nothing reads,
                                         length, count, flags
@@ -351,7 +351,7 @@ L3 stage                        587     IP addresses, 60 bits of the L4 window, 
 L4 stage                        514     the descriptor fields and the lengths for the L4 checks
 descriptor and output register  954     2 × (476 + valid)
 line port, reset synchronizers  6       2 in the port, 2 × 2 reset registers
-total                           6,121
+total                           6,127
 ==============================  ======  ==============================================================
 
 The cell counts below are from the flow's synthesis (``make parser-start``
@@ -363,13 +363,11 @@ cells.
 =============  ======  =========  ========================
 Configuration  Cells   Registers  Standard cell area (µm²)
 =============  ======  =========  ========================
-full           27,808  6,121      3,762
-reduced        11,042  2,865      1,552
+full           27,811  6,127      3,757
+reduced        11,164  2,871      1,553
 =============  ======  =========  ========================
 
-Registers are 22.0 % of the cells in the full configuration. The figures
-are those of the frozen start (``runs/parser-start.md``) and of the reduced
-start built from the same files (``runs/parser-reduced.md``). The layout
+Registers are 22.0 % of the cells in the full configuration. The layout
 flow adds buffers, tie cells and the clock tree, and changes the count
 accordingly.
 
@@ -392,60 +390,76 @@ may be lost and never arrives counts as dropped. A frame that must arrive
 and is skipped, a descriptor that arrives twice, out of order or after its
 frame was gone, and any field that differs all fail the run. The bench
 also checks the bounds of Reset of one domain: ``in_ready`` and
-``desc_valid`` low from the third ``clk_line`` cycle of a line reset and
-after the bound of a core reset, a descriptor on offer whenever the sink
-has waited 100 cycles with a frame outstanding, and both ports idle at the
-end. Every other reset of either domain is preceded by 50 cycles in which
-the sink takes nothing, so that a descriptor is on offer when the reset
-starts.
+``desc_valid`` low from the third ``clk_line`` cycle of a line reset, a
+descriptor on offer whenever the sink has waited 100 cycles with a frame
+outstanding, and both ports idle at the end. The bound of a core reset is
+counted in clock edges, as Core reset states it. From the fifth rising
+edge of ``clk_line`` that follows the third rising edge of ``clk_core``
+after ``rst_core_n`` falls, until the second rising edge of ``clk_core``
+after it rises, ``in_ready`` and ``desc_valid`` must stay low and no word
+may be taken. Every other reset of either domain is preceded by 50 cycles
+in which the sink takes nothing, so that a descriptor is on offer when the
+reset starts.
 After each reset the bench offers a word and takes a descriptor in the
-first cycle after the reset input rises. The clocks run at the periods of
+first cycle after the reset input rises. The source drops its frame while
+``rst_line_n`` is low, and again on the edge where the line domain's reset
+takes effect, because after a pulse of about one cycle that edge comes
+only once the input has risen. The clocks run at the periods of
 ``design.json``, each with a slow drift of 0.4 %, and a watchdog ends any
 run after 40 µs.
 
-================  ===================================================================================
-Run               Content
-================  ===================================================================================
-``traffic``       400 frames of every kind, payloads of up to 64 bytes, one in ten with an error,
-                  light random backpressure on both sides
-``back_to_back``  800 frames with payloads of up to 8 bytes, one in ten cut to a single word, with
-                  no backpressure, so that frames follow each other in consecutive cycles
-``variants``      every combination of five tag arrangements (none, 0x8100, 0x88A8, 0x88A8 and 0x8100,
-                  two of 0x8100), seven L3 kinds (IPv4, IPv4 with options, IPv6, other types, IPv4
-                  type with version 6, IPv6 type with version 4, a third tag) and four L4 kinds
-                  (TCP, UDP, another protocol, a later fragment), each once clean and once with an
-                  error; every value of ``vlans``, ``l3``, ``l4`` and both error flags must be seen
-``errors``        300 frames, each with one error: a wrong header checksum, a cut frame, a frame that
-                  ends near its L3 offset, an IHL below 5, a total length below the header, a TCP
-                  data offset below 5 or past the segment, a UDP length below 8 or wrong, and two
-                  frames of more than 16,383 bytes, each sent once the sink has been held until
-                  five descriptors wait, so that it waits for a credit
-``stalls``        300 frames, the sink held off for 400 cycles at a time, so that both FIFOs fill
-``scan_clock``    ``test_mode`` high and ``scan_clk`` running both domains, with the functional clocks
-                  still running
-``reset_line``    three line resets in the middle of traffic
-``reset_core``    three core resets in the middle of traffic
-``resets``        eight resets of random domains, two seeds, each reset followed half the time by a
-                  second one of 1 to 4 cycles that lands in the first one's handshake
-================  ===================================================================================
+==================  ===================================================================================
+Run                 Content
+==================  ===================================================================================
+``traffic``         400 frames of every kind, payloads of up to 64 bytes, one in ten with an error,
+                    light random backpressure on both sides
+``back_to_back``    800 frames with payloads of up to 8 bytes, one in ten cut to a single word, with
+                    no backpressure, so that frames follow each other in consecutive cycles
+``variants``        every combination of five tag arrangements (none, 0x8100, 0x88A8, 0x88A8 and 0x8100,
+                    two of 0x8100), seven L3 kinds (IPv4, IPv4 with options, IPv6, other types, IPv4
+                    type with version 6, IPv6 type with version 4, a third tag) and four L4 kinds
+                    (TCP, UDP, another protocol, a later fragment), each once clean and once with an
+                    error; every value of ``vlans``, ``l3``, ``l4`` and both error flags must be seen
+``errors``          300 frames, each with one error: a wrong header checksum, a cut frame, a frame that
+                    ends near its L3 offset, an IHL below 5, a total length below the header, a TCP
+                    data offset below 5 or past the segment, a UDP length below 8 or wrong, and two
+                    frames of more than 16,383 bytes, each sent once the sink has been held until
+                    five descriptors wait, so that it waits for a credit
+``stalls``          300 frames, the sink held off for 400 cycles at a time, so that both FIFOs fill
+``scan_clock``      ``test_mode`` high and ``scan_clk`` running both domains, with the functional clocks
+                    still running
+``reset_line``      three line resets in the middle of traffic
+``reset_core``      three core resets in the middle of traffic
+``resets``          eight resets of random domains, two seeds, each reset followed half the time by a
+                    second one of 1 to 4 cycles that lands in the first one's handshake
+``line_then_core``  36 line resets of 1.25 cycles, each followed by a core reset of 20 cycles that
+                    falls 6 to 15 line cycles after it, in the line reset's flush handshake
+==================  ===================================================================================
 
 Each run prints the frames it delivered, dropped and completed at the line
-port, and its length in core cycles. In the sign-off run of the design,
-bench, coverage, mutants, gatesim, structure and crossings checks on the
-frozen start's sources (signoff 1.6d), all ten runs passed, and they covered
-100 % of the RTL's lines (262) and branches (131). The runs caught 29 of the
-30 mutants drawn over all modules, where two others were proved
-equivalent, and 17 of the 20 drawn in control logic. The survivors are a
-word register that is not emptied by a flush, which only a word held over
-a whole flush behind a waiting frame could expose, a core reset input that
-the descriptor FIFO's write side ignores only in the first cycle of a
-reset, and a flush of either FIFO that restarts one cycle later after a
-reset that lands in the handshake. The same ten runs passed on the
-synthesized netlist of the start and on the baseline's final netlist
-(``runs/parser-baseline.md``), from three random starts and from all ones,
-in signoff's gatesim check. Built by hand, every kind of run also passed
-over six seeds at the periods of ``design.json``, with ``clk_core`` and
-``clk_line`` at 0.7 and 1.0 ns, and at 1.3 and 0.5 ns.
+port, and its length in core cycles. In signoff's design, bench, coverage
+and mutants checks (signoff 1.6d), all eleven runs passed, and they covered
+99.2 % of the RTL's lines (263 of 265) and 97.8 % of its branches (131 of
+134). The two lines and three branches not reached are the unused code of
+the write state in ``cdc_fifo``, which the bench cannot set because it may
+not reach inside the design. The packet buffer's bench of ``cdc_fifo`` alone
+tests it (Packet buffer, Verification). The runs caught 29 of the 30
+mutants drawn over all modules, where three others were proved equivalent,
+and 16 of the 20 drawn in control logic. The survivors are a word register
+that is not emptied by a flush, which only a word held over a whole flush
+behind a waiting frame could expose, two that let the pipeline take a frame
+while the descriptor FIFO's write side is not active (in the first cycle of
+a core reset, or always), which loses only descriptors of frames that a
+reset may drop, and two in which a FIFO's read side goes back to idle after
+a drain instead of straight into the second flush that a reset landing in
+the handshake asks for. The same eleven runs passed in signoff's gatesim
+check, from three random starts and from all ones, on a netlist of 21,510
+cells that Yosys synthesized from the RTL as the packet buffer's cell count
+run does (Packet buffer, Sizes). Gatesim has not been run on the flow's
+synthesized and final netlists of the current RTL. Built by hand, every
+kind of run also passed over six seeds at the periods of ``design.json``,
+with ``clk_core`` and ``clk_line`` at 0.7 and 1.0 ns, and at 1.3 and
+0.5 ns.
 
 An earlier draw of mutants left two survivors that the bench now catches:
 a descriptor port that waited for ``desc_ready`` when empty, and a wrong

@@ -347,15 +347,19 @@ egress FIFO storage             1,088           4 ports × 8 words × (32 data +
 page tables                     2,496           192 pages × (8 next page + end flag + 4 last word)
 macro registers                 900             12 banks × (8 address + 32 write + 32 read + 3 control)
 queues and free list            225             8 queues × 24, and 33 for the free list
-FIFO pointers and handshakes    368             8 FIFOs × 46, synchronizers included
+FIFO pointers and handshakes    392             8 FIFOs × 49, synchronizers included
 writers, readers, egress        856             writer 69 and reader 71 for each port, egress stage 74
                                                 for each port (36 of them on the falling edge)
-arbiters, reset synchronizers   110             12 bank arbiters of 8 requesters, one of 8 for the
-                                                tables, 3 × 2 reset registers
-total                           7,195
+arbiters, reset synchronizers   114             12 bank arbiters of 8 requesters, one of 8 for the
+                                                tables with a 4-bit writer pointer, 3 × 2 reset
+                                                registers
+total                           7,223
 ==============================  ==============  =====================================================
 
-The cell counts below come from the block's cell count run: Yosys 0.69 reads the
+The cell counts below come from the block's cell count run,
+``flow/cell_count.sh``, which takes the case folder, a parameter file
+(``params_reduced.txt`` for the reduced configuration, ``/dev/null`` for the
+full one) and an output folder outside the repository. Yosys 0.69 reads the
 RTL with ``read_slang``, runs ``synth -flatten``, maps registers with
 ``dfflibmap`` and logic with ``abc`` against the RVT TT Liberty files of the
 asap7 platform (``DFFHQx4`` and the platform's dont-use cells barred), and
@@ -366,12 +370,12 @@ needed, and falling-edge registers to ``DFFLQx4``.
 =============  ======  =========  ======  ========================
 Configuration  Cells   Registers  Macros  Standard cell area (µm²)
 =============  ======  =========  ======  ========================
-full           47,891  7,218      12      5,943
-reduced        6,428   1,459      2       892
+full           48,017  7,237      12      5,946
+reduced        6,556   1,468      2       907
 =============  ======  =========  ======  ========================
 
 The cells include the macros. Registers are 15.1 % of the cells in the full
-configuration. The count is 23 registers above the derivation, a difference
+configuration. The count is 14 registers above the derivation, a difference
 that was not traced to the single register. The layout flow adds buffers, tie
 cells and the clock tree, and changes the count accordingly.
 
@@ -396,16 +400,23 @@ and never arrives counts as dropped. A packet that must arrive and is skipped,
 a packet that arrives twice, out of order or after it was gone, a cut packet
 without a reset, and any word that differs all fail the run. The bench also
 checks the bounds of the reset of one domain above: ``in_ready`` low from the
-third ``clk_in`` cycle of an ingress reset and after the bound of a core reset,
-``out_valid`` low from the fourth ``clk_eg`` cycle of an egress reset, no
-packet started on an egress port after the bound of a core reset, and every
-port idle at the end. After each reset the bench offers a packet on every ingress port, and
-takes on every egress port, in the first cycle after the reset input rises. The
-clocks run at the periods of ``design.json``, each with a slow drift of 0.4 %,
-and a watchdog ends any run after 40 µs. Built by hand, every kind of run also passed
-over fifteen seeds at the periods of ``design.json``, over eight seeds with
-``clk_core``, ``clk_in`` and ``clk_eg`` at 1.0, 1.25 and 1.1 ns, and over four
-seeds at 1.5, 2.0 and 0.8 ns.
+third ``clk_in`` cycle of an ingress reset, ``out_valid`` low from the fourth
+``clk_eg`` cycle of an egress reset, no packet started on an egress port after
+the bound of a core reset, and every port idle at the end. The bound of a core
+reset on the ingress ports is counted in clock edges, as Core reset states it.
+From the fifth rising edge of ``clk_in`` that follows the third rising edge of
+``clk_core`` after ``rst_core_n`` falls, until the second rising edge of
+``clk_core`` after it rises, ``in_ready`` must stay low and no word may be
+taken. After each reset the bench offers a packet on every ingress port, and
+takes on every egress port, in the first cycle after the reset input rises. In
+the ``races`` run, whose resets can end before their domain's reset starts, the
+sources and sinks instead stay in reset until the domain's reset ends, on the
+second rising edge after the input rises, and make that offer in the next cycle.
+The clocks run at the periods of ``design.json``, each with a slow drift of
+0.4 %, and a watchdog ends any run after 40 µs. Built by hand, every kind of
+run also passed over fifteen seeds at the periods of ``design.json``, over
+eight seeds with ``clk_core``, ``clk_in`` and ``clk_eg`` at 1.0, 1.25 and
+1.1 ns, and over four seeds at 1.5, 2.0 and 0.8 ns.
 
 ================  ==============================================================================
 Run               Content
@@ -426,25 +437,75 @@ Run               Content
 ``reset_eg``      three egress resets in the middle of traffic
 ``resets``        eight resets of random domains, two seeds, each reset followed half the time
                   by a second one of 1 to 4 cycles that lands in the first one's handshake
+``races``         the shares of the ingress ports with the buffer full, then 64 pairs of resets
+                  in which the second lands near the end of the first one's flush
 ================  ==============================================================================
 
+The ``races`` run starts with one-page packets from all four ingress ports to
+the two queues of egress port 0, whose receiver is always ready. Once the
+buffer holds all but eight pages, each ingress port must take 512 ± 64 of the
+next 2,048 words that the ports take, a quarter within four packets. A core
+reset of 20 cycles then empties the buffer. Sixteen steps follow, each with the
+four pairs of resets below. A reset is given in cycles of its own clock, and
+the second falls at spacings spread evenly over the range across the steps.
+The pair of core resets has a second one of 20 cycles in even steps and of
+1.25 cycles in odd ones.
+
+====================  =======================  ===============================
+First reset           Second reset             Second falls after the first
+====================  =======================  ===============================
+egress, 1.25 cycles   egress, 40 cycles        5 to 10 ``clk_eg`` cycles
+core, 1.25 cycles     egress, 40 cycles        5.5 to 11.5 ``clk_core`` cycles
+core, 1.25 cycles     core, 20 or 1.25 cycles  3 to 9 ``clk_core`` cycles
+ingress, 1.25 cycles  core, 20 cycles          7 to 13 ``clk_in`` cycles
+====================  =======================  ===============================
+
+Each pair starts after 60 core cycles of traffic, packets of 1 to 16 words to
+the queues of egress ports 0 to 2. The traffic goes on through the resets,
+except in the pairs that end in an egress reset, which start with the sources
+idle. In those pairs, once the second reset has taken effect (and the bound of
+a core reset on the ingress ports has passed), every ingress port offers a
+one-word packet to egress port 3, which is otherwise idle, and each of these
+packets must be delivered, although the egress reset is still in progress.
+Every packet that starts after every ingress port has been ready again, past
+the ends of both resets, must be delivered within 2,000 core cycles, before
+the next pair.
+
 Each run prints the packets it delivered, dropped, cut with an error word and
-completed at the ingress, and its length in core cycles. In the signoff run of
-the design, bench and coverage checks (signoff 1.6d), all eleven runs passed in
-0.69 s of simulation in all, and they covered 99.4 % of the RTL's lines and
-99.4 % of its branches. The one branch not reached is a flush that arrives
-while a writer waits for a link operation. In signoff's mutants check the
-runs caught 29 of the 30 mutants drawn over all modules and 16 of the 20 drawn
-in control logic, where two others were proved equivalent and replaced. The
-survivors are a
-flush that arrives while a writer waits for a link operation, a round-robin
-pointer that moves without a grant, a flush request that only a reset too short
-to reach the read side could expose, and a change in the deficit logic of a
-reader that a flush interrupts. The same eleven runs passed on the
-netlist of the count run (see Sizes), from three random starts and from all
-ones, in signoff's gatesim check with that netlist as the synthesized one. The
-fill run finds all 192 pages holding a packet. On a copy of the RTL whose
-fresh-page counter stopped at half the slots it found 96 and failed.
+completed at the ingress, and its length in core cycles. In signoff's design,
+bench and coverage checks (signoff 1.6d), all twelve runs passed in 0.44 s of
+simulation in all, and they covered 99.4 % of the RTL's lines (342 of 344) and
+98.3 % of its branches (174 of 177). The two lines and three branches not
+reached are the unused code of the write state in ``cdc_fifo``, which the bench
+cannot set because it may not reach inside the design. In signoff's mutants
+check the runs caught 29 of the 30 mutants drawn over all modules and 15 of
+the 20 drawn in control logic, where two others were proved equivalent and
+replaced. The survivors are a reader whose deficit is set to zero when a flush
+interrupts a read (drawn once over all modules and once in control logic), a
+round-robin pointer that moves without a grant, a flush request dropped as
+soon as the write side's reset ends, which only a reset too short to reach the
+read side could expose, a read-side reset that raises no flush until it ends,
+and a writer that forgets a flush arriving while it waits for a table
+operation, which shows only if the wait outlasts the flush. The same twelve
+runs passed on the netlist of the count run (see Sizes), from three random
+starts and from all ones, in signoff's gatesim check with that netlist as the
+synthesized one. The fill run finds all 192 pages holding a packet. On a copy of the RTL whose
+fresh-page counter stopped at half the slots it found 96 and failed. The
+``races`` run finds each ingress port taking 512 of the 2,048 words.
+
+The unused state codes are tested by a bench of ``cdc_fifo`` alone
+(``tests/cases/pktbuf/tb/cdc_fifo_tb.sv``, four words of 16 bits), which
+forces registers and so cannot be a sign-off bench. The unit tests build it
+with Verilator and fail if Verilator is missing or the bench does not print
+its pass line. With both clocks stopped, it forces each unused code of either
+state with the read side flushing, then requires both sides active within 40
+cycles of the slower clock, and the words written read back in order, after
+power-up, after 200 ns of running, and after a read-side reset, a write-side
+reset and a reset of both. It then forces 2,000 random starts of every state,
+handshake, pointer and synchronizer register at each of nine pairs of periods
+(0.9, 1.2 and 1.5 ns on either side), and requires the same after a power-up
+reset from each. Every start passed, and both sides were active at most 19.0
+cycles of the slower clock after the reset inputs were released.
 
 The testbench needs the kit's cells of the clock muxes. Built by hand with
 Verilator (``--binary --timing``), it takes the platform's models

@@ -119,6 +119,18 @@ that needs OpenROAD or a simulator fails when the tool is missing.
        change-list replay, ``--no-edit``, the report's route section, bad
        input and a routed, placed result. The fewest-cells case is an
        expected failure (see the known issues)
+   * - ``tests/unit/rtl``
+     - The packet buffer's ``cdc_fifo``, which the header parser also uses,
+       through a bench of its own (``tests/cases/pktbuf/tb/cdc_fifo_tb.sv``)
+       built and run under Verilator: each unused code of either state
+       forced with the read side flushing, then power-up, running, a
+       read-side reset, a write-side reset and a reset of both, each
+       requiring both sides active within 40 cycles and the data back in
+       order, then 2,000 random starts of every state, handshake, pointer
+       and synchronizer register at each of nine clock pairs. The bench
+       forces registers, which a sign-off bench may not, so it runs here
+       and not in signoff's bench check. The test fails if Verilator is
+       missing or the bench prints no pass line
 
 End to end in CI
 ----------------
@@ -192,8 +204,13 @@ Cases of the second review
      - built
    * - R21: a reset of one domain alone corrupts a Gray FIFO
      - The packet buffer's bench runs each reset alone in mid-traffic, and
-       an access in the first cycle after each reset ends
-     - built, passes
+       an access in the first cycle after each reset ends. Its ``races``
+       run, and the header parser's ``line_then_core`` run, land a second
+       reset near the end of the first one's flush handshake and check the
+       bounds of a core reset counted in clock edges. The ``cdc_fifo``
+       bench of ``tests/unit/rtl`` starts the FIFO from every unused state
+       code and from random handshake and synchronizer values
+     - built, passes in signoff's bench check and in ``tests/unit/rtl``
    * - R22: renamed flops lose their order
      - A netlist drop of the packet buffer with about a tenth of its flops
        renamed, through ``place`` with the earlier SCANDEF and netlist
