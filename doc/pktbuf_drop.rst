@@ -206,28 +206,29 @@ All twelve runs of start 6 are kept, with their plusargs, among them a
 reset of each domain alone in mid-traffic, an access in the first cycle
 after each reset ends and the ``races`` run. The sign-off run
 ``pktbuf-drop-baseline`` of the design, bench and coverage checks (signoff
-1.6d, ``signoff run signoff/pktbuf-drop.toml --only design,bench,coverage``)
-ran on start 5's RTL and its eleven runs. Every run passed, and the runs
-covered 99.4 % of the RTL's lines (335 of 337) and 99.4 % of its branches
-(172 of 173). The branch not reached is start 5's, a flush that arrives
-while a writer waits for a link operation.
-The ``weights`` run counted 112, 192 and 336 words against shares of 106,
-213 and 320. The runs of that sign-off run printed these figures:
+1.6d, ``signoff run signoff/pktbuf-drop.toml --only design,bench`` and
+``--only coverage``) passed every run, and the runs covered 99.4 % of the
+RTL's lines (346 of 348) and 98.4 % of its branches (180 of 183). The code
+not reached is ``cdc_fifo``'s unused write-state code, which only the FIFO's
+own bench forces. The ``weights`` run counted 112, 192 and 336 words against
+shares of 106, 213 and 320, and the ``races`` run 512 words from each
+ingress port with the buffer full. The runs printed these figures:
 
 ==================  =========  =======  ===  =========  ======
 Run                 Delivered  Dropped  Cut  Completed  Cycles
 ==================  =========  =======  ===  =========  ======
-``traffic``         240        0        0    240        3,247
-``stalls``          240        0        0    240        8,875
-``small``           600        0        0    600        2,454
-``weights``         160        0        0    160        4,884
-``fill``            280        0        0    280        4,371
-``scan_clock``      240        0        0    240        3,655
-``reset_in``        235        1        0    236        3,815
-``reset_core``      180        56       4    236        4,139
-``reset_eg``        229        4        7    240        3,057
-``resets`` seed 10  377        13       7    397        9,135
-``resets`` seed 11  302        87       11   396        7,084
+``traffic``         240        0        0    240        3,151
+``stalls``          240        0        0    240        8,433
+``small``           600        0        0    600        2,455
+``weights``         160        0        0    160        4,890
+``fill``            280        0        0    280        4,408
+``scan_clock``      240        0        0    240        3,501
+``reset_in``        229        1        0    230        2,826
+``reset_core``      197        39       4    236        3,640
+``reset_eg``        235        1        4    240        3,544
+``resets`` seed 10  375        5        16   396        6,086
+``resets`` seed 11  317        69       14   396        7,618
+``races``           1,247      904      110  2,229      13,507
 ==================  =========  =======  ===  =========  ======
 
 The bench was seen to fail on two faults planted by hand in copies of the
