@@ -116,7 +116,7 @@ Open targets
        further from its limit; a shorter one lands in the window only where
        the repair no longer reaches its margin, which no run has found.
    * - Renamed share of the drop
-     - The revision renames 1,405 of start 5's 7,218 flops (19.5%, with 4
+     - The revision renames 1,417 of start 6's 7,245 flops (19.6%, with 2
        more that synthesis names otherwise), about twice the tenth of the
        requirements, because the renamed egress FIFO instance stands in
        the loop over the four egress ports (``doc/pktbuf_drop.rst``).
@@ -333,10 +333,6 @@ Weaknesses
        nets on the endpoint's worst path; others are listed as unexplained
        and nothing is removed for them. A second round starts again from
        the input and only reports its own regressions.
-   * - Scan hold report of a four-chain block
-     - ``flow/scan_report.tcl`` adds eight scan-out ports to the endpoint
-       count it prints, so on the header parser the count is four too
-       high. The failing count and worst slack are not affected.
    * - Stage stamps of the full-size flow
      - A stage is redone when an input file or a listed value changes. The
        command of a stage that is not passed as a value (the checks and

@@ -80,7 +80,7 @@ The parser has no falling-edge flop.
    * - Pin or port
      - In the start database
    * - SE of every scan flop
-     - port ``scan_en`` (6,121 loads, no buffer yet)
+     - port ``scan_en`` (6,127 loads, no buffer yet)
    * - SI of every scan flop
      - unconnected
    * - ``scan_in[3:0]``
@@ -102,8 +102,8 @@ Synchronizers
 -------------
 
 The synchronizer stages are the flops of every ``sync2`` instance, matched
-by ``SYNC_INSTANCES`` (``*u_sync*.stage*`` and ``*u_sync*.q*``): 44 flops
-in 22 two-stage synchronizers, 2 for the resets and 20 for the bits of the
+by ``SYNC_INSTANCES`` (``*u_sync*.stage*`` and ``*u_sync*.q*``): 48 flops
+in 24 two-stage synchronizers, 2 for the resets and 22 for the bits of the
 two FIFOs' pointers and handshakes. They are scan flops and are marked
 dont-touch in the same two steps as the packet buffer's.
 

@@ -121,7 +121,7 @@ offer (both are in ``DONT_USE_CELLS``), so every flop has a scan form.
    * - Pin or port
      - In the start database
    * - SE of every scan flop
-     - port ``scan_en`` (7,218 loads, no buffer yet)
+     - port ``scan_en`` (7,245 loads, no buffer yet)
    * - SI of every scan flop
      - unconnected
    * - ``scan_in[7:0]``
@@ -142,8 +142,8 @@ Synchronizers
 -------------
 
 The synchronizer stages are the flops of every ``sync2`` instance, matched by
-``SYNC_INSTANCES`` (``*u_sync*.stage*`` and ``*u_sync*.q*``): 182 flops in
-91 two-stage synchronizers. They are scan flops like all others. Marking
+``SYNC_INSTANCES`` (``*u_sync*.stage*`` and ``*u_sync*.q*``): 198 flops in
+99 two-stage synchronizers. They are scan flops like all others. Marking
 them dont-touch is limited by the stock tools:
 
 - A dont-touch flop stops ``clock_tree_synthesis`` with ODB-0370.

@@ -745,8 +745,8 @@ The tool is taken to another block through four things: the scan structure
 of its netlist, its constraints, an ORFS configuration that builds its
 start, and its own block configuration. The header parser, described in
 *Header parser*, is the example here, in its reduced configuration: about 11,000
-cells and 2,865 scan flops, the clocks ``clk_core`` and ``clk_line`` with
-rising edges only, 18 two-stage synchronizers and no macros. The block
+cells and 2,871 scan flops, the clocks ``clk_core`` and ``clk_line`` with
+rising edges only, 20 two-stage synchronizers and no macros. The block
 configuration below is written from the parser's netlist and constraints,
 not from the packet buffer's file.
 
@@ -776,7 +776,7 @@ What the block provides
      - the SDFH swap of the floorplan hook (see Block preparation)
      - ``place``
    * - synchronizer flops, dont-touch
-     - 36 flops under the ``sync2`` instances, all named ``*u_sync*``
+     - 40 flops under the ``sync2`` instances, all named ``*u_sync*``
      - ``rules.synchronizer`` and ``rules.dont_touch``, and the flow's
        ``SYNC_INSTANCES``
    * - functional SDC, with ``test_mode`` and ``scan_en`` at 0
@@ -1008,7 +1008,8 @@ shows the links left below the target, each with its reason, and the
 functional endpoints that its cells made worse.
 
 The reduced parser gave these results with the configuration above, on 4
-cores of a shared machine. The start took 2 minutes, the tool's flow 24
+cores of a shared machine, at commit 3a08eb4, whose RTL had six flops
+fewer (the FIFOs had no busy bit). The start took 2 minutes, the tool's flow 24
 (18.5 of them in global and detailed routing) and the baseline 22. The
 baseline's figures are ``measure`` on its final database and the route
 stage's timing of ``route --no-edit`` on it, its reference.
@@ -1315,8 +1316,9 @@ the cts stage's SCANDEF, it isolates the effect of the route stage::
 
     lulua-scan route --no-edit --config $C --db $R/baseline/6_final.odb --out build/noedit_baseline
 
-The worked example gave these results on the reduced packet buffer. The
-baseline's figures come from an earlier run of the example on the same
+The worked example gave these results on the reduced packet buffer, at
+commit e04ac33, whose RTL had fewer flops (the FIFOs had no busy bit and
+the table arbiter no writer pointer). The baseline's figures come from an earlier run of the example on the same
 start and were not taken again.
 
 .. list-table::
