@@ -455,8 +455,11 @@ a drain instead of straight into the second flush that a reset landing in
 the handshake asks for. The same eleven runs passed in signoff's gatesim
 check, from three random starts and from all ones, on a netlist of 21,510
 cells that Yosys synthesized from the RTL as the packet buffer's cell count
-run does (Packet buffer, Sizes). Gatesim has not been run on the flow's
-synthesized and final netlists of the current RTL. Built by hand, every
+run does (Packet buffer, Sizes), and on the flow's synthesized netlist of
+the start and the baseline's final netlist (``signoff run
+signoff/parser.toml -D variant=baseline --only gatesim``, 20 of 20 items,
+in the full-size run of ``runs/mended-rtl.md``).
+Built by hand, every
 kind of run also passed over six seeds at the periods of ``design.json``,
 with ``clk_core`` and ``clk_line`` at 0.7 and 1.0 ns, and at 1.3 and
 0.5 ns.

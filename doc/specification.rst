@@ -956,7 +956,12 @@ Route stage
    deficit. The link must keep its slow-corner shift setup margin, and the
    driving net's other loads must keep their functional slow-corner setup
    margin and fast-corner hold slack, both with the SI pin's load replaced by
-   the cell's. Ties go to the smaller area.
+   the cell's. Among strings of the same length, a string whose masters
+   all have an instance in the input database comes before one that
+   brings a master new to the block, because the ECO route reuses the
+   stored pin access of a like instance (see below) and runs pin access
+   over the whole block for a new master. Remaining ties go to the
+   smaller area.
 3. Insert the cells on the sink side only, behind the link buffer where the
    link has one and in front of the net of a bare scan-out port (see Bare
    scan-out ports), at the nearest legal sites away from nets whose

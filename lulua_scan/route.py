@@ -580,10 +580,15 @@ class Chooser:
         self.timing = timing
         self.sinks_load = sinks_load
         self.options = {}
+        self.present = {instance.master for instance in netlist.instances.values()}
 
     def options_for(self, load):
         """The strings of cts.hold_options, each in the order that delays
-        the most, because a cell slows with the next one's input load."""
+        the most, because a cell slows with the next one's input load.
+        Among strings of one length, those whose masters all stand in the
+        design come first: the ECO route reuses their stored pin access,
+        where a master new to the block makes the router run pin access
+        over the whole block."""
         key = round(load, 4)
         if key not in self.options:
             options = []
@@ -591,7 +596,8 @@ class Chooser:
                 orders = sorted(set(itertools.permutations(masters)))
                 delay, order = max((string_delay(self.fast, order, load, min), order) for order in orders)
                 options.append((count, area, delay, order))
-            options.sort(key=lambda item: (item[0], round(item[1], 6), -item[2], item[3]))
+            options.sort(key=lambda item: (item[0], not set(item[3]) <= self.present, round(item[1], 6),
+                                           -item[2], item[3]))
             self.options[key] = options
         return self.options[key]
 
