@@ -21,50 +21,24 @@ Open targets
    * - Target
      - State
    * - Baseline slow-corner WNS between 5% and 10% of the period
-     - Run 5 (``runs/pktbuf-baseline.md``), repeated by the release run:
-       clk_core +87.0 ps (6.2%) and
-       clk_eg +71.7 ps (6.0%) are within it; clk_in ends at +110.7 ps,
-       10.2% of its new period of 1.09 ns, above it again (run 4: 10.4% of
-       1.125 ns). The repair works clk_in's worst path to about the same
-       slack at either period. The block was not rebuilt again for it.
+     - Start 6's baseline (``runs/mended-rtl.md``): clk_core +97.4 ps
+       (7.0%) and clk_eg +75.7 ps (6.3%) are within it; clk_in ends at
+       +111.0 ps, 10.2% of 1.09 ns, above it as on start 5 (10.2%) and
+       start 4 (10.4% of 1.125 ns). The repair works clk_in's worst path to
+       about the same slack at either period. The block was not rebuilt
+       again for it. The parser's baseline is within it on both clocks
+       (7.2% and 7.5%).
    * - Baseline signoff (``--only timing,routing``)
-     - Run 5, repeated by the release run: SIGNOFF FAIL on slack and
-       electrical (and on crossings, see below). Four hold misses at the
-       fast corner in functional mode and two in shift mode (worst
-       -35.2 ps), where the stock stitcher linked a synchronizer stage's
-       dont-touch QN net to an SI pin and the stock repair could not
-       buffer it, and 16 pins over the 0.32 ns slew limit at the fast
-       corner (worst 0.335 ns). Routing, clocks, constrained, exceptions,
-       sdc, corners and parasitics pass.
-   * - New functional hold misses at the fast corner
-     - Release run of 2.0.0 on the packet buffer: functional hold at FF is
-       not met on the count of failing endpoints, 7 against the
-       reference's 4, while the worst slack (-4.6 against -35.2 ps) and the
-       total (13.5 against 81.3 ps) are better. All seven pass in the
-       reference. The trace (``runs/pktbuf-release2-hold-trace.md``):
-       ``g_ingress[2].u_fifo.u_sync_read.q[3]`` D (-4.6 against +21.0 ps)
-       is release 1.0's synchronizer miss, two dont-touch stages that the
-       stock tree put on different branches (18.3 ps less common-path
-       pessimism removed). Six SRAM write-data pins of banks 2 and 3 (-3.8
-       to -0.1 ps against +10.4 to +27.8) have no tool cell on their
-       paths: their clock arrives 4.4 to 8.0 ps later than in the
-       reference through the same leaf buffers, and the stock hold repair
-       put one HB4xp67 on each path where it put four to seven BUFx2 in the
-       baseline's flow, 25 to 35 ps less delay. The route stage's timing
-       has the same seven slacks before its first edit. In release 1.0's
-       repeat, without the isolation of long links, one of the six was at
-       -0.7 ps and the others at +1.2 to +30.0 ps; whether the isolation
-       moved them below zero was not run apart. The route stage may add
-       cells only on scan paths and swap only to faster flavors, and these
-       paths hold RVT cells of minimum size. Attempt 1, the route stage's
-       functional hold recovery (e7488a0, ``runs/pktbuf-hold-recovery.md``),
-       swaps each miss's launching flop to a slower flavor; run again on
-       the release run's inputs, it swapped the six ``ram_data`` flops from
-       LVT to RVT and left one miss at FF (the synchronizer pair, -4.6 ps)
-       against the reference's 4, so the bar is met on that rerun. A
-       ``make pktbuf-all`` with it has not been run, and the release's own
-       bar table (9acd86d) stays as run. Sign-off's timing views of the
-       SRAM are typical only, so its figures on these pins are estimates.
+     - Start 6's baseline (``runs/mended-rtl.md``): SIGNOFF FAIL on slack,
+       electrical and crossings. Three hold misses at the fast corner in
+       functional mode and two in shift mode (worst -20.8 ps), where the
+       stock stitcher linked a synchronizer stage's dont-touch QN net
+       (``g_egress[1].u_fifo.u_sync_write.stage[3]``) to an SI pin and the
+       stock repair could not buffer it; 2 pins over the 0.32 ns slew limit
+       (0.346 ns) on another synchronizer stage that the stitcher ended a
+       chain at, which also fails crossings and the port-buffer rule at
+       ``scan_out[1]``. Routing, clocks, constrained, exceptions, sdc,
+       corners and parasitics pass.
    * - Signoff of the tool's database
      - Release run of 2.0.0, on the packet buffer's route-stage result
        (``--only timing,routing,placement,structure,crossings,equiv``): 12
@@ -77,16 +51,50 @@ Open targets
        baseline and the reference fail crossings, slack and electrical. On
        the drop, slack fails on all three databases, the tool's result on
        its two synchronizer misses; the parser passes all 13 checks run.
+   * - Header parser's clk_line setup no worse than the reference
+     - Not met in the run of the mended RTL (``runs/mended-rtl.md``):
+       +51.0 ps against the reference's +56.1 ps; clk_core (+89.3 against
+       +83.1) and the crossings (+158.5 against +125.2) are met. The tool's
+       worst clk_line path runs from the input port ``desc_ready`` (538.6 ps
+       of input delay) through seven cells, all already SLVT and none the
+       tool's, into the enable of the 476-bit descriptor output register
+       (``u_egress.out_data[278]`` D); 55 ps of it is the wire of the
+       enable net's last placement buffer (34 fF). The route stage's setup
+       recovery took the group from +44.9 to +51.0 ps in its own timing and
+       reports it stuck, because it swaps flavors only and every cell left
+       is of the fastest. The reference's worst path is another (``in_valid``
+       into ``u_in_fifo.memory[3][46]``). The layouts differ from the stock
+       global placement after stitching on, and the stock repair reaches
+       neither one's 85 ps margin on this clock. One attempt (the setup
+       recovery) has been made; resizing or buffering at the route stage
+       would be the next.
+   * - Packet buffer's route stage within 20 minutes
+     - Not met in the run of the mended RTL: 1,278.6 s, and 1,353.2 s when
+       run again at c8b5d8d (``runs/mended-rtl.md``), both with three flows
+       on the machine. The stage adds one HB1xp67 R cell for a link 0.5 ps
+       under the 5 ps target. With the flow's dont-use list restored, the
+       stock repair places no HB cell, so the only like instances are the
+       cts stage's 16, and none of them gave the new cell a stored access
+       class (``stored_access`` false in the ECO report). The router then runs pin access itself, the confined
+       route stops on DRT-1231 at another pin, and the whole-die ECO route
+       takes 904 and 1,058 s. Attempt 1 (c8b5d8d) ranks strings whose
+       masters stand in the block first; it left the choice unchanged
+       (the same change list), because the one-cell BUFx2 options were not
+       taken for this link, a cause not traced further. Choosing the new
+       cell's site among those whose access class is stored would be the
+       next attempt. The release runs of 1.0 and 2.0.0 (301.6 and 372.1 s)
+       had thousands of HB cells from the stock repair, with stored access.
    * - Header parser size of about 25,000 cells
-     - The flow's synthesis gives 27,808 cells (6,121 registers), 11% over
+     - The flow's synthesis gives 27,811 cells (6,127 registers), 11% over
        the plan. The size follows from the function (a 96-byte frame
        buffer, a 74-byte L3 window and a 476-bit descriptor held in four
        places), and nothing was added or cut to reach a size.
    * - Reduced header parser for CI
-     - 11,042 cells and 2,865 registers, against 6,428 for the reduced
+     - 11,164 cells and 2,871 registers, against 6,556 for the reduced
        packet buffer, because the frame buffer and the L3 window do not
        shrink with the line word. Its tool flow took 22 minutes on 4 cores
-       on a shared machine (``runs/parser-reduced.md``); it is not in CI.
+       on a shared machine (``runs/parser-reduced.md``, before the FIFO's
+       busy bit); it is not in CI.
    * - New functional hold misses on the drop
      - Release run of 2.0.0: two endpoints fail hold at FF in the tool's
        result and pass in the reference, the synchronizer pairs
@@ -102,19 +110,18 @@ Open targets
        cts stage's isolation of long links put a buffer on that link
        (130.4 um) among 107.
    * - Drop baseline's clk_in within 5 to 10% of its period
-     - Drop run 1 and the release run of 2.0.0
-       (``runs/pktbuf-drop-baseline.md``, ``runs/release-2.0.md``):
-       clk_core +96.8 ps (6.9%) and clk_eg +73.4 ps (6.1%) are within it,
-       clk_in ends at +116.8 ps, 10.7% of 1.09 ns. Its period must be
-       derived again once for the drop, which needs an SDC of the drop's
-       own and a new start, baseline and tool flow (about four hours of
-       the machine with the other blocks idle); not done. Start 5's clk_in
-       also ends above the window (10.2%). The stock repair works every
-       path to its 85 ps margin and the routed slack of clk_in's worst
-       path stays near 110 to 117 ps at 1.09 and 1.125 ns. A period over
-       about 1.17 ns would put that slack under 10% but take the clock
-       further from its limit; a shorter one lands in the window only where
-       the repair no longer reaches its margin, which no run has found.
+     - The drop's baseline of the mended RTL (``runs/mended-rtl.md``):
+       clk_core +108.4 ps (7.7%) and clk_eg +77.8 ps (6.5%) are within it,
+       clk_in ends at +109.7 ps, 10.1% of 1.09 ns (drop run 1 and the
+       release run of 2.0.0: 10.7%). Its period must be derived again once
+       for the drop, which needs an SDC of the drop's own and a new start,
+       baseline and tool flow; not done. Start 6's clk_in also ends above
+       the window (10.2%). The stock repair works every path to its 85 ps
+       margin and the routed slack of clk_in's worst path stays near 110 to
+       117 ps at 1.09 and 1.125 ns. A period over about 1.17 ns would put
+       that slack under 10% but take the clock further from its limit; a
+       shorter one lands in the window only where the repair no longer
+       reaches its margin, which no run has found.
    * - Renamed share of the drop
      - The revision renames 1,417 of start 6's 7,245 flops (19.6%, with 2
        more that synthesis names otherwise), about twice the tenth of the
@@ -135,9 +142,10 @@ Open targets
        final order estimates 6.8% more wire than a fresh order of the drop.
        The rules keep the wirelength bar first, as the specification says.
    * - Packet buffer size of about 45,000 cells
-     - The flow's synthesis gives 57,478 cells with its settings
-       (``SYNTH_ARGS = -noabc``), and a plain Yosys count with ABC gives
-       47,891. No reduction was found that is not a cut of real function.
+     - The flow's synthesis gives 57,682 cells with its settings
+       (``SYNTH_ARGS = -noabc``), and the block's cell count run with ABC
+       (``flow/cell_count.sh``) gives 48,017. No reduction was found that is
+       not a cut of real function.
 
 Weaknesses
 ----------
@@ -223,8 +231,9 @@ Weaknesses
        sign-off's ``flow/clock_report.tcl`` does.
    * - Setup recovery's cost and reach
      - The swaps raise leakage, which no bar judges and no report gives in
-       watts; the report counts them by flavor (28 on start 5, 104 on the
-       drop and 7 on the parser in the release run of 2.0.0). A group whose worst path holds only flops, dont-touch cells,
+       watts; the report counts them by flavor (42 on start 6, 108 on the
+       drop and 23 on the parser in the run of the mended RTL; 28, 104 and
+       7 in the release run of 2.0.0). A group whose worst path holds only flops, dont-touch cells,
        clock cells or cells of the fastest flavor is reported stuck and left
        below the reference; no resizing or buffering is tried. The hold
        check after the swaps and its undo have not been seen to act at full
@@ -239,9 +248,11 @@ Weaknesses
        cells already of the slowest flavor (the synchronizer pairs of the
        packet buffer and the drop) is left. A swapped launching flop also
        launches its scan link later, which the shift sessions time after
-       the swaps. It ran at full size once, on the packet buffer's release
-       inputs, and in specification tests that replace the timer; the
-       undo has not been seen to act outside those tests.
+       the swaps. It acted at full size once, on the packet buffer's
+       release inputs, and in specification tests that replace the timer;
+       in the run of the mended RTL it found no failing endpoint on any of
+       the three blocks. The undo has not been seen to act outside those
+       tests.
    * - Isolation's scan wire
      - An isolated link's wire counts in full as scan-connection wire, and
        the buffer adds a short stub. In the release run of 2.0.0 the

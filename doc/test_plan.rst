@@ -59,7 +59,12 @@ that needs OpenROAD or a simulator fails when the tool is missing.
        matched in seconds
    * - ``tests/unit/flow``
      - The bar table's reading of the endpoint reports and its list of
-       functional endpoints made worse, with an unparsed line failing
+       functional endpoints made worse, with an unparsed line failing, and
+       the shift hold bar judged endpoint by endpoint from the
+       specification: each reason of a failing link, links in other states,
+       an endpoint with no link, escaped names, scan-out ports, untimed
+       endpoints, and scan reports whose listed endpoints differ from their
+       count
    * - ``tests/unit/core``
      - Liberty classification of the kit's cells, configuration validation,
        SCANDEF, change lists, the place algorithm and its link buffers
@@ -117,8 +122,9 @@ that needs OpenROAD or a simulator fails when the tool is missing.
        another routed block: failing links fixed on the SI side, fewest
        cells, passing links untouched, dont-touch and area-cap reasons,
        change-list replay, ``--no-edit``, the report's route section, bad
-       input and a routed, placed result. The fewest-cells case is an
-       expected failure (see the known issues)
+       input and a routed, placed result, and the ranking of hold strings
+       whose masters stand in the block within one length. The fewest-cells
+       case is an expected failure (see the known issues)
    * - ``tests/unit/rtl``
      - The packet buffer's ``cdc_fifo``, which the header parser also uses,
        through a bench of its own (``tests/cases/pktbuf/tb/cdc_fifo_tb.sv``)

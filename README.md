@@ -119,7 +119,78 @@ It does not:
 
 ## Status
 
-Second release, version 2.0.0, release commit 9acd86d. Its release run
+On main, the three blocks were laid out again from the mended RTL
+(`runs/mended-rtl.md`): the flush handshake of `cdc_fifo` (a reset landing
+as the acknowledge falls, and the unused write-state code) and the
+allocate turns of `pktbuf_lists` were mended, the tool's flow now repairs
+after the tree with the flow's dont-use list, bar 1 is judged endpoint by
+endpoint, and the scan report counts the block's own scan-out ports. One
+clean clone of 704f931 ran `make pktbuf-all`, `make pktbuf-drop-all` and
+`make parser-all` side by side from an empty build folder, with the
+sign-off limits and `flow/bars.py` of 37b6427 for the reports; the packet
+buffer's route stage and every step after it ran again at c8b5d8d, and the
+drop's route stage ran at c8b5d8d. Every figure below is from that run,
+judged by `flow/bars.py` from sign-off's parasitics and sign-off's checks
+in fresh processes, the tool's flow against the no-edit rerun of each
+block's own baseline (the reference).
+
+Not met: the header parser's clk_line setup (+51.0 against +56.1 ps) and
+the packet buffer's route stage time (1,353.2 s against 20 minutes, with
+three flows on the machine). DROP_SUMMARY Every other bar is met on the
+three blocks. The tree holds no ECO script or metal-change patch of an
+earlier layout.
+
+Header parser:
+
+| Bar | State |
+|---|---|
+| shift hold zero at the fast corner | met: 0 of 6,132, worst +6.5 ps |
+| a latch at every group change, chains within 2% | met: 1 of 1, 0.049% |
+| scan wire 10% below the baseline's | met: 6,012 against 6,902 um, 12.9% below |
+| functional setup, every clock's group and the crossings | clk_core met: +89.3 against +83.1 ps; clk_line **not met**: +51.0 against +56.1; crossings met: +158.5 against +125.2 |
+| functional hold, DRC, overflow | met: no hold miss at any corner; 0 DRC, 0 overflow |
+| added area within 2% | met: 0.09%, 55 cells |
+| equivalence, cells only on scan paths, shiftsim | met |
+| stage run times (3, 5, 20 minutes) | met: 21.4, 36.3, 399.4 s |
+
+Packet buffer, start 6:
+
+| Bar | State |
+|---|---|
+| shift hold zero at the fast corner | met: 0 of 7,256, worst +5.3 ps (baseline 2 failing, -20.8 ps) |
+| a latch at every group change, chains within 2% | met: 3 of 3, 0.069% |
+| scan wire 10% below the baseline's | met: 12,264 against 20,345 um, 39.7% below |
+| functional setup, every clock's group and the crossings | met: clk_core +109.2 against +97.4 ps, clk_in +120.2 against +111.0, clk_eg +95.5 against +75.7, crossings +118.2 against +82.7 |
+| functional hold | met: no miss at any corner, against the reference's 3 at FF by 35.4 ps |
+| DRC, overflow | met: 0 and 0 |
+| added area within 2% | met: 0.28%, 293 cells |
+| equivalence, cells only on scan paths, shiftsim | met |
+| stage run times (3, 5, 20 minutes) | place and cts met: 9.5, 45.8 s; route **not met**: 1,353.2 s |
+
+DROP_TABLE
+
+The tool's flow ends with 3,068 stock hold buffers (all BUFx2) on the
+packet buffer against the baseline's 5,834, now that both flows repair
+with the same cells. Sign-off's slack check fails on the packet buffer's
+route-stage result only on shift-mode output hold at four `in_ready`
+ports (worst -7.8 ps), which no bar judges, and on every baseline and
+reference of the packet buffer and the drop; the parser passes all 13
+checks run on its three databases. The baselines' clk_in ends at 10.2%
+(packet buffer) and 10.1% (drop) of its period, above the 5 to 10%
+window. A CI rehearsal in a fresh clone of 236cb4c passed in 1,371 s with
+the three flows running beside it (`runs/pktbuf-reduced-ci.md`). Every open
+item is in the known issues.
+
+### Release 2.0
+
+The figures of this section are from the release run of 2.0.0, on the
+RTL before the mends above (start 5) and with the tool flow's post-tree
+repair run without the flow's dont-use list, so that it used HB4xp67 cells
+where the baseline's used BUFx2. The route stage's hold recovery, added
+after the release, was made for six SRAM write-data misses that that
+substitution caused; it found none to act on in the run of the mended RTL.
+
+Version 2.0.0, release commit 9acd86d. Its release run
 (`runs/release-2.0.md`) ran `make pktbuf-all`, `make pktbuf-drop-all` and
 `make parser-all` side by side in one clean clone of 9acd86d from an empty
 build folder; it was stopped once, when every process on the machine
@@ -239,7 +310,9 @@ misses at FF inside synchronizers (worst -5.1 ps, behind a dont-touch
 net) and 2 SRAM data pins in shift mode (-1.8 ps, not scan endpoints). The
 reference passes 10 and fails crossings, slack and electrical. The tool's
 flow ends with 1,938 stock hold buffers against the baseline's 5,175, and
-173 um2 less standard-cell area. CI (`.ci/run` in a fresh clone of
+173 um2 less standard-cell area; that comparison does not hold, because the
+tool's flow then repaired after the tree without the flow's dont-use list
+and used HB4xp67 cells where the baseline's used BUFx2 chains. CI (`.ci/run` in a fresh clone of
 aff5f0a with an empty HOME) passed in 11.1 minutes beside the release
 run's last reports (`runs/pktbuf-reduced-ci.md`).
 

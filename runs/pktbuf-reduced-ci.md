@@ -278,3 +278,20 @@ machine, the first idle rehearsal of version 2.0.0's code. The unit
 tests, 692 passed with 1 expected failure, took 412 s; F1 to F7 were all
 caught, and the route stage, the checks of both results and the reduced
 drop read as at 254b256.
+
+## Rehearsals of the mended RTL and flow (ecde0d6, 236cb4c)
+
+`.ci/run` in fresh clones, with an empty HOME, `CI=true` and a route-slot
+folder of their own, while the three full-size flows of
+`runs/mended-rtl.md` ran beside them (load 15 to 20 on 15 cores). ecde0d6,
+with the mended RTL, the post-tree repair's dont-use list and the new
+unit tests, passed in 1,321 s (747 passed, 1 expected failure). 236cb4c,
+which adds the route stage's ranking of hold strings and its tests,
+passed in 1,371 s (22.9 minutes): 753 unit tests passed with 1 expected
+failure in 484 s, F1 to F7 were caught (`faults: 7 caught, 0 missed`),
+`check` passed on the reduced block (8 chains, 1,472 bits, 3 latches),
+`check --structure` with 89 added instances, `shiftsim` on both results,
+and the reduced drop (1,041 matched by name, 367 by connection, 463 of
+1,274 eligible links kept) with `ci_drop: PASS`. The reduced block has 13
+more scan flops than before the mends. No idle rehearsal of this code was
+run.
