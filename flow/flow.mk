@@ -209,7 +209,7 @@ parser-freeze:
 	$(PYTHON) $(LULUA_FLOW)/freeze.py write runs/parser-freeze.sha256 $(PARSER_FROZEN)
 
 # The netlist drop: a new revision of the RTL with the constraints, pins,
-# macro placement and settings of start 5, full size and reduced.
+# macro placement and settings of the packet buffer, full size and reduced.
 PKTBUF_DROP_DIR = tests/cases/pktbuf_drop
 PKTBUF_DROP_RTL = $(shell cat $(PKTBUF_DROP_DIR)/rtl_files.txt 2>/dev/null)
 PKTBUF_DROP_CORES ?= 8
@@ -221,7 +221,7 @@ $(eval $(call flow_block,pktbuf_drop,$(PKTBUF_DROP_DIR)/flow/config.mk,build/pkt
 $(eval $(call flow_block,pktbuf_drop_reduced,$(PKTBUF_DROP_DIR)/flow/config_reduced.mk,build/pktbuf_drop_reduced,$(REDUCED_CORES),\
   pktbuf_drop_reduced,$(PKTBUF_DROP_RTL) $(PKTBUF_DROP_DIR)/params_reduced.txt,$(PKTBUF_SDC),$(PKTBUF_DIR)/flow/pins.tcl $(PKTBUF_DIR)/flow/macros.tcl,))
 
-# frozen: the drop's own folder and every start 5 file that it uses
+# frozen: the drop's own folder and every packet buffer file that it uses
 PKTBUF_DROP_FROZEN = $(PKTBUF_DROP_DIR) $(filter $(PKTBUF_DIR)/%,$(PKTBUF_DROP_RTL)) $(PKTBUF_DIR)/sdc \
   $(PKTBUF_DIR)/flow/pins.tcl $(PKTBUF_DIR)/flow/macros.tcl flow
 

@@ -5,7 +5,7 @@ LULUA_ROOT := $(abspath $(DROP_CASE)/../../..)
 export DESIGN_NAME = pktbuf
 export DESIGN_NICKNAME ?= pktbuf_drop
 
-# sources; the constraints, pins and macro placement are those of start 5
+# sources; the constraints, pins and macro placement are the packet buffer's
 export VERILOG_FILES = $(addprefix $(LULUA_ROOT)/,$(shell cat $(DROP_CASE)/rtl_files.txt))
 export SDC_FILE = $(PKTBUF_CASE)/sdc/pktbuf_flow.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef

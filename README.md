@@ -108,7 +108,16 @@ Since 2.0.0, on main:
   functional endpoint that fails hold at the fast corner gets its launching
   register, or the first cell after it that may change, swapped to the next
   slower flavor, with setup and hold checked after the swaps
-  (`runs/pktbuf-hold-recovery.md`).
+  (`runs/pktbuf-hold-recovery.md`);
+- among hold strings of one length at `route`, those whose masters already
+  stand in the block come first, since the ECO route reuses their stored
+  pin access;
+- the test blocks' RTL mended (the `cdc_fifo` flush handshake and the
+  allocate turns of `pktbuf_lists`), with bench runs that fail on the RTL
+  before the mend, and the flow mended: the post-tree repair of the tool's
+  flow with the flow's dont-use list, the shift hold bar judged endpoint by
+  endpoint, and the scan report's endpoint count from the block's chains
+  (`runs/mended-rtl.md`).
 
 It does not:
 - read hierarchical netlists, time capture with the scan clock, or take
