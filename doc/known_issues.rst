@@ -40,17 +40,22 @@ Open targets
        ``scan_out[1]``. Routing, clocks, constrained, exceptions, sdc,
        corners and parasitics pass.
    * - Signoff of the tool's database
-     - Release run of 2.0.0, on the packet buffer's route-stage result
-       (``--only timing,routing,placement,structure,crossings,equiv``): 12
-       of 13 checks pass, electrical and crossings among them. Slack fails
-       on the seven functional hold misses at FF (see New functional hold
-       misses at the fast corner) and on the six SRAM write-data pins in
-       shift mode (worst -3.8 ps, 8.9 ps in all; not scan endpoints). On
-       the route stage's rerun with the functional hold recovery, slack
-       fails on the synchronizer miss alone (35 of 36 items pass). The
-       baseline and the reference fail crossings, slack and electrical. On
-       the drop, slack fails on all three databases, the tool's result on
-       its two synchronizer misses; the parser passes all 13 checks run.
+     - Run of the mended RTL (``runs/mended-rtl.md``), ``--only
+       timing,routing,placement,structure,crossings,equiv`` on each route
+       stage's result. Packet buffer: 11 of 13 checks pass; slack fails on
+       shift-mode output hold at four ``in_ready`` ports (4 of 156
+       endpoints by 24.5 ps in all, worst -7.8 ps at ``in_ready[2]`` from
+       ``g_ingress[2].u_port.discard``), where the reference passes by
+       +0.05 ps, and electrical on 7 pins at the fast corner over the
+       0.32 ns slew limit (worst 0.3228 ns). No bar judges shift-mode hold
+       at functional ports, and the route stage acts on shift hold only at
+       scan endpoints; these were not traced further. Drop: 12 of 13 pass;
+       clocks fails on 2 of 7,362 clock pins over the 60 ps slew limit at
+       the typical corner (70.3 ps at ``g_ingress[2].u_fifo.memory[4][6]``
+       CLK, outside the route stage's ECO window) against 23.9 ps at most
+       in the reference; not traced. Parser: all 13 pass. Every baseline
+       and reference of the packet buffer and the drop fails slack,
+       electrical and crossings (see Baseline signoff).
    * - Header parser's clk_line setup no worse than the reference
      - Not met in the run of the mended RTL (``runs/mended-rtl.md``):
        +51.0 ps against the reference's +56.1 ps; clk_core (+89.3 against
@@ -71,7 +76,8 @@ Open targets
    * - Packet buffer's route stage within 20 minutes
      - Not met in the run of the mended RTL: 1,278.6 s, and 1,353.2 s when
        run again at c8b5d8d (``runs/mended-rtl.md``), both with three flows
-       on the machine. The stage adds one HB1xp67 R cell for a link 0.5 ps
+       on the machine, and 1,378.5 s in a third run of the same stage with
+       only the drop's checks beside it, so the time is not the load's. The stage adds one HB1xp67 R cell for a link 0.5 ps
        under the 5 ps target. With the flow's dont-use list restored, the
        stock repair places no HB cell, so the only like instances are the
        cts stage's 16, and none of them gave the new cell a stored access
@@ -95,20 +101,24 @@ Open targets
        shrink with the line word. Its tool flow took 22 minutes on 4 cores
        on a shared machine (``runs/parser-reduced.md``, before the FIFO's
        busy bit); it is not in CI.
-   * - New functional hold misses on the drop
-     - Release run of 2.0.0: two endpoints fail hold at FF in the tool's
-       result and pass in the reference, the synchronizer pairs
-       ``g_egress[1].u_eg_fifo.u_sync_read.q[5]`` D (-6.1 against +21.7
-       ps) and ``u_reset_eg.u_sync.q`` D (-1.7 against +20.1 ps). Drop run
-       1's trace (run record "Packet buffer netlist drop: traces of the new
-       functional hold misses at the fast corner") put both on clock leaves
-       that the stock tree builder chose apart; their nets are dont-touch,
-       and no tool cell or latch is on their clock paths. The bar is met
-       (2 misses by 7.8 ps against the reference's 8 by 48.2 ps). Drop run
-       1's third miss, ``u_banks.g_bank[0].u_ram/wd_in[14]``, which the
-       tool's flow caused through a 128 um chain-end link, is gone: the
-       cts stage's isolation of long links put a buffer on that link
-       (130.4 um) among 107.
+   * - Drop's clk_eg setup no worse than the reference
+     - Not met in the run of the mended RTL (``runs/mended-rtl.md``):
+       +66.2 ps against +77.8 ps; clk_core, clk_in and the crossings are met.
+       The one endpoint below the reference's figure is the output port
+       ``out_last[2]``. Its launching flop's QN net
+       (``g_egress[2].u_port.out_last``) also feeds the data pin of the
+       tool's lockup latch ``lulua_chain4_lockup0``, and the stock repair put
+       a placement buffer (BUFx3 SL, 22.7 ps) between that net and the
+       port's path, which the reference's worst path (``out_valid[2]``) does
+       not carry; the port's required time also follows the mean clk_eg
+       arrival, which differs between the two trees. The route stage's setup
+       recovery reports the group stuck, because every cell left is SLVT
+       and it swaps no register. The extra buffer comes from the tool's chain
+       end. One
+       attempt (the setup recovery) has been made; candidates are a link
+       buffer at the latch's data pin beside its source, so that the
+       functional net carries only that buffer's input, or letting the
+       recovery swap the launching register.
    * - Drop baseline's clk_in within 5 to 10% of its period
      - The drop's baseline of the mended RTL (``runs/mended-rtl.md``):
        clk_core +108.4 ps (7.7%) and clk_eg +77.8 ps (6.5%) are within it,
@@ -134,13 +144,15 @@ Open targets
        ``pktbuf_lists.sv``; not done. Mutants, gate-level simulation and
        crossings on the drop's baseline database were not run.
    * - Earlier order kept on the drop
-     - Drop run 1 (``runs/pktbuf-drop.md``): 977 of 6,837 eligible earlier
-       links are kept, 14%. The drop's global placement moved the elements
-       by 51.6 um at the median from their start 5 places, so 4,412 earlier
-       links are cut as longer than three times the fresh order's median
-       link and 1,448 as costing more than 5% over the fresh order. The
-       final order estimates 6.8% more wire than a fresh order of the drop.
-       The rules keep the wirelength bar first, as the specification says.
+     - Run of the mended RTL (``runs/mended-rtl.md``): 928 of 6,833
+       eligible earlier links are kept in 744 pieces, 14%. 4,386 earlier
+       links are cut as longer than the fresh order's links and 1,519 as
+       costing more wire than the fresh order, because the drop's global
+       placement moves the elements from their places in the packet
+       buffer's layout (51.6 um at the median in drop run 1). The final
+       order estimates 10.2% more wire than a fresh order of the drop, and
+       the scan wire still ends 12.1% below the baseline's. The rules keep
+       the wirelength bar first, as the specification says.
    * - Packet buffer size of about 45,000 cells
      - The flow's synthesis gives 57,682 cells with its settings
        (``SYNTH_ARGS = -noabc``), and the block's cell count run with ABC

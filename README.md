@@ -122,9 +122,10 @@ Since 2.0.0, on main:
 It does not:
 - read hierarchical netlists, time capture with the scan clock, or take
   more than one process corner from the extraction rules;
-- keep the route stage within its 20 minutes when a hold cell's master has
-  no stored pin access (every L and SL cell at full size: about 25 minutes)
-  or when the edits are spread over the die.
+- keep the route stage within its 20 minutes when a hold cell has no
+  stored pin access class in the block (with the flow's dont-use list, any
+  HB cell at full size unless the cts stage left a like one: about 22
+  minutes on the packet buffer) or when the edits are spread over the die.
 
 ## Status
 
@@ -143,10 +144,10 @@ judged by `flow/bars.py` from sign-off's parasitics and sign-off's checks
 in fresh processes, the tool's flow against the no-edit rerun of each
 block's own baseline (the reference).
 
-Not met: the header parser's clk_line setup (+51.0 against +56.1 ps) and
-the packet buffer's route stage time (1,353.2 s against 20 minutes, with
-three flows on the machine). DROP_SUMMARY Every other bar is met on the
-three blocks. The tree holds no ECO script or metal-change patch of an
+Not met: the header parser's clk_line setup (+51.0 against +56.1 ps), the
+packet buffer's route stage time (1,353.2 s against 20 minutes; 1,378.5 s
+in a rerun with one flow beside it), and the drop's clk_eg setup (+66.2
+against +77.8 ps). Every other bar is met on the three blocks. The tree holds no ECO script or metal-change patch of an
 earlier layout.
 
 Header parser:
@@ -176,14 +177,28 @@ Packet buffer, start 6:
 | equivalence, cells only on scan paths, shiftsim | met |
 | stage run times (3, 5, 20 minutes) | place and cts met: 9.5, 45.8 s; route **not met**: 1,353.2 s |
 
-DROP_TABLE
+Packet buffer's netlist drop, with the earlier order kept where it holds:
+
+| Bar | State |
+|---|---|
+| shift hold zero at the fast corner | met: 0 of 7,370, worst +5.4 ps (baseline 2 failing, -10.0 ps) |
+| a latch at every group change, chains within 2% | met: 3 of 3, 0.095% |
+| scan wire 10% below the baseline's | met: 19,945 against 22,685 um, 12.1% below |
+| functional setup, every clock's group and the crossings | clk_core met: +119.0 against +108.4 ps; clk_in met: +150.9 against +109.7; clk_eg **not met**: +66.2 against +77.8; crossings met: +117.4 against +101.4 |
+| functional hold, DRC, overflow | met: no hold miss at any corner, against the reference's 3 at FF by 11.8 ps; 0 DRC, 0 overflow |
+| added area within 2% | met: 0.52%, 544 cells |
+| equivalence, cells only on scan paths, shiftsim | met |
+| stage run times (3, 5, 20 minutes; under 30 together) | met: 19.6, 42.8, 516.6 s |
+| earlier order kept | 928 of 6,833 eligible earlier links kept in 744 pieces |
 
 The tool's flow ends with 3,068 stock hold buffers (all BUFx2) on the
 packet buffer against the baseline's 5,834, now that both flows repair
 with the same cells. Sign-off's slack check fails on the packet buffer's
 route-stage result only on shift-mode output hold at four `in_ready`
 ports (worst -7.8 ps), which no bar judges, and on every baseline and
-reference of the packet buffer and the drop; the parser passes all 13
+reference of the packet buffer and the drop; the drop's route-stage
+result fails only sign-off's clocks check, on 2 clock pins over the slew
+limit; the parser passes all 13
 checks run on its three databases. The baselines' clk_in ends at 10.2%
 (packet buffer) and 10.1% (drop) of its period, above the 5 to 10%
 window. A CI rehearsal in a fresh clone of 236cb4c passed in 1,371 s with

@@ -152,7 +152,11 @@ after it were run again with it: the change list came out the same (the
 same HB1xp67 R cell and the same 42 swaps), the SCANDEF byte for byte the
 same, and the stage took 1,353.2 s (whole-die detailed route 1,058 s of
 ECO route). The one-cell BUFx2 options were not taken for this link; why
-was not traced. The bar stays not met and is listed.
+was not traced. The same stage run a third time on the same inputs into a
+scratch folder, with only the drop's checks beside it (load 7 to 9), made
+the same change list and SCANDEF in 1,378.5 s (ECO route 1,056 s), so the
+time is the whole-die route's, not the machine's load. The bar stays not
+met and is listed.
 
 ### Bars
 
@@ -196,3 +200,92 @@ tool's chains.
 ![placement of the route stage's result](mended-pktbuf.png)
 
 ## Packet buffer's netlist drop
+
+The drop is a revision of start 6 (`doc/pktbuf_drop.rst`). Its start and
+baseline, from the mended RTL:
+
+| Figure | Drop of start 6 | Drop of start 5 (`runs/pktbuf-drop-start.md`, `runs/release-2.0.md`) |
+|---|---|---|
+| cells after synthesis | 58,468, of which 12 SRAMs | 57,928 |
+| scan flops | 7,359 | 7,332 |
+| utilization after routing | 66.3% | |
+| clk_core WNS, slow corner | +108.4 ps (7.7% of 1.40 ns) | +96.8 ps (6.9%) |
+| clk_in WNS, slow corner | +109.7 ps (10.1% of 1.09 ns) | +116.8 ps (10.7%) |
+| clk_eg WNS, slow corner | +77.8 ps (6.5% of 1.20 ns) | +73.4 ps (6.1%) |
+| crossings group, slow corner | +101.4 ps | +113.3 ps |
+| shift hold, fast corner | 2 of 7,367 failing, worst -10.0 ps | 5 failing, -13.8 ps |
+| functional hold, fast corner | 3 misses by 11.8 ps in all, worst -10.0 ps | 8 by 48.2 ps |
+| DRC, overflow | 0, 0 | 0, 0 |
+| stock hold buffers in the final netlist | 4,997 BUFx2 R | |
+| scan-connection wirelength | 22,685 um | 19,730 um |
+
+clk_in is above the 5 to 10% window, at 10.1%; its period was not derived
+again for the drop, as listed.
+
+The tool's place stage read the earlier SCANDEF of the packet buffer's
+route stage and start 6's netlist at the stitching point. It matched 5,782
+elements by name and 1,348 by their connections (eight rounds), found 229
+new elements and 115 earlier names matched to nothing, and kept 928 of
+6,833 eligible earlier links in 744 pieces. The cuts were 4,386 links
+longer than the fresh order's, 1,519 costing more wire than the fresh
+order, 220 at synchronizer segment boundaries, 109 with an end not
+matched, 72 with an end no longer a scan element and 3 across clock
+groups. The kept pieces estimate 1,055 um of wire against 1,612 um for the
+fresh order's links between the same elements; the whole order estimates
+11,600 um against a fresh order's 10,530 um.
+
+Bars (`build/pktbuf_drop/bars.md`):
+
+| Bar | Tool | Reference or baseline | Verdict |
+|---|---|---|---|
+| 1. shift hold zero at the fast corner, bar links shown to be unfixable | 0 of 7370 failing, worst 5.4 ps; route fixed 1 links and listed 0 | 2 of 7367, worst -10.0 ps | met |
+| 2a. a lockup latch at every group change | 3 changes, 3 latches, 0 without; check PASS | 0 changes | met |
+| 2b. every chain within 2% of the mean | 919 to 920 bits, 0.095% | 144 to 1254 bits | met |
+| 3. scan-connection wirelength 10% below the baseline's | 19,945 um, 12.1% below | 22,685 um | met |
+| 4a. functional setup, slow corner, clk_core / clk_in | +119.0 / +150.9 ps | +108.4 / +109.7 ps | met |
+| 4a. functional setup, slow corner, clk_eg (to flops and ports) | +66.2 ps | +77.8 ps | NOT MET |
+| 4a. functional setup, slow corner, crossings group | +117.4 ps | +101.4 ps | met |
+| 4b. functional hold, SS / TT / FF | +20.9 / +11.7 / +5.4 ps, no miss | +14.8 / -0.2 / -10.0 ps, 0, 1 and 3 misses | met |
+| 4c. DRC, global-route overflow | routing pass, 0 markers, ECO 0; overflow 0 | routing pass, 0 markers; 0 | met |
+| 4d. added cell area within 2% | 40.68 um2 (0.52%), 544 cells | 7,859 um2 without taps and end caps | met |
+| 4e. to 4g. equiv, check --structure, shiftsim (default and whole netlist) | pass, PASS (544 added), PASS and PASS | | met |
+| 5. place, cts, route stage run times (3, 5, 20 minutes; under 30 together) | 19.6 s, 42.8 s, 516.6 s | | met |
+
+The route stage's ECO route stayed confined (stored access served its one
+HB1xp67 R cell) and took 117 s; the stage swapped 108 cells to a faster
+flavor (65 to L, 43 to SL) and found no functional hold miss to recover.
+
+clk_eg's worst endpoint in the tool's result is the output port
+`out_last[2]`, the only one below the reference's +77.8 ps (the next is
+`out_data[87]` at +80.2). Traced with `flow/path_trace.tcl` (group clk_eg,
+slow corner, sign-off parasitics):
+
+    tool:      g_egress[2].u_port.out_last QN at 900.0 ps -> place9999 BUFx3_SL (22.7 ps)
+               -> _107632_ INVx2_SL -> output312 BUFx6f_SL -> out_last[2] at 947.0 ps, required 1,013.2
+    reference: g_egress[2].u_port.out_valid QN at 931.0 ps -> _107411_ INVx1_SL -> output320 BUFx3_SL
+               -> out_valid[2] at 968.9 ps, required 1,046.7
+
+The QN net of `g_egress[2].u_port.out_last` also feeds the data pin of the
+lockup latch `lulua_chain4_lockup0`, where chain 4 leaves the egress
+falling-edge group, and the stock repair put the placement buffer
+`place9999` between that net and the port's path, 22.7 ps that the
+reference's path does not carry. Every cell left is SLVT and the setup
+recovery swaps no register, so it reports the group stuck. The port's
+required time also follows the mean arrival of clk_eg (`at_mean_arrival`),
+which differs between the two trees. The miss is listed.
+
+Signoff on the route stage's result fails only the clocks check: 2 of 7,362
+clock pins over the 60 ps slew limit at the typical corner (70.3 ps at
+`g_ingress[2].u_fifo.memory[4][6]` CLK), against 23.9 ps at most in the
+reference. The flop lies outside the route stage's ECO window; the cause was
+not traced. Slack, electrical and crossings pass; the baseline and the
+reference fail slack (the stitcher's synchronizer link, -10.0 ps),
+electrical and crossings.
+
+![placement of the route stage's result](mended-drop.png)
+
+## Not checked
+
+Gatesim was run only on the parser's flow netlists; mutants and coverage
+were run on the RTL, not on netlists of this run. The earlier records
+(`runs/release-2.0.md` and before) stay as they were run, on start 5.
